@@ -1,0 +1,961 @@
+======================
+Junedar-ZS interface
+======================
+
+Every port belongs to ``clk`` unless the tables say otherwise, and is sampled at
+the rising edge. A transfer on a valid/ready pair happens at an edge at which
+both are high. The sender holds valid and payload stable until the transfer, as
+AXI4 requires, and ready never depends on valid. Outputs that have no ready
+(``rast_pass_*``, ``shd_pass_*``, ``shd_zret_*``, ``tex_out_*``) carry one result
+per cycle in which their valid is high, and the receiver always takes it. Payload
+outputs are undefined while their valid is low.
+
+Edges are counted from the edge at which a transfer happens (edge 0). A result at
+edge *N* is driven from the output register loaded at edge *N*, so the receiver
+samples it at edge *N+1*.
+
+Every port is registered at the boundary, with only buffers between pin and
+flop, and there is no path from an input port to an output port.
+
+Ports
+=====
+
+Clocks, resets and scan
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 14 52
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 0.952 ns
+   * - ``ctrl_clk``
+     - in
+     - 1
+     -
+     - Control clock, 1.904 ns, ``clk`` divided by two, rising edges aligned
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - Core reset, active low, synchronized inside
+   * - ``ctrl_rst_n``
+     - in
+     - 1
+     - ``ctrl_clk``
+     - Control reset, active low, synchronized inside
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable. Held at 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 16
+     -
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     -
+     - Scan chain outputs
+
+Rasterizer (west)
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Name
+     - Dir
+     - Width
+     - Meaning
+   * - ``rast_quad_valid``
+     - in
+     - 1
+     - A transfer is offered
+   * - ``rast_quad_ready``
+     - out
+     - 1
+     - The unit accepts the transfer (registered)
+   * - ``rast_quad_kind``
+     - in
+     - 2
+     - 0 early test, 1 late reservation, 2 tile prepare, 3 tile end
+   * - ``rast_quad_tag``
+     - in
+     - 3
+     - Late reservation: its tag, counting modulo 8 from 0 after reset
+   * - ``rast_quad_x``
+     - in
+     - 4
+     - Quad column in the tile, 0 to 15
+   * - ``rast_quad_y``
+     - in
+     - 4
+     - Quad row in the tile, 0 to 15
+   * - ``rast_quad_state``
+     - in
+     - 4
+     - State table index
+   * - ``rast_quad_front``
+     - in
+     - 1
+     - 1 when the primitive is front-facing
+   * - ``rast_quad_coverage``
+     - in
+     - 16
+     - Bit ``l = 4*p + s`` covers pixel ``p``, sample ``s``
+   * - ``rast_quad_depth``
+     - in
+     - 384
+     - Early test: depth of sample ``l`` in bits ``24*l+23 : 24*l``
+   * - ``rast_quad_tile``
+     - in
+     - 12
+     - Tile prepare: tile index
+   * - ``rast_quad_load``
+     - in
+     - 1
+     - Tile prepare: 1 load depth from L2, 0 clear
+   * - ``rast_pass_valid``
+     - out
+     - 1
+     - An early-test pass mask
+   * - ``rast_pass_mask``
+     - out
+     - 16
+     - Bit ``l`` set when sample ``l`` was covered and passed
+   * - ``rast_zsum_region``
+     - in
+     - 4
+     - Summary lookup, region ``(py/8)*4 + px/8`` of pixel (px, py)
+   * - ``rast_zsum_near``
+     - out
+     - 16
+     - Near bound of the region, one edge after the region is sampled
+   * - ``rast_zsum_far``
+     - out
+     - 16
+     - Far bound of the region
+
+Pixel ``p`` of a quad is 0 at (0,0), 1 at (1,0), 2 at (0,1) and 3 at (1,1) within
+the quad, and quad (x, y) holds pixels (2x, 2y) to (2x+1, 2y+1).
+
+Shader core (east)
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Name
+     - Dir
+     - Width
+     - Meaning
+   * - ``shd_late_valid``
+     - in
+     - 1
+     - A late test is offered
+   * - ``shd_late_ready``
+     - out
+     - 1
+     - Accepted (registered). Low only in a core or control reset
+   * - ``shd_late_tag``
+     - in
+     - 3
+     - Tag of the reservation that this test fills
+   * - ``shd_late_coverage``
+     - in
+     - 16
+     - Coverage after the shader, ANDed with the reservation's
+   * - ``shd_late_depth``
+     - in
+     - 384
+     - Depth of sample ``l`` in bits ``24*l+23 : 24*l``
+   * - ``shd_pass_valid``
+     - out
+     - 1
+     - A late-test pass mask
+   * - ``shd_pass_tag``
+     - out
+     - 3
+     - Its tag
+   * - ``shd_pass_mask``
+     - out
+     - 16
+     - Bit ``l`` set when sample ``l`` was covered and passed
+   * - ``shd_zread_valid``
+     - in
+     - 1
+     - A depth read is offered
+   * - ``shd_zread_ready``
+     - out
+     - 1
+     - Accepted (registered). Low only in a core reset
+   * - ``shd_zread_tag``
+     - in
+     - 3
+     - Tag of an open reservation
+   * - ``shd_zread_sample``
+     - in
+     - 2
+     - Sample slot to read
+   * - ``shd_zret_valid``
+     - out
+     - 1
+     - A depth read return
+   * - ``shd_zret_tag``
+     - out
+     - 3
+     - Its tag
+   * - ``shd_zret_data``
+     - out
+     - 128
+     - Pixel ``p`` in bits ``32*p+31 : 32*p`` as ``{stencil[7:0], depth[23:0]}``
+
+L2 (north)
+----------
+
+AXI4 master, 128-bit data, 40-bit address. Every burst is INCR, 16 beats of 16
+bytes, 256-byte aligned, ID 0. The block has no ID, length, size, burst, lock,
+cache, protection or QoS ports, and the fabric ties them (see the integration
+notes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 8 54
+
+   * - Name
+     - Dir
+     - Width
+     - Meaning
+   * - ``l2_awvalid``, ``l2_awready``
+     - out, in
+     - 1
+     - Write address handshake
+   * - ``l2_awaddr``
+     - out
+     - 40
+     - Write burst address
+   * - ``l2_wvalid``, ``l2_wready``
+     - out, in
+     - 1
+     - Write data handshake
+   * - ``l2_wdata``
+     - out
+     - 128
+     - Write data
+   * - ``l2_wstrb``
+     - out
+     - 16
+     - Byte strobes: all ones, or all zeros in a drained burst
+   * - ``l2_wlast``
+     - out
+     - 1
+     - Last beat of a burst (beat 16)
+   * - ``l2_bvalid``, ``l2_bready``
+     - in, out
+     - 1
+     - Write response handshake
+   * - ``l2_bresp``
+     - in
+     - 2
+     - Write response
+   * - ``l2_arvalid``, ``l2_arready``
+     - out, in
+     - 1
+     - Read address handshake
+   * - ``l2_araddr``
+     - out
+     - 40
+     - Read burst address
+   * - ``l2_rvalid``, ``l2_rready``
+     - in, out
+     - 1
+     - Read data handshake
+   * - ``l2_rdata``
+     - in
+     - 128
+     - Read data
+   * - ``l2_rresp``
+     - in
+     - 2
+     - Read response
+   * - ``l2_rlast``
+     - in
+     - 1
+     - Last beat of a burst
+
+Control (north, ``ctrl_clk``)
+-----------------------------
+
+AXI4-Lite slave, 32-bit data, 12-bit address. Every port here is on
+``ctrl_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 8 54
+
+   * - Name
+     - Dir
+     - Width
+     - Meaning
+   * - ``ctl_awvalid``, ``ctl_awready``
+     - in, out
+     - 1
+     - Write address handshake
+   * - ``ctl_awaddr``
+     - in
+     - 12
+     - Write address
+   * - ``ctl_wvalid``, ``ctl_wready``
+     - in, out
+     - 1
+     - Write data handshake
+   * - ``ctl_wdata``
+     - in
+     - 32
+     - Write data
+   * - ``ctl_wstrb``
+     - in
+     - 4
+     - Byte strobes
+   * - ``ctl_bvalid``, ``ctl_bready``
+     - out, in
+     - 1
+     - Write response handshake
+   * - ``ctl_bresp``
+     - out
+     - 2
+     - OKAY or SLVERR
+   * - ``ctl_arvalid``, ``ctl_arready``
+     - in, out
+     - 1
+     - Read address handshake
+   * - ``ctl_araddr``
+     - in
+     - 12
+     - Read address
+   * - ``ctl_rvalid``, ``ctl_rready``
+     - out, in
+     - 1
+     - Read data handshake
+   * - ``ctl_rdata``
+     - out
+     - 32
+     - Read data
+   * - ``ctl_rresp``
+     - out
+     - 2
+     - OKAY or SLVERR
+
+Pass-through (north in, south out)
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Name
+     - Dir
+     - Width
+     - Meaning
+   * - ``tex_in_valid``
+     - in
+     - 1
+     - Texture return beat from the texture unit
+   * - ``tex_in_data``
+     - in
+     - 512
+     - Its data
+   * - ``tex_out_valid``
+     - out
+     - 1
+     - ``tex_in_valid`` two edges later
+   * - ``tex_out_data``
+     - out
+     - 512
+     - ``tex_in_data`` two edges later
+
+Rasterizer transfers
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 32 40
+
+   * - Kind
+     - Transfer
+     - Fields used
+     - Result
+   * - 0
+     - Early test
+     - x, y, state, front, coverage, depth
+     - One ``rast_pass_*`` mask, in acceptance order
+   * - 1
+     - Late reservation
+     - tag, x, y, state, front, coverage
+     - Opens late slot ``tag``. No output of its own
+   * - 2
+     - Tile prepare
+     - tile, load
+     - The engine prepares the buffer that is not being rendered
+   * - 3
+     - Tile end
+     - none
+     - The render buffer swaps, and the ended buffer goes to the engine once
+       drained
+
+Fields not used by a kind are ignored. The state entry and the front face of an
+early test or a reservation are copied at the edge that accepts it.
+
+``rast_quad_ready`` is low in reset (see Resets) and while the intake cannot take
+the transfer, that is while the early queue is full, a reservation waits for its
+slot, or a quad waits for its buffer to become ready. The stream is in order, so everything
+behind a waiting transfer waits too.
+
+A tile prepare is accepted without waiting for the engine. The rasterizer sends at
+most one tile prepare between two tile ends. After reset the stream starts with a
+prepare (into buffer 1) and an end, and that first end writes nothing because
+buffer 0 holds no tile. A tile end with no prepare since the previous end is
+allowed for the last tile of a pass. The new render buffer then holds no tile, no
+test may be sent to it, and its own end writes nothing.
+
+Shader core transfers
+=====================
+
+- A late test fills the open reservation with its tag. Its coverage is
+  ``shd_late_coverage`` ANDed with the reservation's coverage, and it uses the
+  reservation's position, buffer, state entry and front face. Its pass mask
+  comes back on ``shd_pass_*`` with the tag, in write-back order.
+- A depth read names an open reservation and a sample. It returns, on
+  ``shd_zret_*`` with the tag, the four pixels of that quad at that sample as
+  stored, whatever their coverage. For a quad whose clear flag is set it returns
+  the clear value.
+- At most one depth read per reservation is pending at a time. A further read of
+  the same reservation may be sent once the previous one has returned. Every
+  depth read of a reservation is accepted at an earlier edge than that
+  reservation's late test.
+
+Depth and stencil test
+======================
+
+Each of the 16 lanes tests one sample. For sample ``l`` (pixel ``p = l/4``,
+sample ``s = l%4``):
+
+- ``count`` is the sample count of the buffer (1, 2 or 4), from the pass
+  configuration copied at its prepare.
+- ``covered = coverage[l] & (s < count)``.
+- ``ref``, ``read_mask``, ``write_mask`` and the compare functions come from the
+  copied state entry. The operations come from the front set when ``front`` is 1
+  and from the back set otherwise.
+- ``old_depth`` and ``old_stencil`` are the stored values, or the buffer's clear
+  value when the quad's clear flag is set.
+- In D16, ``incoming`` is the sample's depth as ``{depth[23:8], 8'h00}``, the
+  stencil test is taken as disabled, and the stencil never changes. In D24S8
+  ``incoming`` is the depth as given.
+
+.. code-block:: text
+
+   stencil_pass = !stencil_test | CMP(stencil_func, ref & read_mask, old_stencil & read_mask)
+   depth_pass   = !depth_test   | CMP(depth_func, incoming, old_depth)
+
+   op = !stencil_pass ? fail_op : (!depth_pass ? depth_fail_op : pass_op)
+
+   new_stencil = stencil_test ? (old_stencil & ~write_mask) | (OP(op, old_stencil, ref) & write_mask)
+                              : old_stencil
+   new_depth   = (depth_test & depth_write & stencil_pass & depth_pass) ? incoming : old_depth
+
+   pass[l] = covered & stencil_pass & depth_pass
+
+A sample that is not covered keeps its stored value. Depths compare as unsigned
+24-bit numbers and stencil values as unsigned 8-bit numbers.
+
+.. list-table:: Compare functions, ``CMP(f, a, b)``
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Code
+     - Name
+     - Passes when
+   * - 0
+     - NEVER
+     - never
+   * - 1
+     - LESS
+     - a < b
+   * - 2
+     - EQUAL
+     - a = b
+   * - 3
+     - LESS_EQUAL
+     - a <= b
+   * - 4
+     - GREATER
+     - a > b
+   * - 5
+     - NOT_EQUAL
+     - a != b
+   * - 6
+     - GREATER_EQUAL
+     - a >= b
+   * - 7
+     - ALWAYS
+     - always
+
+.. list-table:: Stencil operations, ``OP(op, old, ref)``
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Code
+     - Name
+     - Result (8 bits)
+   * - 0
+     - KEEP
+     - old
+   * - 1
+     - ZERO
+     - 0
+   * - 2
+     - REPLACE
+     - ref
+   * - 3
+     - INCR_SAT
+     - old + 1, or 255 when old is 255
+   * - 4
+     - DECR_SAT
+     - old - 1, or 0 when old is 0
+   * - 5
+     - INVERT
+     - ~old
+   * - 6
+     - INCR_WRAP
+     - (old + 1) mod 256
+   * - 7
+     - DECR_WRAP
+     - (old - 1) mod 256
+
+A quad writes back only the banks of the pixels it covers. A quad that was read
+while its clear flag was set writes all eight banks, with the clear value in the
+slots of pixels it does not cover, and clears the flag.
+
+Ordering
+========
+
+Age is acceptance order at the rasterizer port. A late test and a depth read take
+the age of their reservation. Two entries overlap when they have the same buffer
+and position and share at least one pixel. A pixel belongs to an entry when any of
+its samples is covered (``covered`` above, using the reservation's coverage for a
+late slot). A position whose clear flag is set counts as all four pixels.
+
+The stored result is always the result of applying the tests of each pixel in
+age order. An entry never issues while an older overlapping entry has not
+written back, and there is no bypass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests that meet
+     - Outcome
+   * - Early test and late reservation on one pixel
+     - Age order. The younger waits until the older has written back, which for
+       a reservation means until its late test has. An early test behind an open
+       reservation on its pixel holds the early queue for the shader round trip
+   * - Early tests on other pixels beside an open reservation
+     - Not delayed. They issue at the full rate
+   * - Two quads on one position with disjoint pixels
+     - Order free. Both writes are kept, and each pass mask is as if the other
+       were absent
+   * - A freshly cleared position, first quad on pixel 0, second on pixel 1
+     - The second waits until the first has written back. The first writes all
+       eight banks (clear value outside pixel 0) and clears the flag. The second
+       then finds the clear value in pixel 1, and a third quad on pixel 2 finds
+       the clear value there too
+   * - Depth read and an older overlapping test
+     - The read waits until that test has written back
+   * - Depth read and a younger overlapping test
+     - The younger test waits, because the read's reservation is older and open
+   * - Depth read and its own reservation's late test
+     - The read is served first. The late test waits until every read of its
+       reservation has returned, and the read returns the values before the
+       late test
+   * - Late reservation whose tag's slot is still open
+     - The reservation may be accepted into the input register, but it and every
+       later transfer wait until the slot's late test has written back.
+       ``rast_quad_ready`` stays low meanwhile
+   * - Depth returns and late pass masks of different reservations
+     - Order free. Each carries its tag
+   * - Late test and early tests on other positions
+     - Order free
+   * - Tile prepare while the other buffer is still being flushed or resolved
+     - The prepare is accepted at once and the current tile goes on. The engine
+       finishes writing the old tile, then loads or clears. The old tile's data
+       in L2 is complete and unaffected
+   * - Tile end with open late slots of the ended buffer
+     - Quads after the end go to the other buffer. The open slots, their depth
+       reads and late tests are served on the ended buffer, which goes to the
+       engine only once all of them have written back
+   * - Quads after a tile end whose buffer is still loading
+     - They wait until the load is done. Quads before the end are not delayed
+   * - State table write while quads are in flight
+     - A quad uses the entry as it was at its acceptance edge. Quads accepted
+       before the write's AW and W handshakes use the old value, quads accepted
+       after ``ctl_bvalid`` rises use the new one, and between the two it is
+       free. An entry is two registers, so software rewrites an entry only while
+       no quad that uses it is sent
+   * - Control reset while quads are in flight
+     - Accepted quads and late slots keep their copied state and are finished.
+       No rasterizer transfer or late test is accepted until the reset ends.
+       Depth reads go on
+   * - Register write to the pass configuration during a pass
+     - A buffer uses the copy taken when the engine started its prepare. A write
+       between the prepare's acceptance and that start may or may not be seen,
+       so software changes these registers only between passes
+
+Tiles and the depth summary
+===========================
+
+After the engine finishes a prepare, the buffer is ready and quads for it issue.
+The ended buffer is resolved, flushed or discarded as its copied end operation
+says. ``STATUS`` shows the buffer states.
+
+A summary lookup samples ``rast_zsum_region`` at edge 0 and drives near and far
+from edge 1. It reads the render buffer.
+
+- Take every depth held in a valid sample slot (below the sample count) of the
+  region at any time since the buffer's prepare, the clear value or the loaded
+  depths included. ``near`` is the minimum's bits 23:8. ``far`` is the
+  maximum's bits 23:8, plus 1 when the maximum's bits 7:0 are not zero,
+  saturating at 0xFFFF. Near is therefore never above, and far never below, any
+  stored depth of the region, but the bounds do not shrink when a depth is
+  overwritten.
+- After a clear, near and far are the clear depth rounded down and up. A load
+  starts from near 0xFFFF and far 0x0000 and widens them with each loaded
+  quad.
+- A write-back is included in every lookup that samples its region at least four
+  edges after the write-back edge.
+- While the render buffer holds no tile or its load or clear is not done, the
+  lookup returns near 0x0000 and far 0xFFFF, which culls nothing.
+
+L2
+==
+
+Layout
+------
+
+All addresses are modulo 2\ :sup:`40`. A quad's index is ``q = y*16 + x``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Image
+     - Address
+     - Contents
+   * - Depth tile (load, flush)
+     - ``DEPTH_BASE + tile*16384``
+     - 1,024 beats, 64 bursts. Beat ``4*q + p`` holds pixel ``p`` of quad
+       ``q``, with sample ``s`` in bits ``32*s+31 : 32*s`` as
+       ``{stencil[7:0], depth[23:0]}``
+   * - Resolved tile
+     - ``RESOLVE_BASE + tile*4096``
+     - 256 beats, 16 bursts. Beat ``q`` holds quad ``q``, with pixel ``p`` in
+       bits ``32*p+31 : 32*p`` as ``{stencil[7:0], depth[23:0]}``
+
+Beat ``k`` of an image is at byte offset ``16*k``, byte ``i`` of a beat is
+``data[8*i+7 : 8*i]``, and burst ``j`` covers beats ``16*j`` to ``16*j+15``.
+Bursts may be issued in any order, and the testbench checks L2 contents by
+address.
+
+- Load and flush carry all four slots of every pixel whatever the sample count.
+  Slots above the sample count keep what was loaded or cleared.
+- Resolve takes the stencil of sample 0, and as depth either sample 0, or the
+  minimum or maximum over samples below the sample count, as ``PASS_CONFIG``
+  selects. In D16 these are the stored ``{depth[23:8], 8'h00}`` values.
+- Discard and clear make no L2 access.
+
+Responses and stalls
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - ``l2_rresp`` other than OKAY
+     - The beat is used as received, ``ERROR[0]`` is set, and the load goes on.
+       There is no retry
+   * - ``l2_bresp`` other than OKAY
+     - ``ERROR[1]`` is set, and there is no retry
+   * - L2 holds any ready low, or delays R beats or B responses, for any time
+     - The engine waits and no beat is lost. The render buffer's tests are not
+       delayed. Quads after a tile end wait if their buffer's load is not done,
+       and a later tile end's buffer waits for its flush
+   * - Core reset alone in mid-burst
+     - An AW or AR already offered stays valid until accepted. An open or
+       accepted write burst is completed with ``l2_wstrb`` 0 and the right
+       ``l2_wlast``. Remaining R beats and B responses are accepted and
+       dropped, and their responses still set ``ERROR``. No new AW or AR is
+       offered until every burst is closed, which may be after the reset ends
+   * - Both resets
+     - The L2 port resets with nothing open. It is used only at power-on or with
+       the block idle on L2
+
+Registers
+=========
+
+The registers are on ``ctrl_clk``. Addresses are byte addresses, bits 1:0 of the
+address are ignored, and every access is 32 bits wide with writes honouring
+``ctl_wstrb`` per byte. An unmapped address answers SLVERR and reads 0. A write to
+a read-only register is ignored and answers OKAY. Reserved bits read 0 and ignore
+writes. The slave takes AW and W in either order and answers after both. A read
+and a write in the same cycle are independent, and a read of a register being
+written returns the old or the new value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 9 45 12
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - 0x000
+     - ``ID``
+     - RO
+     - Block identity
+     - 0x5A530100
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - [0] engine busy, [1] buffer 0 ready, [2] buffer 1 ready, [3] render
+       buffer, [4] intake idle
+     - 0x00000010
+   * - 0x008
+     - ``ERROR``
+     - W1C
+     - [0] L2 read error, [1] L2 write error
+     - 0
+   * - 0x010
+     - ``PASS_CONFIG``
+     - RW
+     - [1:0] samples, [4] format D16, [9:8] end operation, [13:12] resolve
+       select
+     - 0
+   * - 0x014
+     - ``CLEAR_VALUE``
+     - RW
+     - [23:0] clear depth, [31:24] clear stencil
+     - 0
+   * - 0x018
+     - ``DEPTH_BASE_LO``
+     - RW
+     - [31:8] address bits 31:8, bits 7:0 read 0
+     - 0
+   * - 0x01C
+     - ``DEPTH_BASE_HI``
+     - RW
+     - [7:0] address bits 39:32
+     - 0
+   * - 0x020
+     - ``RESOLVE_BASE_LO``
+     - RW
+     - [31:8] address bits 31:8, bits 7:0 read 0
+     - 0
+   * - 0x024
+     - ``RESOLVE_BASE_HI``
+     - RW
+     - [7:0] address bits 39:32
+     - 0
+   * - 0x100 + 8*i
+     - ``STATE_i_A``, i = 0 to 15
+     - RW
+     - [0] depth test, [1] depth write, [4:2] depth function, [5] stencil
+       test, [8:6] stencil function, [23:16] stencil reference, [31:24]
+       stencil read mask
+     - 0
+   * - 0x104 + 8*i
+     - ``STATE_i_B``, i = 0 to 15
+     - RW
+     - [7:0] stencil write mask, [10:8] front fail op, [13:11] front
+       depth-fail op, [16:14] front pass op, [19:17] back fail op, [22:20]
+       back depth-fail op, [25:23] back pass op
+     - 0
+
+.. list-table:: Status and error bits
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Bit
+     - Set while
+   * - ``STATUS[0]`` engine busy
+     - A prepare or tile end is pending or running in the engine, or an L2
+       burst is open
+   * - ``STATUS[1]``, ``[2]`` buffer ready
+     - The buffer's load or clear is done and it has not yet been handed to
+       the engine by a tile end
+   * - ``STATUS[3]`` render buffer
+     - The buffer that new quads go to
+   * - ``STATUS[4]`` intake idle
+     - No early test is queued, no late slot is open and no quad is in the
+       pipeline
+   * - ``ERROR[0]``, ``[1]``
+     - Set by a non-OKAY R beat or B response. Writing 1 clears. A new error in
+       the cycle of the clear keeps the bit set
+
+.. list-table:: Pass configuration codes
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Field
+     - Codes
+   * - samples
+     - 0 1x, 1 2x, 2 4x, 3 reserved
+   * - format D16
+     - 0 D24S8, 1 D16
+   * - end operation
+     - 0 discard, 1 flush, 2 resolve, 3 reserved
+   * - resolve select
+     - 0 sample 0, 1 minimum, 2 maximum, 3 reserved
+
+Reserved codes give undefined results. The pass configuration, clear value and
+bases are copied for a buffer when the engine starts its prepare. In D16 software
+writes the clear depth with bits 7:0 at 0, and the unit uses ``CLEAR_VALUE`` as
+written.
+
+Resets
+======
+
+Each reset is synchronized by two flops in its own domain. If ``rst_n`` is first
+sampled low at edge *A* and first sampled high again at edge *B*, the core logic
+resets at edges *A+2* to *B+1*. The same holds for ``ctrl_rst_n`` in ``ctrl_clk``
+edges. A reset must last at least four cycles of its clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Behaviour at the ports
+   * - Core alone
+     - ``rast_quad_ready``, ``shd_late_ready`` and ``shd_zread_ready`` are low
+       at every edge at which the core logic resets, so no transfer completes
+       then. A transfer accepted at edge *A* or *A+1* is lost with the rest of
+       the state. ``rast_pass_valid``, ``shd_pass_valid``, ``shd_zret_valid``
+       and ``tex_out_valid`` are low from edge *A+2*, and the summary returns
+       near 0x0000, far 0xFFFF. The L2 port drains as given above. The control
+       ports and registers work throughout
+   * - Control alone
+     - ``ctl_awready``, ``ctl_wready`` and ``ctl_arready`` are low at every
+       ``ctrl_clk`` edge at which the registers reset, and ``ctl_bvalid`` and
+       ``ctl_rvalid`` are low from the first of them. An access in progress is
+       dropped. ``rast_quad_ready`` and ``shd_late_ready`` are low at every
+       ``clk`` edge from the first register reset until the control reset
+       ends. Every other core port works throughout
+   * - Both
+     - Every ready and valid output is low, ``l2_rready`` and ``l2_bready``
+       included
+
+After a reset ends, every ready output that it held low is high again by edge
+*B+3* of its clock unless the unit is busy for another reason, and a transfer in
+the first cycle in which ready is high completes normally. After a core reset the
+late tag sequence restarts at 0, no buffer holds a tile, and the render buffer is
+0.
+
+Latency and throughput
+======================
+
+All figures are without contention, with no overlapping older entry, no other
+candidate, and an L2 model that answers in one cycle and never stalls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - Figure
+     - Value at 16 lanes
+     - Value at 8 lanes
+   * - Early test to ``rast_pass_*`` (pass latency)
+     - 5 or 6 edges, at most 8
+     - 7 or 8 edges, at most 8
+   * - Late test to ``shd_pass_*``
+     - at most 8 edges
+     - at most 8 edges
+   * - Depth read to ``shd_zret_*`` (zread latency)
+     - 5 or 6 edges, at most 7
+     - at most 7 edges
+   * - Summary lookup
+     - 1 edge
+     - 1 edge
+   * - ``tex_in`` to ``tex_out``
+     - exactly 2 edges
+     - exactly 2 edges
+   * - Early tests with no same-pixel hazard
+     - one per 2 cycles
+     - one per 4 cycles
+   * - The same beside one reservation held open on another pixel
+     - one per 2 cycles
+     - one per 4 cycles
+   * - Late tests
+     - at most 8 per shader round trip
+     - at most 8 per shader round trip
+   * - Cost of a depth read to the early stream
+     - one issue slot
+     - one issue slot
+   * - Cost of a tile prepare or tile end whose next buffer is ready
+     - at most one issue slot each
+     - at most one issue slot each
+   * - Load, flush or resolve
+     - at least 0.8 beat per cycle over a tile
+     - the same
+   * - Clear, from the engine's start to buffer ready
+     - at most 16 cycles
+     - the same
+
+The workload run counts ``quads``, the early tests accepted in its window, and
+``quad_cycles``, the cycles from the edge that accepts the first of them to the
+edge that accepts the last, plus 32/``LANES``. The goal is ``quad_cycles x LANES
+/ (32 x quads)`` between 0.95 and 1.02. ``pass_latency_cycles`` and
+``zread_latency_cycles`` are the largest latencies seen in the latency run.
+
+Protocol errors
+===============
+
+The unit does not check these. The testbench's rasterizer and shader models never
+produce them, and its assertions flag them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Error
+     - Result
+   * - Depth read of a slot that is not open
+     - Undefined. The read may be dropped or answered with the data of a later
+       reservation of that slot. It never changes stored depth or stencil
+   * - Second depth read of a reservation while one is pending, or a read at or
+       after its late test
+     - Undefined for the returned data and for the order of that quad
+   * - Late test of a slot that is not open, or a second late test of a slot
+     - Undefined
+   * - Late reservation out of tag sequence
+     - Undefined
+   * - Second tile prepare before a tile end
+     - Undefined contents and tile of the idle buffer
+   * - Test sent to a render buffer that holds no tile
+     - The test never issues, and the intake stops
+   * - Reserved code in ``PASS_CONFIG``
+     - Undefined

@@ -1,0 +1,668 @@
+==========================
+Junedar-ZS specification
+==========================
+
+Junedar-ZS is the depth/stencil and resolve unit of one shader core in a
+tile-based mobile GPU. The GPU carries twelve of them. It takes early tests from
+the rasterizer and late tests from the shader core, runs them in 16 test lanes
+against a 32x32-pixel tile held on chip, and returns a pass mask for each quad.
+At tile end it resolves, flushes or discards the tile to L2 over AXI4. It keeps a
+16-bit near/far depth summary for each 8x8-pixel region, which the rasterizer
+looks up. A 512-bit texture return bus passes through the block with two register
+stages.
+
+Tile-based rendering with an on-chip depth buffer, and the split into early and
+late depth tests, follow *GPU Rendering Architecture: Past Present Future*,
+sections 1.2 and 2.1.3. The 16-bit summary per 8x8-pixel region follows section
+2.4.1 of the same document. Unlike that summary, ours keeps both the near and the
+far bound, so it stays valid whichever compare direction a draw uses.
+
+The block is implemented flat, as one level, in ASAP7 at 1.05 GHz. Port names,
+codes and register fields are given in *Junedar-ZS interface*, which is the
+reference for verification.
+
+Function
+========
+
+- A tile is 32x32 pixels at 1x, 2x or 4x multisampling, in D24S8 or D16. Every
+  pixel has four 32-bit sample slots, so 128 bits per pixel whatever the sample
+  count.
+- Quads arrive from the rasterizer as early tests, late reservations, tile
+  prepares and tile ends, in API order. Late tests arrive from the shader core,
+  and each one fills a reservation made earlier by the rasterizer.
+- We keep API order per pixel. A test never reads a pixel that an older test has
+  not yet written back.
+- The shader core can read a quad's depth and stencil at one sample (128 bits)
+  before it sends that quad's late test.
+- At tile end the engine resolves (sample 0, minimum or maximum depth, stencil
+  from sample 0), flushes all samples, or discards the tile. The next tile is
+  loaded from L2 or cleared while the current one renders.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 47 20 15
+
+   * - Unit (module)
+     - Function
+     - Region
+     - Cells (estimate)
+   * - ``quad_intake``
+     - Input registers for both quad sources, two-deep early queue, 8 late
+       slots, age matrix, one-cycle ordering check, issue, tile sequencing
+     - Lane band, early side west, late slots east, check in the centre
+     - 9k
+   * - ``test_lane`` x16
+     - Per-sample depth compare and stencil test and update
+     - Lane band, lanes 2b and 2b+1 under bank b
+     - 1k each
+   * - ``tile_store``
+     - 16 ``tile_ram``, bank crossbar, even/odd phase, fast-clear flags, the
+       per-quad pipeline control
+     - Macro rows and their pin channels
+     - 5k
+   * - ``depth_read``
+     - Shader depth read at one sample, 128-bit return
+     - Lane band, east
+     - 1k
+   * - ``tile_engine``
+     - Load, clear, resolve, flush and discard
+     - North band
+     - 5k
+   * - ``l2_port``
+     - AXI4 burst bookkeeping, drain after a core reset alone
+     - North band
+     - 0.5k
+   * - ``depth_summary``
+     - Near/far per 8x8 region for both buffers, lookup port
+     - Lane band, west
+     - 3k
+   * - ``control_regs``
+     - AXI4-Lite slave, state table, pass configuration, status, on ``ctrl_clk``
+     - North band
+     - 4k
+   * - ``texture_passthrough``
+     - 512-bit bus, two register stages gated by valid
+     - Stage 1 north band, stage 2 south band
+     - 2k
+
+With clock tree and repair buffers we expect about 50,000 cells with scan, of
+which about 14,500 are flip-flops. Three wrappers hold every kit cell that the RTL
+names: ``tile_ram`` (the SRAM macro), ``clock_gate`` (ICG cell) and ``sync_cell``
+(reset synchronizer).
+
+The number of test lanes is the package parameter ``LANES``. We build 16. Eight
+is accepted, and a quad then takes 32/``LANES`` = 4 cycles. ``LATE_SLOTS`` is 8.
+
+Tile store
+==========
+
+One buffer holds 1,024 pixels x 128 bits = 131,072 bits = 2,048 words of 64
+bits. At 256 words per macro that is exactly eight ``fakeram_256x64`` macros, and
+the two ping-pong buffers take 16.
+
+A sample slot holds ``{stencil[7:0], depth[23:0]}``. In D16 the depth is kept as
+``{depth[23:8], 8'h00}`` in the same slot, and stencil is unused.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Mapping
+   * - Word address in a bank
+     - Quad index in the tile, ``y*16 + x`` (16 x 16 quads)
+   * - Bank ``b``
+     - Pixel ``b/2`` of the quad, sample pair ``b%2``, that is samples
+       ``2*(b%2)`` (bits 31:0) and ``2*(b%2)+1`` (bits 63:32)
+   * - Lane ``l``
+     - Pixel ``l/4``, sample ``l%4``. Lanes ``2b`` and ``2b+1`` own bank ``b``
+       of both buffers
+   * - Pixel ``p`` of a quad
+     - 0 at (0,0), 1 at (1,0), 2 at (0,1), 3 at (1,1)
+
+A 4x quad therefore touches every bank of its buffer once, at one address.
+
+- Every bank reads on even cycles and writes on odd cycles. A phase register,
+  reset with the core domain, gives the parity.
+- A quad is read at an even edge and written back three edges later, at an odd
+  edge. The next quad reads at the following even edge, so read and write slots
+  never collide on a bank.
+- Write enables are per bank, from the pixel mask. A quad writes only the words
+  of the pixels it covers, so two quads on one position with disjoint pixels can
+  overlap in the pipeline without losing either write.
+- With ``LANES = 8`` a quad takes two read slots, with samples 0 and 1 of every
+  pixel (even banks) first and samples 2 and 3 (odd banks) second. Lane pair ``j`` serves
+  banks ``2j`` and ``2j+1``, which share a pin channel. A depth read still needs
+  one slot.
+
+Clear is fast. Each buffer has one flag per quad (2 x 256 flops). A read of a
+flagged quad, by the lanes, a depth read or the engine, returns the buffer's clear
+value in every slot in place of the array words. The first write to a flagged
+quad writes all eight banks, with the clear value where the quad is not covered,
+and clears the flag. While the flag is set the ordering check treats any quad on
+that position as covering all four pixels. Without that rule, two quads with
+disjoint pixels could both read the flag, and the one that writes back second
+would either lose the first one's pixel or uncover words left from the previous
+tile.
+
+The crossbar is distributed. Each bank has a source mux (lanes or engine) on its
+address, data and enables, and each lane pair has an A/B mux on the read data.
+The engine only ever works on the buffer that the lanes are not using, so the two
+never meet on a bank.
+
+Ordering
+========
+
+Per-pixel order matters because a depth or stencil test is a read-modify-write of
+the stored sample (*GPU Rendering Architecture: Past Present Future*, section
+2.8.3, on ordering and read-modify-write barriers). Every rasterizer transfer is
+an early test, a late reservation, a tile prepare or a tile end, in API order.
+
+- Early tests enter a two-deep queue and issue in order. Their pass masks come
+  back on ``rast_pass_*`` in acceptance order and carry no tag.
+- A late reservation takes late slot ``rast_quad_tag``. The rasterizer numbers
+  reservations modulo 8 from 0 after reset and sends the tag with the quad to
+  the shader core. A reservation whose slot is still open waits at the intake,
+  and so does everything behind it.
+- A slot holds the reservation (buffer, position, coverage, front face, a copy
+  of its state entry) and, when it arrives, the late test. Every late test
+  therefore finds room, and ``shd_late_ready`` never waits on the ordering
+  check. A slot stays open until its late test has written back.
+- A depth read names an open slot. It sets a pending flag and sample in that
+  slot, so ``shd_zread_ready`` never drops outside reset. The read is served
+  once every older overlapping entry has written back, and it sees the stored
+  values before that slot's own late test, which waits for it.
+- The state entry and the front face are copied when a quad is accepted. A later
+  table write or a control reset never changes an accepted quad.
+- In-flight entries are the queued early tests, the open late slots and the
+  issued quads (at most three at 16 lanes). An age matrix orders them.
+- One candidate is checked each cycle. Even check cycles belong to the early
+  head, odd ones to the late slots and pending reads in round-robin order. The
+  candidate's buffer, position and pixel mask are compared with every older
+  entry that has not written back, the matches are OR-reduced, and the result
+  gates issue. The candidate and the entry table are registered, and the check
+  drives only valid bits, so it fits in one cycle.
+- Two entries overlap when they share buffer, position and at least one pixel.
+  A pixel counts when any of its samples is covered, and a position whose clear
+  flag is set counts as all four pixels.
+- The oldest entry that has not written back is never blocked, so some candidate
+  always makes progress. There is no bypass. A quad that overlaps an older open
+  entry waits until that entry has written back.
+- An entry issued in cycle *n* writes back at edge *n+4*, and counts as written
+  back for any candidate whose read edge is later.
+
+Early tests do not depend on shader latency at all. Late-tested quads are limited
+to eight per shader round trip, which we accept because the rasterizer sends only
+quads that need a late test (shader depth write, discard, or a depth read) that
+way.
+
+Pipeline
+========
+
+Edges are counted from the edge that captures a transfer into the input register
+(edge 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Stage at 16 lanes
+   * - 0
+     - Quad in the input register
+   * - 1
+     - Ordering check done, issue register loaded (one more edge when the next
+       edge is a write edge)
+   * - 2
+     - Address at every bank of the buffer, SRAM read (even edge)
+   * - 3
+     - Read data (about 240 ps after the edge, derated) through the A/B and
+       clear muxes into the lane register
+   * - 4
+     - Depth compare and stencil test done, result register
+   * - 5
+     - Write-back at the banks (odd edge), entry written back, pass mask in the
+       ``rast_pass_*`` or ``shd_pass_*`` output register
+
+The early pass mask is at the port at edge 5 or 6, against a limit of 8. With
+``LANES = 8`` the second slot adds two edges (7 or 8). A depth read follows the
+same path to edge 4 and is at ``shd_zret_*`` at edge 5 or 6, against a limit of 7.
+A depth read uses the read slot of four banks, so the quad issue skips that slot.
+
+Throughput is one 4x quad every two cycles (32/``LANES`` cycles) with no
+same-pixel hazard. At 1.05 GHz that is 16 samples per 1.904 ns, or 8.4 Gsamples/s,
+the core's fill-rate target. The interface specification gives the figures that
+the testbench checks, and how the workload run measures them.
+
+Tile operations
+===============
+
+A tile prepare names the next tile, whether its depth is loaded from L2 or
+cleared, and targets the buffer that is not being rendered. The engine starts on
+it as soon as that buffer's previous tile has been resolved, flushed or
+discarded, while the current tile renders. It copies the pass configuration
+(sample count, format, end operation, resolve select, clear value and base
+addresses) for that buffer when it starts, and uses the copy for the tile's whole
+life, including its tile end.
+
+- Load sets the flags of the buffer clear, reads 64 bursts of 16 beats and writes
+  one quad (four beats, 512 bits) into all eight banks at a time, in the write
+  slots of the idle buffer. The summary of the buffer starts empty and takes
+  every loaded quad.
+- Clear sets all 256 flags of the buffer and sets the summary to the clear depth.
+  It takes a few cycles and no L2 traffic.
+
+A tile end swaps the render buffer. Quads after it go to the other buffer and
+issue once its load or clear is done. The ended buffer goes to the engine once
+every entry of it has written back, late slots included.
+
+- Resolve writes one beat per quad, with the depth of sample 0, or the minimum
+  or maximum over the buffer's valid samples, and the stencil of sample 0.
+- Flush writes all four slots of every pixel (1,024 beats).
+- Discard writes nothing, and the buffer is free at once.
+
+After reset no buffer holds a tile and the render buffer is 0. The stream
+therefore starts with a prepare (tile 0, into buffer 1) and an end (swap to
+buffer 1), and the end of buffer 0 writes nothing. There is at most one prepare
+per tile end.
+
+The L2 side is bound by one beat per cycle on each AXI4 channel. Load and flush
+move all four slots whatever the sample count, so a tile whose depth is both
+flushed and loaded moves 2,048 beats through its buffer, at least 2,048 cycles,
+against 512 cycles to render 256 quads. Such passes run at the L2
+rate, and the prepare lets us hide the load behind rendering rather than add it
+after the tile end.
+
+The layout of tiles in L2 is given in the interface specification, section L2.
+A depth tile takes 16 KiB (256 quads of 64 bytes, 64 bursts) and a resolved tile
+4 KiB (256 beats, 16 bursts), each at its base plus the tile index times its size.
+
+Depth summary
+=============
+
+The summary holds near and far per 8x8-pixel region (16 regions per tile) for
+both buffers, at 16 bits. Near is the depth's bits 23:8 rounded down and far is
+rounded up, saturating at 0xFFFF. Every write-back and every loaded quad can only
+lower near or raise far, so near is never above, and far never below, any stored
+depth of its region. Like any coarse summary it is conservative but not tight
+(*GPU Rendering Architecture: Past Present Future*, section 2.2.4). The
+rasterizer looks up the render buffer, and the lookup is registered.
+
+Clocks and resets
+=================
+
+``clk`` runs at 1.05 GHz (0.952 ns). ``ctrl_clk`` runs at 525 MHz, divided by two
+from the core clock outside the block, with its rising edges aligned to ``clk``.
+The two are synchronous with a fixed phase, so paths between them are timed as
+ordinary paths and there is no synchronizer between them. The control domain
+holds the AXI4-Lite slave and the registers. The core domain copies a state
+entry when it accepts a quad and the pass configuration when the engine starts a
+prepare. Status flags into the control domain are held for at least two core
+cycles, so every ``ctrl_clk`` edge sees them.
+
+Each reset port feeds a two-flop synchronizer in its own domain. Every flop
+resets synchronously, because the ASAP7 scan flops have no asynchronous reset.
+The synchronized reset is ORed into every clock-gate enable, and valid bits and
+state machines that drive control outputs are on ungated clocks, so every flop
+takes its reset value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Reset
+     - What it does
+     - What it keeps
+   * - Core alone (``rst_n``)
+     - Clears the early queue, late slots, lanes, tile engine, summary, phase,
+       pass-through stages and buffer states (no buffer holds a tile, render
+       buffer 0). ``l2_port`` stays out of it and drains. It finishes an open
+       write burst with WSTRB 0, takes and drops the remaining R beats and B
+       responses, and holds new AR and AW until its counts are zero.
+     - Every register, and the SRAM contents (which no longer belong to a tile)
+   * - Control alone (``ctrl_rst_n``)
+     - Returns every register to its reset value. The core holds
+       ``rast_quad_ready`` and ``shd_late_ready`` low until it ends.
+     - Accepted quads (their copied state), the copied pass configuration of
+       every prepared buffer, and all tile engine work
+   * - Both
+     - Resets everything, ``l2_port`` included
+     -
+
+While a domain is in reset no port of that domain accepts a transfer. The exact
+ready and valid behaviour around each reset is in the interface specification.
+``rst_n`` is also the reset of the rasterizer and of the shader core side of the
+ports, so late tags and open slots never go out of step with them.
+
+Scan and clock gating
+=====================
+
+Every flop becomes an ``SDFH*`` scan flop, in 16 chains. Each chain is clocked by
+one clock, so no lockup latch is needed, and chain lengths within a domain differ
+by at most 10%. At about 14,500 flops a chain holds about 900, so one load at the
+100 MHz shift clock takes about 9 us.
+
+``scan_en`` drives the test enable of every clock gate and forces every
+``tile_ram`` chip enable off, so shifting never disturbs the arrays. In ``func``
+it is held at 0 by case analysis. In ``shift`` both clock ports carry 100 MHz and
+``scan_en`` is a timed input.
+
+Clock gates sit on the pass-through data stages (by valid), the lane data
+pipelines (by slot valid), the bank registers, the tile engine data path, the
+summary and the late slot data.
+
+Model checking
+==============
+
+The ordering protocol is the block's main hazard, so it is model-checked in
+Murphi at the smallest size at which requests collide. ``make model`` runs both
+models outside CI.
+
+- ``model/ordering_messages.m`` models the messages between rasterizer, shader
+  core and unit (reservation, late test, depth read, pass mask, depth return,
+  tile end). A message that a state does not expect is an error. It checks
+  order per pixel, the data a depth read returns, and deadlock.
+- ``model/intake_pipeline.m`` models the intake cycle by cycle: early queue,
+  late slots, age matrix, the one-cycle check with its even/odd candidate rule,
+  issue and the write-back four edges later, with only the stalls of this
+  specification and no bypass. It checks that the oldest entry progresses and
+  that no candidate issues over an older open overlapping entry.
+
+Both leave out the L2 side and the engine beyond a buffer's ready flag, and carry
+depth and stencil only as far as order needs. Their results, and each
+counterexample, which becomes a bench case, are recorded in ``runs/``.
+
+Floorplan
+=========
+
+Area
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area
+   * - One macro, 16.72 x 42.0 um
+     - 702 um2
+   * - 16 macros
+     - 11,236 um2
+   * - Standard cells with scan, 50,000 at about 0.16 um2 (estimate)
+     - 8,000 um2
+   * - Sum
+     - 19,236 um2
+   * - Core at 52% starting utilization
+     - 36,990 um2
+   * - At 1.6:1, 243 x 152 um
+     - 36,936 um2 (52.1%)
+
+The outline is a 1.6:1 rectangle with the long sides north and south, snapped to
+the 0.27 um row and 0.054 um site. It is fixed at RTL freeze from the synthesized
+area.
+
+::
+
+               north: clk, ctrl_clk, resets, l2_*, ctl_*, tex_in_*
+     +------------------------------------------------------------+
+     | north band: tile_engine, l2_port, control_regs, stage 1    |  16 um
+     |   [A0][ch][A1]  [A2][ch][A3]  [A4][ch][A5]  [A6][ch][A7]   |  42 um  buffer 0
+   W | summary    intake: early | check | late slots   depth read | E 44 um
+     |   lanes 2b, 2b+1 under bank b                              |
+     |   [B0][ch][B1]  [B2][ch][B3]  [B4][ch][B5]  [B6][ch][B7]   |  42 um  buffer 1
+     | south band: pass-through stage 2                           |   8 um
+     +------------------------------------------------------------+
+               south: tex_out_*, scan_*
+
+Bands
+-----
+
+The bands are north 16 um, macro row 42 um, lane band 44 um, macro row 42 um and
+south 8 um, which adds up to the 152 um height. Across, the west and east columns
+are 20 um each and each macro pair takes 16.72 + 12 + 16.72 = 45.44 um, so the
+four pairs leave about 7 um between neighbouring pairs (243 - 40 - 181.8 = 21.2
+um).
+
+The lane band carries most of the logic, about 29k cells or 4,640 um2 (intake
+9k, lanes 16k, summary 3k and depth read 1k). Our first plan gave it 30 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Lane band
+     - 30 um (first plan)
+     - 44 um
+   * - Area (243 um wide)
+     - 7,290 um2
+     - 10,692 um2
+   * - Average density of 4,640 um2
+     - 64%
+     - 43%
+   * - Centre 72 um (intake plus four lanes)
+     - about 97%
+     - about 45%, with the early queue west and the late slots east
+   * - M4 tracks (48 nm) plus M6 tracks (64 nm)
+     - 625 + 469 = 1,094
+     - 917 + 688 = 1,605
+   * - Usable at about 75%
+     - 820
+     - 1,200
+   * - East-west wires across a cut east of the intake
+     - 770 (94%)
+     - 770 (64%)
+
+The widest east-west buses also use M6 over the macro rows, where M4 is blocked
+by the macros but M6 is free (656 tracks per 42 um row). The other bands stay
+light: the north band holds about 10.5k cells in 3,888 um2 (43%), and the south
+band the 513 flops of stage 2 in 1,944 um2. These densities are estimates until
+the first placed run.
+
+Macro columns
+-------------
+
+Bank ``b`` of both buffers sits in column ``b``, above and below its lane pair.
+``fakeram_256x64`` has every signal pin on one long edge, on M4, so the macros of a
+pair face each other across a shared pin channel of 12 um, one of them mirrored.
+The channel holds the pair's bank registers. The macros obstruct M1 to M4, so
+channel rows are short and the stock tap step leaves them without taps. The
+floorplan script places a tap in every channel row, and ``signoff run --early``
+checks the 30 um tap rule.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 15 25
+
+   * - Side
+     - Ports
+     - Pins
+     - Edge used at two-track pitch
+   * - West
+     - ``rast_*``
+     - about 490
+     - 27 um of the lane band
+   * - East
+     - ``shd_*``
+     - about 565
+     - 31 um of the lane band
+   * - North
+     - ``clk``, ``ctrl_clk``, resets, ``l2_*``, ``ctl_*``, ``tex_in_*``
+     - about 1,000
+     - 55 um
+   * - South
+     - ``tex_out_*``, ``scan_*``
+     - about 550
+     - 30 um
+
+At two-track pitch a horizontal edge takes 10.4 pins per um on M4 and 7.8 on M6,
+18.2 in all, and a vertical edge the same on M5 and M7. West and east pins
+therefore fit within the lane band's 44 um, beside the intake and the late slots.
+
+The pass-through pins stand at the same x north and south. The 513 wires run
+straight over the macro columns on M5 and M7, which the macros leave free. Stage
+1 is placed in the north band and stage 2 in the south band, so the bus crosses
+the block as one register-to-register path of about 140 um. The 816 state table
+wires from the control registers to the intake cross the buffer 0 row the same
+way.
+
+Power grid
+----------
+
+- M1 and M2 rails along the rows.
+- Sparse M5 and M6 straps. The M5 straps also cross the macros' M4 supply pins.
+- A mesh on M8 and M9 that carries only power. The block's supply pins are on
+  M9.
+- No straps on M7, which is left to the pass-through and the state table wires.
+- Signals route on M2 to M7.
+
+The static IR drop limit is 3% per rail, with each SRAM counted at 4 mW. At the
+typical 0.7 V that is 21 mV. The 16 macros alone draw 64 mW, about 91 mA, in the
+two macro rows, which is why the M5 straps land on the macro supply pins. The
+logic's share comes from the workload run's activity.
+
+Clocking
+--------
+
+``clk`` enters at the north centre and is built as one tree. The 16 SRAM clock
+pins are tapped about 50 ps ahead of the bank registers that drive them, so the
+macros' 50 ps hold is met by skew rather than by delay cells, and the read path
+gains the same 50 ps. ``ctrl_clk`` is a small tree in the north band, balanced to
+``clk`` within 20 ps. Port registers are kept within 30 ps of the mean insertion
+delay.
+
+Timing budgets
+==============
+
+The slow corner is SS, 0.63 V, 100 C. Sign-off applies 5% OCV, early and late,
+to cells and nets, and 10% to the SRAMs, which have a typical view only. Every
+SRAM figure below is therefore an estimate. We take 40 ps for the setup of a scan
+flop and 80 ps for its clock-to-output at SS.
+
+Register to register on ``clk`` leaves 952 - 30 (uncertainty) - 40 (setup) =
+882 ps at the late derate, 840 ps at nominal delay, of which the launching flop
+takes about 80 ps. That leaves about 760 ps of logic and wire. A path between
+``ctrl_clk`` and ``clk`` has one ``clk`` period (a ``ctrl_clk`` launch is captured
+at the next ``clk`` edge, and the reverse), less up to 20 ps of tree balance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 16 24 24
+
+   * - Interface
+     - Clock
+     - Port delay
+     - Input to first register
+     - Last register to output
+   * - Rasterizer
+     - ``clk``
+     - 380 ps
+     - 952 - 380 - 30 - 40 = 502 ps
+     - 952 - 380 - 30 - 80 = 462 ps
+   * - Shader core
+     - ``clk``
+     - 430 ps
+     - 452 ps
+     - 412 ps
+   * - L2
+     - ``clk``
+     - 520 ps
+     - 362 ps
+     - 322 ps
+   * - Pass-through
+     - ``clk``
+     - 475 ps
+     - 407 ps
+     - 367 ps
+   * - Control
+     - ``ctrl_clk``
+     - 950 ps
+     - 1,904 - 950 - 30 - 40 = 884 ps
+     - 844 ps
+   * - Scan
+     - shift
+     - 40% of 10 ns
+     - about 5.9 ns
+     - about 5.9 ns
+
+These budgets count from the mean clock arrival. A port register up to 30 ps from
+the mean spends up to 30 ps of them, so the tightest case, an L2 output, has
+about 290 ps for its buffer and at most 30 um of wire to a north pin. Minimum port
+delays are 0, so input hold is met by the pin buffer and wire.
+
+SRAM read path
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Period
+     - 952
+   * - SRAM clock pin ahead of the lane register
+     - +50
+   * - Clock-to-output, 218 typical plus 10% derate
+     - -240
+   * - Setup uncertainty
+     - -30
+   * - Lane register setup
+     - -40
+   * - Late derate on the unshared clock paths (5% of about 150 ps each side)
+     - -15
+   * - Left for the A/B mux, the clear mux and wire, at the late derate
+     - 677
+   * - At nominal delay
+     - 645
+
+We plan for 560 ps of two muxes and up to 60 um of wire (the macro height plus the
+way into the lane band), which keeps about 85 ps against the typical-only model.
+The write side has ample room, since a bank register in the channel has 952 - 50 (early
+SRAM clock) - 50 (SRAM setup) - 30 = 822 ps. SRAM hold needs only
+``50 + 5 - 50 = 5`` ps of clock-to-output and wire, 10 ps at the B0 hold
+uncertainty. All of these are estimates.
+
+B0 ECO
+======
+
+After A0 is signed off, a timing ECO script on the routed A0 database meets a
+hold uncertainty of 10 ps and a 100 ps data transition, with the clock tree,
+macro placement and logic frozen, at most 2% of instances touched and no flop
+moved. Setup at SS must still hold, the result is proved equivalent to the base
+netlist, and it is signed off as ``junedar_zs_b0``. Hold buffers may take at most
+10% of cell area after the ECO.
+
+The 2% is about 1,040 instances of about 52,000 (cells, taps and macros). At SS
+an x1 driver reaches 100 ps at about 6 fF of load and 140 ps at about 9 fF. A0
+repaired only to its own 140 ps limit would keep every such net between 6 and 9
+fF, and each of them fails in B0. If one flop in fourteen drives such a net, that
+is 14,500 / 14 = 1,036 resizes, the whole budget before a single hold fix.
+Therefore:
+
+- A0's repair targets about 100 ps on data nets, while A0 is still signed off
+  at 140 ps.
+- A0's hold repair carries a margin up to the B0 hold uncertainty, and the
+  floorplan leaves room in the rows for B0's hold buffers.
+- Before A0 is closed, its database is timed against the B0 limits and the
+  touches the ECO would need are counted and recorded in ``runs/``.
+
+Verification and sign-off
+=========================
+
+- This specification, the reference model and the testbench come before the RTL.
+  The testbench is self-checking against the model and is written from the
+  interface specification by an engineer other than the RTL's author.
+- Its workload run sustains quads with no same-pixel hazard, prints ``FIGURE
+  quads``, ``FIGURE quad_cycles`` and ``FIGURE lanes``, and gives the activity
+  for power. The latency run prints ``FIGURE pass_latency_cycles`` and ``FIGURE
+  zread_latency_cycles``.
+- Sign-off is ``signoff run signoff/junedar_zs.toml``. Our own scripts check
+  utilization, skew and insertion delay, the SLVT share (at most 25% of cells),
+  hold-buffer area, clock-net transition (100 ps at every corner), scan shift
+  through every chain, the four-state reset simulation and the floorplan rules.
