@@ -106,4 +106,20 @@ package junedar_zs_pkg;
     logic [QUAD_SAMPLES*DEPTH_BITS-1:0]   depth;
   } issue_t;
 
+  // LANE CONTROL, FROM THE TILE STORE TO EVERY TEST LANE
+  // D16 is folded in at issue: the depth is truncated and the stencil test is off.
+  typedef struct packed {
+    logic       depth_test;
+    logic       depth_write;
+    logic [2:0] depth_func;
+    logic       stencil_test;
+    logic [2:0] stencil_func;
+    logic [7:0] stencil_ref;
+    logic [7:0] stencil_read_mask;
+    logic [7:0] stencil_write_mask;
+    logic [2:0] fail_op;          // face already selected
+    logic [2:0] depth_fail_op;
+    logic [2:0] pass_op;
+  } lane_control_t;
+
 endpackage
