@@ -9,9 +9,7 @@ module control_regs
   // AXI4-LITE SLAVE
   input  logic                         ctl_awvalid,
   output logic                         ctl_awready,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0]                  ctl_awaddr,       // bits 1:0 ignored
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                         ctl_wvalid,
   output logic                         ctl_wready,
   input  logic [31:0]                  ctl_wdata,
@@ -21,9 +19,7 @@ module control_regs
   output logic [1:0]                   ctl_bresp,
   input  logic                         ctl_arvalid,
   output logic                         ctl_arready,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0]                  ctl_araddr,       // bits 1:0 ignored
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic                         ctl_rvalid,
   input  logic                         ctl_rready,
   output logic [31:0]                  ctl_rdata,

@@ -6,10 +6,8 @@ module control_word #(
   input  logic        rst,
   input  logic        scan_en,
   input  logic        write,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]  strobe,       // bytes without fields ignore theirs
   input  logic [31:0] write_data,   // already 0 while rst is asserted
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic [31:0] value
 );
 
