@@ -4,6 +4,7 @@ module control_regs
 (
   input  logic                         ctrl_clk,
   input  logic                         ctrl_rst,
+  input  logic                         ctrl_ready_hold,  // from one edge before ctrl_rst to one edge after
   input  logic                         scan_en,
 
   // AXI4-LITE SLAVE
@@ -85,15 +86,11 @@ module control_regs
     if (ctrl_rst) begin
       aw_full <= 1'b0;
       w_full <= 1'b0;
-      ctl_awready <= 1'b0;
-      ctl_wready <= 1'b0;
       ctl_bvalid <= 1'b0;
       ctl_bresp <= RESP_OKAY;
     end else begin
       aw_full <= aw_full_next;
       w_full <= w_full_next;
-      ctl_awready <= ~aw_full_next;
-      ctl_wready <= ~w_full_next;
       ctl_bvalid <= write_fire | (ctl_bvalid & ~ctl_bready);
       if (write_fire)
         ctl_bresp <= write_mapped ? RESP_OKAY : RESP_SLVERR;
@@ -290,12 +287,10 @@ module control_regs
   always_ff @(posedge ctrl_clk) begin
     if (ctrl_rst) begin
       ar_full <= 1'b0;
-      ctl_arready <= 1'b0;
       ctl_rvalid <= 1'b0;
       ctl_rresp <= RESP_OKAY;
     end else begin
       ar_full <= ar_accept;
-      ctl_arready <= ~ar_accept & ~ar_full & ~read_next;
       ctl_rvalid <= ar_full | read_next;
       if (ar_full)
         ctl_rresp <= read_mapped ? RESP_OKAY : RESP_SLVERR;
@@ -345,6 +340,20 @@ module control_regs
       ctl_rdata <= 32'd0;
     else
       ctl_rdata <= read_value;
+  end
+
+  // The readies follow their own hold, which covers the edge before and after the reset, so that no
+  // transfer is taken while the registers are in reset.
+  always_ff @(posedge ctrl_clk) begin
+    if (ctrl_ready_hold) begin
+      ctl_awready <= 1'b0;
+      ctl_wready <= 1'b0;
+      ctl_arready <= 1'b0;
+    end else begin
+      ctl_awready <= ~aw_full_next;
+      ctl_wready <= ~w_full_next;
+      ctl_arready <= ~ar_accept & ~ar_full & ~read_next;
+    end
   end
 
 endmodule

@@ -99,20 +99,38 @@ module junedar_zs
   assign scan_out = '0;
 
   // RESET SYNCHRONIZERS
+  logic core_reset_sync;
+  logic ctrl_reset_sync;
   logic rst;
   logic ctrl_rst;
+  logic ready_hold;
+  logic ctrl_ready_hold;
 
   sync_cell u_core_reset (
     .clk (clk),
     .d   (~rst_n),
-    .q   (rst)
+    .q   (core_reset_sync)
   );
 
   sync_cell u_control_reset (
     .clk (ctrl_clk),
     .d   (~ctrl_rst_n),
-    .q   (ctrl_rst)
+    .q   (ctrl_reset_sync)
   );
+
+  // The logic enters and leaves reset one edge after the synchronizer, while the port readies
+  // follow the synchronizer at once and rise only after the logic has left reset. No port then
+  // takes a transfer while the logic behind it is in reset.
+  always_ff @(posedge clk) begin
+    rst <= core_reset_sync;
+  end
+
+  always_ff @(posedge ctrl_clk) begin
+    ctrl_rst <= ctrl_reset_sync;
+  end
+
+  assign ready_hold = core_reset_sync | rst;
+  assign ctrl_ready_hold = ctrl_reset_sync | ctrl_rst;
 
   // INTERNAL NETS
   logic [STATES*STATE_BITS-1:0]      state_table;
@@ -203,7 +221,8 @@ module junedar_zs
   quad_intake u_quad_intake (
     .clk                (clk),
     .rst                (rst),
-    .ctrl_rst           (ctrl_rst),
+    .ready_hold         (ready_hold),
+    .ctrl_ready_hold    (ctrl_ready_hold),
     .scan_en            (scan_en),
     .rast_quad_valid    (rast_quad_valid),
     .rast_quad_ready    (rast_quad_ready),
@@ -454,6 +473,7 @@ module junedar_zs
   control_regs u_control_regs (
     .ctrl_clk       (ctrl_clk),
     .ctrl_rst       (ctrl_rst),
+    .ctrl_ready_hold (ctrl_ready_hold),
     .scan_en        (scan_en),
     .ctl_awvalid    (ctl_awvalid),
     .ctl_awready    (ctl_awready),

@@ -4,7 +4,8 @@ module quad_intake
 (
   input  logic                                clk,
   input  logic                                rst,
-  input  logic                                ctrl_rst,
+  input  logic                                ready_hold,      // core reset, from one edge before rst to one edge after
+  input  logic                                ctrl_ready_hold, // control reset, alike
   input  logic                                scan_en,
 
   // RASTERIZER
@@ -186,11 +187,11 @@ module quad_intake
 
   // Every late test and depth read has room in its slot, so these ports wait only on reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (ready_hold) begin
       shd_late_ready <= 1'b0;
       shd_zread_ready <= 1'b0;
     end else begin
-      shd_late_ready <= ~ctrl_rst;
+      shd_late_ready <= ~ctrl_ready_hold;
       shd_zread_ready <= 1'b1;
     end
   end
@@ -661,13 +662,17 @@ module quad_intake
   assign end_room = (ends_next != 2'd3) & ~((ends_next == 2'd2) & rast_quad_ready);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       late_tag <= '0;
-      rast_quad_ready <= 1'b0;
-    end else begin
+    else
       late_tag <= late_tag_next;
-      rast_quad_ready <= ~ctrl_rst & early_room & tag_free & end_room & ~prep_valid_next;
-    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ready_hold)
+      rast_quad_ready <= 1'b0;
+    else
+      rast_quad_ready <= ~ctrl_ready_hold & early_room & tag_free & end_room & ~prep_valid_next;
   end
 
   // IDLE STATUS
