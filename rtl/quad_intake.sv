@@ -311,6 +311,25 @@ module quad_intake
     end
   end
 
+  // CLEAR FLAG TRACKING
+  // Every entry keeps a copy of the clear flag of its quad, so the check never
+  // waits on the flag lookup. The lookup names the quad in the input register,
+  // and the copy is taken when that quad is accepted. A buffer that is not ready
+  // yet may still hold the flags of its last tile, so the copy is then taken as
+  // set. A flag is only cleared while its buffer renders, by the write-back of a
+  // test to its quad, which clears every copy of that quad at the same edge.
+  logic                      rast_flag;
+  logic                      writeback_valid;
+  logic [1:0]                writeback_epoch;
+  logic [QUAD_ADDR_BITS-1:0] writeback_addr;
+
+  function automatic logic written_back(input logic [1:0] entry_epoch, input logic [QUAD_ADDR_BITS-1:0] entry_addr);
+    return writeback_valid & (writeback_epoch == entry_epoch) & (writeback_addr == entry_addr);
+  endfunction
+
+  assign flag_query_buffer = epoch[0];
+  assign flag_query_addr = rast_addr;
+
   // EARLY QUEUE
   // Two entries in a ring. An early test is written at the tail in any case and
   // becomes valid there unless it issued straight from the input register.
@@ -325,6 +344,7 @@ module quad_intake
   logic [EARLY_ENTRIES-1:0][1:0]                early_epoch;
   logic [EARLY_ENTRIES-1:0][QUAD_ADDR_BITS-1:0] early_addr;
   logic [EARLY_ENTRIES-1:0][3:0]                early_pixels;
+  logic [EARLY_ENTRIES-1:0]                     early_flag;
   logic [EARLY_ENTRIES-1:0][QUAD_SAMPLES-1:0]   early_coverage;
   logic [EARLY_ENTRIES-1:0]                     early_front;
   state_entry_t [EARLY_ENTRIES-1:0]             early_state;
@@ -345,12 +365,16 @@ module quad_intake
         early_epoch[i] <= 2'd0;
         early_addr[i] <= '0;
         early_pixels[i] <= 4'd0;
+        early_flag[i] <= 1'b1;
       end else begin
         early_valid[i] <= early_valid_next[i];
         if (early_write[i]) begin
           early_epoch[i] <= epoch;
           early_addr[i] <= rast_addr;
           early_pixels[i] <= rast_pixels;
+          early_flag[i] <= rast_flag;
+        end else if (written_back(early_epoch[i], early_addr[i])) begin
+          early_flag[i] <= 1'b0;
         end
       end
     end
@@ -405,6 +429,7 @@ module quad_intake
   logic [LATE_SLOTS-1:0][1:0]                slot_epoch;
   logic [LATE_SLOTS-1:0][QUAD_ADDR_BITS-1:0] slot_addr;
   logic [LATE_SLOTS-1:0][3:0]                slot_pixels;
+  logic [LATE_SLOTS-1:0]                     slot_flag;
   logic [LATE_SLOTS-1:0][QUAD_SAMPLES-1:0]   slot_reserved;    // reservation coverage
   logic [LATE_SLOTS-1:0]                     slot_front;
   state_entry_t [LATE_SLOTS-1:0]             slot_state;
@@ -434,6 +459,7 @@ module quad_intake
         slot_epoch[s] <= 2'd0;
         slot_addr[s] <= '0;
         slot_pixels[s] <= 4'd0;
+        slot_flag[s] <= 1'b1;
       end else begin
         slot_open[s] <= slot_open_next[s];
         slot_arrived[s] <= test_write | (slot_arrived[s] & ~slot_close[s]);
@@ -446,6 +472,9 @@ module quad_intake
           slot_epoch[s] <= epoch;
           slot_addr[s] <= rast_addr;
           slot_pixels[s] <= rast_pixels;
+          slot_flag[s] <= rast_flag;
+        end else if (written_back(slot_epoch[s], slot_addr[s])) begin
+          slot_flag[s] <= 1'b0;
         end
       end
     end
@@ -615,6 +644,19 @@ module quad_intake
     end
   end
 
+  // The last stage is written back at the following edge.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      writeback_valid <= 1'b0;
+      writeback_epoch <= 2'd0;
+      writeback_addr <= '0;
+    end else begin
+      writeback_valid <= stage_valid[WRITEBACK_STAGES-1];
+      writeback_epoch <= stage_epoch[WRITEBACK_STAGES-1];
+      writeback_addr <= stage_addr[WRITEBACK_STAGES-1];
+    end
+  end
+
   for (genvar s = 0; s < LATE_SLOTS; s++) begin : slot_event
     assign slot_close[s] = stage_valid[WRITEBACK_STAGES-1] & stage_late[WRITEBACK_STAGES-1]
                            & (stage_tag[WRITEBACK_STAGES-1] == TAG_BITS'(s));
@@ -689,18 +731,25 @@ module quad_intake
   // A quad may issue once its buffer is ready for its own tile: the tile before
   // it in the same buffer must have been handed to the engine, or the ready
   // still belongs to that tile. Both are taken a cycle late, so that the clear
-  // flags of a freshly cleared buffer are already visible to the check.
+  // flags of a freshly cleared buffer are already visible to the flag lookup.
   logic [3:0] epoch_ready;
+  logic [3:0] epoch_ready_next;
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      epoch_ready_next[e] = buffer_ready[e % 2] & ((2'(e) - end_epoch) < 2'd2);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       epoch_ready <= 4'd0;
     end else begin
-      for (int e = 0; e < 4; e++) begin
-        epoch_ready[e] <= buffer_ready[e % 2] & ((2'(e) - end_epoch) < 2'd2);
-      end
+      epoch_ready <= epoch_ready_next;
     end
   end
+
+  assign rast_flag = (flag_query_set | ~epoch_ready[epoch]) & ~written_back(epoch, rast_addr);
 
   // AGE MATRIX
   logic [ENTRIES-1:0]              entry_valid;
@@ -868,28 +917,6 @@ module quad_intake
     end
   end
 
-  // CLEAR FLAG QUERY
-  // The query names a registered candidate of the next cycle, so that the answer
-  // comes back within the check cycle. An early test checked straight from the
-  // input register has no answer and counts as covering all four pixels.
-  logic query_late;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      query_late <= 1'b0;
-      flag_query_buffer <= 1'b0;
-      flag_query_addr <= '0;
-    end else if (slot_cycle & early_next_valid) begin
-      query_late <= 1'b0;
-      flag_query_buffer <= early_next_epoch[0];
-      flag_query_addr <= early_next_addr;
-    end else begin
-      query_late <= 1'b1;
-      flag_query_buffer <= select_epoch[0];
-      flag_query_addr <= select_addr;
-    end
-  end
-
   // CHECK TABLE
   // Queued and open entries, and the issued tests that have not written back.
   logic [CHECK_ENTRIES-1:0]                     table_buffer;
@@ -947,7 +974,9 @@ module quad_intake
     .pixel_match      (early_pixel_match)
   );
 
-  assign early_blocked = early_pixel_match | ((early_use_input | query_late | flag_query_set) & early_position_match);
+  // An early test checked straight from the input register has no flag copy yet,
+  // so it counts as flagged.
+  assign early_blocked = early_pixel_match | ((early_use_input | early_flag[early_head]) & early_position_match);
 
   // LATE CHECK
   logic                     late_check_flag;
@@ -975,7 +1004,7 @@ module quad_intake
     .pixel_match      (late_pixel_match)
   );
 
-  assign late_check_flag = ~query_late | flag_query_set;
+  assign late_check_flag = slot_flag[late_candidate_slot];
   assign late_blocked = late_pixel_match | (late_check_flag & late_position_match);
 
   // The candidate was chosen a cycle ago, so it is dropped if it has issued since.
@@ -1011,19 +1040,54 @@ module quad_intake
     end
   end
 
+  // ISSUE SOURCE
+  // The wide issue fields are selected by registers only, set in the cycle
+  // before the issue decision, so that no check result steers them. The late
+  // source is the late pass register when it will be valid, else the next late
+  // candidate.
+  logic late_pick;       // a waiting late result takes the slot
+  logic queued_ready;    // the early head is queued and its buffer is ready
+  logic input_ready;     // the queue is empty and the input buffer is ready
+  logic early_known;     // the early head passed its last check
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      late_source_zread <= 1'b0;
+      late_source_slot <= '0;
+      late_pick <= 1'b0;
+      queued_ready <= 1'b0;
+      input_ready <= 1'b0;
+    end else begin
+      if (slot_cycle & late_candidate_pass) begin
+        late_source_zread <= late_candidate_zread;
+        late_source_slot <= late_candidate_slot;
+      end else begin
+        late_source_zread <= select_zread;
+        late_source_slot <= select_slot;
+      end
+      late_pick <= ~early_known | ~early_valid[early_head] | older[early_head][EARLY_ENTRIES + int'(late_candidate_slot)];
+      queued_ready <= early_next_valid & epoch_ready_next[early_next_epoch];
+      input_ready <= ~early_next_valid & epoch_ready_next[epoch_next];
+    end
+  end
+
   // ISSUE
   // The late result of the last cycle and the early check of this cycle meet
   // here. When both passed, the older entry issues and the other is checked
   // again later, so that neither a late nor an early stream can take every slot.
   // A late candidate checked in this cycle issues only when there is no early
   // candidate at all.
+  // The slot goes to the early head over a younger late result only once the
+  // head has passed a check, because the check of this cycle does not steer the
+  // payload. A head that has passed keeps passing, as it only loses blockers, so
+  // it waits at most one slot for this. A flag copy taken before its buffer was
+  // ready can fail it once more, which costs a slot but never the order.
   logic                slot_free;
   logic                early_live;
   logic                early_pass;
   logic                late_squash;
   logic                late_pass_go;
   logic                late_go;
-  logic                late_first;
   logic                choose_late;
 
   if (QUAD_SLOTS > 1) begin : slot_skip
@@ -1048,13 +1112,18 @@ module quad_intake
   assign early_pass = ~slot_cycle & slot_free & early_live & ~early_blocked;
   assign late_squash = ~late_pass_zread & (slot_zread[late_pass_slot] | (zread_take & (zread_tag_q == late_pass_slot)));
   assign late_pass_go = late_pass_valid & ~late_squash;
-  assign late_first = early_use_input | older[early_head][EARLY_ENTRIES + int'(late_pass_slot)];
-  assign choose_late = late_pass_go ? (late_first | ~early_pass) : ~early_live;
-  assign late_source_zread = late_pass_valid ? late_pass_zread : late_candidate_zread;
-  assign late_source_slot = late_pass_valid ? late_pass_slot : late_candidate_slot;
+  assign choose_late = late_pass_valid ? late_pick : ~(queued_ready | (take_early & input_ready));
   assign late_go = ~slot_cycle & slot_free & (late_pass_valid ? late_pass_go : late_candidate_pass);
   assign issue_from_input = early_pass & ~choose_late & early_use_input;
   assign issue_from_queue = early_pass & ~choose_late & ~early_use_input;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      early_known <= 1'b0;
+    end else if (~slot_cycle & slot_free) begin
+      early_known <= early_pass & choose_late;
+    end
+  end
 
   always_comb begin
     if (choose_late) begin
