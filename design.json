@@ -45,7 +45,36 @@
       "sync": true
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "junedar_zs_tb",
+    "files": [
+      "sim/fakeram_256x64.v",
+      "model/zs_reference_pkg.sv",
+      "tb/zs_bench_pkg.sv",
+      "tb/zs_rasterizer_driver.sv",
+      "tb/zs_shader_model.sv",
+      "tb/zs_l2_memory.sv",
+      "tb/zs_control_master.sv",
+      "tb/zs_scoreboard.sv",
+      "tb/junedar_zs_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=ordering",
+      "+test=tiles",
+      "+test=axi",
+      "+test=resets",
+      "+test=registers",
+      "+test=passthrough",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/zs_reference_pkg.sv",
   "macros": [

@@ -1,0 +1,501 @@
+module zs_scoreboard
+  import junedar_zs_pkg::*;
+  import zs_reference_pkg::*;
+  import zs_bench_pkg::*;
+(
+  input logic         clk,
+  input logic         ctrl_clk,
+  input logic         rst_n,
+  input logic         ctrl_rst_n,
+  input logic         rast_quad_valid,
+  input logic         rast_quad_ready,
+  input logic [1:0]   rast_quad_kind,
+  input logic [2:0]   rast_quad_tag,
+  input logic [3:0]   rast_quad_x,
+  input logic [3:0]   rast_quad_y,
+  input logic [3:0]   rast_quad_state,
+  input logic         rast_quad_front,
+  input logic [15:0]  rast_quad_coverage,
+  input logic [383:0] rast_quad_depth,
+  input logic [11:0]  rast_quad_tile,
+  input logic         rast_quad_load,
+  input logic         rast_pass_valid,
+  input logic [15:0]  rast_pass_mask,
+  input logic         shd_late_valid,
+  input logic         shd_late_ready,
+  input logic [2:0]   shd_late_tag,
+  input logic [15:0]  shd_late_coverage,
+  input logic [383:0] shd_late_depth,
+  input logic         shd_pass_valid,
+  input logic [2:0]   shd_pass_tag,
+  input logic [15:0]  shd_pass_mask,
+  input logic         shd_zread_valid,
+  input logic         shd_zread_ready,
+  input logic [2:0]   shd_zread_tag,
+  input logic [1:0]   shd_zread_sample,
+  input logic         shd_zret_valid,
+  input logic [2:0]   shd_zret_tag,
+  input logic [127:0] shd_zret_data,
+  input logic         l2_awvalid,
+  input logic         l2_awready,
+  input logic [39:0]  l2_awaddr,
+  input logic         l2_wvalid,
+  input logic         l2_wready,
+  input logic [127:0] l2_wdata,
+  input logic [15:0]  l2_wstrb,
+  input logic         l2_wlast,
+  input logic         l2_bvalid,
+  input logic         l2_bready,
+  input logic [1:0]   l2_bresp,
+  input logic         l2_arvalid,
+  input logic         l2_arready,
+  input logic [39:0]  l2_araddr,
+  input logic         l2_rvalid,
+  input logic         l2_rready,
+  input logic [1:0]   l2_rresp,
+  input logic         ctl_awvalid,
+  input logic         ctl_awready,
+  input logic [11:0]  ctl_awaddr,
+  input logic         ctl_wvalid,
+  input logic         ctl_wready,
+  input logic [31:0]  ctl_wdata,
+  input logic [3:0]   ctl_wstrb,
+  input logic         ctl_bvalid,
+  input logic         ctl_bready,
+  input logic [1:0]   ctl_bresp,
+  input logic         ctl_arvalid,
+  input logic         ctl_arready,
+  input logic [11:0]  ctl_araddr,
+  input logic         ctl_rvalid,
+  input logic         ctl_rready,
+  input logic [31:0]  ctl_rdata,
+  input logic [1:0]   ctl_rresp,
+  input logic         tex_in_valid,
+  input logic [511:0] tex_in_data,
+  input logic         tex_out_valid,
+  input logic [511:0] tex_out_data
+);
+
+  // Cycles that the two-flop synchronizers and a port register take to carry a reset edge.
+  localparam int CORE_SETTLE    = 3;
+  localparam int CONTROL_SETTLE = 6;
+  localparam int REVERT_AFTER   = 4;
+
+  zs_reference  model;
+  int           errors;
+  longint       cycle;
+  int           core_low;
+  int           core_high;
+  int           core_last_low;
+  int           control_low;
+  int           control_high;
+  int           control_last_low;
+  int           control_edge_low;
+  int           control_edge_high;
+  int           control_edge_last_low;
+
+  // L2 WRITE MONITOR
+  logic [39:0]  write_addresses [$];
+  logic [127:0] write_data [$];
+  logic [15:0]  write_strobes [$];
+  int           write_beat;
+  logic [127:0] actual [logic [39:0]];
+  int           stale_reads [logic [39:0]];   // loads cut by a core reset, whose address may still go out
+  longint       zero_strobe_beats;
+
+  // CONTROL MONITOR
+  logic [11:0]  control_write_addr;
+  logic [31:0]  control_write_data;
+  logic [3:0]   control_write_strobe;
+  logic [11:0]  control_read_addr [$];
+  longint       register_writes;
+  longint       register_reads;
+
+  // TEXTURE PIPE
+  logic         tex_valid_delay [2];
+  logic [511:0] tex_data_delay [2];
+
+  bit           trace;          // +trace prints every transfer at the ports
+
+  // COUNTS
+  longint       early_results;
+  longint       late_results;
+  longint       zread_results;
+  longint       late_tests;
+  longint       zreads;
+  longint       quads_accepted;
+
+  initial begin
+    model = new();
+    errors = 0;
+    cycle = 0;
+    core_low = 0;
+    core_high = 100;
+    core_last_low = 0;
+    control_low = 0;
+    control_high = 100;
+    control_last_low = 0;
+    control_edge_low = 0;
+    control_edge_high = 100;
+    control_edge_last_low = 0;
+    write_beat = 0;
+    zero_strobe_beats = 0;
+    register_writes = 0;
+    register_reads = 0;
+    tex_valid_delay[0] = 0;
+    tex_valid_delay[1] = 0;
+    early_results = 0;
+    late_results = 0;
+    zread_results = 0;
+    late_tests = 0;
+    zreads = 0;
+    quads_accepted = 0;
+    trace = $test$plusargs("trace");
+  end
+
+  function void fail(string what);
+    errors++;
+    $display("BENCH FAIL %0t: %s", $time, what);
+    $error("%s", what);
+  endfunction
+
+  function void check_model();
+    if (model.last_error != "") begin
+      fail(model.last_error);
+      model.last_error = "";
+    end
+  endfunction
+
+  // A domain counts as in reset once its synchronizer has carried the edge, and until it has carried the release.
+  function bit core_in_reset();
+    return (core_low >= CORE_SETTLE) || (core_low == 0 && core_high < CORE_SETTLE && core_last_low >= CORE_SETTLE);
+  endfunction
+
+  function bit control_in_reset();
+    return (control_low >= CONTROL_SETTLE) || (control_low == 0 && control_high < CONTROL_SETTLE && control_last_low >= CONTROL_SETTLE);
+  endfunction
+
+  function bit idle();
+    return model.idle() && model.expected_write.size() == 0 && write_addresses.size() == 0
+        && write_data.size() == 0;
+  endfunction
+
+  function bit expected_reads_done();
+    foreach (model.expected_read[a])
+      if (model.expected_read[a] != 0)
+        return 0;
+    return 1;
+  endfunction
+
+  function void check_summary(int region, logic [15:0] near, logic [15:0] far);
+    logic [15:0] near_limit;
+    logic [15:0] far_limit;
+    logic [15:0] near_expected;
+    logic [15:0] far_expected;
+    if ($isunknown({near, far})) begin
+      fail($sformatf("summary of region %0d is unknown", region));
+      return;
+    end
+    if (model.summary_bounds(region, near_limit, far_limit) && (near > near_limit || far < far_limit))
+      fail($sformatf("summary of region %0d is near %h far %h; stored depths need near <= %h and far >= %h",
+                     region, near, far, near_limit, far_limit));
+    model.summary_exact(region, near_expected, far_expected);
+    if (near !== near_expected || far !== far_expected)
+      fail($sformatf("summary of region %0d is near %h far %h, expected %h %h", region, near, far,
+                     near_expected, far_expected));
+  endfunction
+
+  // Settles what the engine owed L2 when a core reset cut it off: what reached the memory stands.
+  function void settle_owed_writes();
+    foreach (model.expected_write[a]) begin
+      if (actual.exists(a))
+        model.l2[a] = actual[a];
+      else
+        model.l2.delete(a);
+    end
+    model.expected_write.delete();
+  endfunction
+
+  function void l2_beat(logic [39:0] addr, logic [127:0] data, logic [15:0] strobe);
+    if (strobe == 16'h0) begin
+      zero_strobe_beats++;
+      return;
+    end
+    if (strobe != 16'hFFFF)
+      fail($sformatf("L2 write at %h with partial strobe %h", addr, strobe));
+    if (!actual.exists(addr))
+      actual[addr] = l2_initial(addr);
+    for (int i = 0; i < 16; i++)
+      if (strobe[i])
+        actual[addr][8*i +: 8] = data[8*i +: 8];
+    if (!model.expected_write.exists(addr)) begin
+      fail($sformatf("L2 write at %h that no tile end owes (core reset %0d edges low, %0d high)", addr, core_low, core_high));
+      return;
+    end
+    if (model.expected_write[addr] !== data)
+      fail($sformatf("L2 write at %h: data %h, expected %h", addr, data, model.expected_write[addr]));
+    model.expected_write.delete(addr);
+  endfunction
+
+  // CORE DOMAIN
+  always @(posedge clk) begin
+    cycle++;
+    if (!rst_n) begin
+      core_low++;
+      core_high = 0;
+    end else begin
+      if (core_low != 0)
+        core_last_low = core_low;
+      core_low = 0;
+      core_high++;
+    end
+    if (!ctrl_rst_n) begin
+      control_low++;
+      control_high = 0;
+    end else begin
+      if (control_low != 0)
+        control_last_low = control_low;
+      control_low = 0;
+      control_high++;
+    end
+
+    if ((core_low > CORE_SETTLE || (core_low == 0 && core_high < CORE_SETTLE && core_last_low > CORE_SETTLE))
+        && (rast_pass_valid !== 1'b0 || shd_pass_valid !== 1'b0 || shd_zret_valid !== 1'b0))
+      fail("a result valid is not low in a core reset");
+
+    if (!rst_n)
+      model.core_reset();
+
+    // EARLY PASS MASKS, IN ACCEPTANCE ORDER
+    if (rast_pass_valid === 1'b1 && rst_n && core_high > CORE_SETTLE) begin
+      early_results++;
+      if (model.early_mask.size() == 0)
+        fail($sformatf("early pass mask %h with no early test outstanding", rast_pass_mask));
+      else begin
+        if (!model.early_known[0])
+          fail("early pass mask returned before an older test on the same pixel had written back");
+        else if (rast_pass_mask !== model.early_mask[0])
+          fail($sformatf("early pass mask %h, expected %h (early test %0d)", rast_pass_mask, model.early_mask[0],
+                         model.early_popped));
+        void'(model.early_mask.pop_front());
+        void'(model.early_known.pop_front());
+        model.early_popped++;
+      end
+    end else if (rast_pass_valid !== 1'b0 && rst_n && core_high > CORE_SETTLE) begin
+      fail("rast_pass_valid is unknown");
+    end
+
+    // DEPTH READ RETURNS
+    if (shd_zret_valid === 1'b1 && rst_n && core_high > CORE_SETTLE) begin
+      int t;
+      t = shd_zret_tag;
+      zread_results++;
+      if (!model.zret_expected[t])
+        fail($sformatf("depth read return for slot %0d, which has no read outstanding", t));
+      else if (!model.zret_known[t])
+        fail($sformatf("depth read of slot %0d returned before an older test on its pixels had written back", t));
+      else begin
+        for (int p = 0; p < 4; p++)
+          if (model.zret_pixels[t][p] && shd_zret_data[32*p +: 32] !== model.zret_data[t][32*p +: 32])
+            fail($sformatf("depth read of slot %0d pixel %0d: %h, expected %h", t, p, shd_zret_data[32*p +: 32],
+                           model.zret_data[t][32*p +: 32]));
+        model.zret_expected[t] = 0;
+      end
+    end else if (shd_zret_valid !== 1'b0 && rst_n && core_high > CORE_SETTLE) begin
+      fail("shd_zret_valid is unknown");
+    end
+
+    // LATE PASS MASKS
+    if (shd_pass_valid === 1'b1 && rst_n && core_high > CORE_SETTLE) begin
+      int t;
+      t = shd_pass_tag;
+      late_results++;
+      if (model.late_open[t] == 0)
+        fail($sformatf("late pass mask for slot %0d, which is not open", t));
+      else if (!model.late_known[t])
+        fail($sformatf("late pass mask for slot %0d before its late test could have run", t));
+      else begin
+        if (shd_pass_mask !== model.late_mask[t])
+          fail($sformatf("late pass mask of slot %0d is %h, expected %h", t, shd_pass_mask, model.late_mask[t]));
+        if (model.zret_expected[t])
+          fail($sformatf("late test of slot %0d wrote back before its depth read returned", t));
+        model.late_closed(t);
+      end
+    end else if (shd_pass_valid !== 1'b0 && rst_n && core_high > CORE_SETTLE) begin
+      fail("shd_pass_valid is unknown");
+    end
+
+    if (trace && (rast_quad_valid && rast_quad_ready || rast_pass_valid || shd_late_valid && shd_late_ready
+                  || shd_pass_valid || shd_zread_valid && shd_zread_ready || shd_zret_valid))
+      $display("%0t rast %b%b k%0d t%0d (%0d,%0d) s%0d c%h tile %0d/%b | pass %b %h | late %b%b t%0d c%h | spass %b t%0d %h | zr %b t%0d s%0d | zret %b t%0d %h",
+               $time, rast_quad_valid, rast_quad_ready, rast_quad_kind, rast_quad_tag, rast_quad_x, rast_quad_y,
+               rast_quad_state, rast_quad_coverage, rast_quad_tile, rast_quad_load, rast_pass_valid, rast_pass_mask,
+               shd_late_valid, shd_late_ready, shd_late_tag, shd_late_coverage, shd_pass_valid, shd_pass_tag,
+               shd_pass_mask, shd_zread_valid && shd_zread_ready, shd_zread_tag, shd_zread_sample, shd_zret_valid,
+               shd_zret_tag, shd_zret_data);
+    if (trace && (l2_awvalid && l2_awready || l2_arvalid && l2_arready))
+      $display("%0t l2 aw %b %h ar %b %h", $time, l2_awvalid && l2_awready, l2_awaddr, l2_arvalid && l2_arready,
+               l2_araddr);
+
+    // RASTERIZER TRANSFERS
+    if (rast_quad_valid && rast_quad_ready === 1'b1) begin
+      if (core_in_reset())
+        fail($sformatf("rasterizer transfer accepted while the core is in reset (%0d edges low, %0d high)", core_low, core_high));
+      else if (control_in_reset())
+        fail("rasterizer transfer accepted while the control domain is in reset");
+      if (rst_n) begin
+        quads_accepted++;
+        model.accept(rast_quad_kind, rast_quad_tag, rast_quad_x, rast_quad_y, rast_quad_state, rast_quad_front,
+                     rast_quad_coverage, rast_quad_depth, rast_quad_tile, rast_quad_load);
+        check_model();
+      end
+    end
+
+    // SHADER TRANSFERS
+    if (shd_zread_valid && shd_zread_ready === 1'b1) begin
+      if (core_in_reset())
+        fail($sformatf("depth read accepted while the core is in reset (%0d edges low, %0d high)", core_low, core_high));
+      if (rst_n) begin
+        string problem;
+        zreads++;
+        problem = model.zread(shd_zread_tag, shd_zread_sample);
+        if (problem != "")
+          fail(problem);
+      end
+    end
+    if (shd_late_valid && shd_late_ready === 1'b1) begin
+      if (core_in_reset())
+        fail($sformatf("late test accepted while the core is in reset (%0d edges low, %0d high)", core_low, core_high));
+      else if (control_in_reset())
+        fail("late test accepted while the control domain is in reset");
+      if (rst_n) begin
+        string problem;
+        late_tests++;
+        problem = model.late_test(shd_late_tag, shd_late_coverage, shd_late_depth);
+        if (problem != "")
+          fail(problem);
+      end
+    end
+
+    // READIES THAT DROP ONLY IN RESET
+    if (rst_n && core_high > CORE_SETTLE + 1 && shd_zread_ready !== 1'b1)
+      fail("shd_zread_ready is low outside a core reset");
+    if (rst_n && core_high > CORE_SETTLE + 1 && ctrl_rst_n && control_high > CONTROL_SETTLE + 2
+        && shd_late_ready !== 1'b1)
+      fail("shd_late_ready is low outside a reset");
+
+    // L2 TRAFFIC
+    if (l2_awvalid && l2_awready)
+      write_addresses.push_back(l2_awaddr);
+    if (l2_wvalid && l2_wready) begin
+      write_data.push_back(l2_wdata);
+      write_strobes.push_back(l2_wstrb);
+    end
+    while (write_addresses.size() != 0 && write_data.size() != 0) begin
+      l2_beat(write_addresses[0] + 40'(write_beat * 16), write_data.pop_front(), write_strobes.pop_front());
+      if (write_beat == 15) begin
+        write_beat = 0;
+        void'(write_addresses.pop_front());
+      end else begin
+        write_beat++;
+      end
+    end
+    // Beats loaded up to the edge at which the core logic resets carry data; later ones must not.
+    if (!rst_n && core_low == REVERT_AFTER) begin
+      settle_owed_writes();
+      foreach (model.expected_read[a])
+        stale_reads[a] = (stale_reads.exists(a) ? stale_reads[a] : 0) + model.expected_read[a];
+      model.expected_read.delete();
+    end
+    if (l2_arvalid && l2_arready) begin
+      if (model.expected_read.exists(l2_araddr) && model.expected_read[l2_araddr] != 0)
+        model.expected_read[l2_araddr]--;
+      else if (stale_reads.exists(l2_araddr) && stale_reads[l2_araddr] != 0)
+        stale_reads[l2_araddr]--;
+      else
+        fail($sformatf("L2 read burst at %h that no tile load asked for", l2_araddr));
+    end
+    if (l2_rvalid && l2_rready && l2_rresp != RESP_OKAY)
+      model.error_bits[0] = 1;
+    if (l2_bvalid && l2_bready && l2_bresp != RESP_OKAY)
+      model.error_bits[1] = 1;
+
+    // TEXTURE PASS-THROUGH, TWO CYCLES
+    if (rst_n && core_high > CORE_SETTLE + 2) begin
+      if (tex_out_valid !== tex_valid_delay[1])
+        fail($sformatf("tex_out_valid %b, expected %b", tex_out_valid, tex_valid_delay[1]));
+      else if (tex_out_valid && tex_out_data !== tex_data_delay[1])
+        fail("tex_out_data differs from tex_in_data two cycles earlier");
+    end else if ((core_low > CORE_SETTLE || (core_low == 0 && core_high < CORE_SETTLE && core_last_low > CORE_SETTLE))
+                 && tex_out_valid !== 1'b0) begin
+      fail("tex_out_valid is not low in a core reset");
+    end
+    tex_valid_delay[1] = tex_valid_delay[0];
+    tex_data_delay[1] = tex_data_delay[0];
+    tex_valid_delay[0] = tex_in_valid;
+    tex_data_delay[0] = tex_in_data;
+  end
+
+  // CONTROL DOMAIN
+  always @(posedge ctrl_clk) begin
+    if (!ctrl_rst_n) begin
+      control_edge_low++;
+      control_edge_high = 0;
+      model.control_reset();
+      control_read_addr.delete();
+    end else begin
+      if (control_edge_low != 0)
+        control_edge_last_low = control_edge_low;
+      control_edge_low = 0;
+      control_edge_high++;
+    end
+    if ((ctl_awvalid && ctl_awready === 1'b1) || (ctl_wvalid && ctl_wready === 1'b1)
+        || (ctl_arvalid && ctl_arready === 1'b1)) begin
+      if (control_edge_low >= 3 || (control_edge_low == 0 && control_edge_high < 3 && control_edge_last_low >= 3))
+        fail("control transfer accepted while the control domain is in reset");
+    end
+    if (control_edge_low > 3 && (ctl_bvalid !== 1'b0 || ctl_rvalid !== 1'b0))
+      fail("ctl_bvalid or ctl_rvalid is not low in a control reset");
+    if (ctl_awvalid && ctl_awready)
+      control_write_addr = ctl_awaddr;
+    if (ctl_wvalid && ctl_wready) begin
+      control_write_data = ctl_wdata;
+      control_write_strobe = ctl_wstrb;
+    end
+    if (trace && (ctl_awvalid && ctl_awready || ctl_wvalid && ctl_wready || ctl_bvalid || ctl_arvalid && ctl_arready
+                  || ctl_rvalid))
+      $display("%0t ctl aw %b%b %h w %b%b %h/%h b %b%b %b ar %b%b %h r %b%b %h %b", $time, ctl_awvalid, ctl_awready,
+               ctl_awaddr, ctl_wvalid, ctl_wready, ctl_wdata, ctl_wstrb, ctl_bvalid, ctl_bready, ctl_bresp, ctl_arvalid,
+               ctl_arready, ctl_araddr, ctl_rvalid, ctl_rready, ctl_rdata, ctl_rresp);
+    if (ctl_bvalid && ctl_bready && ctrl_rst_n) begin
+      register_writes++;
+      if (model.register_write(control_write_addr, control_write_data, control_write_strobe)) begin
+        if (ctl_bresp !== RESP_OKAY)
+          fail($sformatf("write to %h answered %b, expected OKAY", control_write_addr, ctl_bresp));
+      end else if (ctl_bresp !== RESP_SLVERR) begin
+        fail($sformatf("write to unmapped %h answered %b, expected SLVERR", control_write_addr, ctl_bresp));
+      end
+    end
+    if (ctl_arvalid && ctl_arready)
+      control_read_addr.push_back(ctl_araddr);
+    if (ctl_rvalid && ctl_rready && ctrl_rst_n) begin
+      logic [11:0] addr;
+      logic [31:0] expected;
+      register_reads++;
+      if (control_read_addr.size() == 0)
+        fail("control read data with no read outstanding");
+      else begin
+        addr = control_read_addr.pop_front();
+        if (!model.register_read(addr, expected)) begin
+          if (ctl_rresp !== RESP_SLVERR || ctl_rdata !== 32'h0)
+            fail($sformatf("read of unmapped %h gave %h / %b, expected 0 / SLVERR", addr, ctl_rdata, ctl_rresp));
+        end else if (ctl_rresp !== RESP_OKAY) begin
+          fail($sformatf("read of %h answered %b, expected OKAY", addr, ctl_rresp));
+        end else if (addr != REG_STATUS && addr != REG_ERROR && ctl_rdata !== expected) begin
+          fail($sformatf("read of %h gave %h, expected %h", addr, ctl_rdata, expected));
+        end
+      end
+    end
+  end
+
+endmodule

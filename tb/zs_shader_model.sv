@@ -1,0 +1,166 @@
+module zs_shader_model
+  import junedar_zs_pkg::*;
+  import zs_bench_pkg::*;
+(
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic           ctrl_rst_n,
+  input  logic           accepted,
+  input  rast_transfer_t accepted_transfer,
+  input  logic           pass_valid,
+  input  logic [2:0]     pass_tag,
+  output logic           late_valid,
+  input  logic           late_ready,
+  output logic [2:0]     late_tag,
+  output logic [15:0]    late_coverage,
+  output logic [383:0]   late_depth,
+  output logic           zread_valid,
+  input  logic           zread_ready,
+  output logic [2:0]     zread_tag,
+  output logic [1:0]     zread_sample
+);
+
+  typedef struct {
+    rast_transfer_t transfer;
+    longint         read_time;
+    longint         late_time;
+    bit             read_done;
+  } job_t;
+
+  job_t   jobs [$];
+  longint cycle;
+  bit     late_busy;
+  bit     zread_busy;
+  bit     probe_in_reset;
+  bit     probe_in_control_reset;
+  int     late_sent;
+  int     zread_sent;
+  int     slot_users [8];      // reservations of a tag not yet written back
+  longint slot_free_at [8];
+
+  initial begin
+    late_valid = 0;
+    late_tag = 0;
+    late_coverage = 0;
+    late_depth = 0;
+    zread_valid = 0;
+    zread_tag = 0;
+    zread_sample = 0;
+    cycle = 0;
+    late_busy = 0;
+    zread_busy = 0;
+    probe_in_reset = 0;
+    probe_in_control_reset = 0;
+    late_sent = 0;
+    zread_sent = 0;
+    for (int t = 0; t < 8; t++) begin
+      slot_users[t] = 0;
+      slot_free_at[t] = 0;
+    end
+  end
+
+  // A reservation behind an open slot of its tag waits in the input register; the shader leaves it alone.
+  function bit owns_slot(int i);
+    int t;
+    t = jobs[i].transfer.tag;
+    return slot_users[t] == 1 && cycle >= slot_free_at[t];
+  endfunction
+
+  function int pending();
+    return jobs.size();
+  endfunction
+
+  always @(posedge clk) begin
+    cycle++;
+    if (!rst_n) begin
+      jobs.delete();
+      late_busy = 0;
+      zread_busy = 0;
+      late_valid <= probe_in_reset;
+      zread_valid <= probe_in_reset;
+      late_coverage <= 16'h0;
+      for (int t = 0; t < 8; t++)
+        slot_users[t] = 0;
+    end else begin
+      if (pass_valid === 1'b1 && slot_users[pass_tag] != 0) begin
+        slot_users[pass_tag]--;
+        slot_free_at[pass_tag] = cycle + 4;
+      end
+
+      // HANDSHAKES
+      if (zread_valid && zread_ready && zread_busy) begin
+        zread_busy = 0;
+        zread_sent++;
+        foreach (jobs[i])
+          if (jobs[i].transfer.tag == zread_tag && jobs[i].transfer.zread && !jobs[i].read_done)
+            jobs[i].read_done = 1;
+      end
+      if (late_valid && late_ready && late_busy) begin
+        late_busy = 0;
+        late_sent++;
+        for (int i = 0; i < jobs.size(); i++)
+          if (jobs[i].transfer.tag == late_tag) begin
+            jobs.delete(i);
+            break;
+          end
+      end
+
+      // NEW RESERVATIONS
+      if (accepted && accepted_transfer.kind == KIND_LATE) begin
+        job_t job;
+        job.transfer = accepted_transfer;
+        job.read_time = cycle + accepted_transfer.zread_delay;
+        job.late_time = accepted_transfer.zread ? job.read_time + accepted_transfer.late_delay
+                                                : cycle + accepted_transfer.late_delay;
+        job.read_done = !accepted_transfer.zread;
+        jobs.push_back(job);
+        slot_users[accepted_transfer.tag]++;
+      end
+
+      // DEPTH READS, EARLIEST DUE FIRST
+      if (!zread_busy) begin
+        int     pick;
+        longint due;
+        pick = -1;
+        due = 0;
+        foreach (jobs[i])
+          if (!jobs[i].read_done && jobs[i].read_time <= cycle && owns_slot(i) && (pick < 0 || jobs[i].read_time < due)) begin
+            pick = i;
+            due = jobs[i].read_time;
+          end
+        if (pick >= 0) begin
+          zread_busy = 1;
+          zread_valid <= 1;
+          zread_tag <= jobs[pick].transfer.tag;
+          zread_sample <= jobs[pick].transfer.zread_sample;
+        end else begin
+          zread_valid <= 0;
+        end
+      end
+
+      // LATE TESTS, EARLIEST DUE FIRST
+      if (!late_busy) begin
+        int     pick;
+        longint due;
+        pick = -1;
+        due = 0;
+        foreach (jobs[i])
+          if (jobs[i].read_done && jobs[i].late_time <= cycle && owns_slot(i) && (pick < 0 || jobs[i].late_time < due)) begin
+            pick = i;
+            due = jobs[i].late_time;
+          end
+        if (pick >= 0) begin
+          late_busy = 1;
+          late_valid <= 1;
+          late_tag <= jobs[pick].transfer.tag;
+          late_coverage <= jobs[pick].transfer.late_coverage;
+          late_depth <= jobs[pick].transfer.late_depth;
+        end else begin
+          late_valid <= !ctrl_rst_n && probe_in_control_reset;
+          late_coverage <= 16'h0;
+        end
+      end
+    end
+  end
+
+endmodule
