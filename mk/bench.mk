@@ -1,0 +1,4 @@
+include tools/simulation.mk
+
+.PHONY: bench
+bench: sim-verilator
