@@ -29,8 +29,14 @@ libs+=("$macro_lib")
 lib_words=()
 for lib in "${libs[@]}"; do lib_words+=(--lib "$lib"); done
 gatesyn ref --top "$top" "${lib_words[@]}" --ignore-assertions --remove-port scan_out \
-  --findings "$work/in/ref.found" -o "$work/in/ref.v" $rtl > "$work/ref.log" 2>&1
+  --findings "$work/in/ref.found" -o "$work/in/ref.v" $rtl > "$work/ref.log" 2>&1 \
+  || { tail -20 "$work/ref.log"; exit 4; }
 
+# Keys that let something off, and why each is needed:
+# mode replace: the reference names its registers by cell, so they are matched through the synthesis ladder and not by name.
+# coarse_cells: the reference is the word-level print of the RTL.
+# control_rule off: the two clocks and the clock gates count as several clocks, and the rule then needs paired registers.
+# constants: scan_en is held off for the functional mode, and the scan shift simulation covers the chains.
 lib_list=$(printf "'%s', " "${libs[@]}")
 cat > "$work/job.yaml" <<JOB
 input_paths:
@@ -42,14 +48,16 @@ liberty_files: [${lib_list%, }]
 mode: replace
 golden_x: free
 coarse_cells: true
+no_guess: true
 clock: ['clk', 'ctrl_clk']
 control_rule: off
 constants: {scan_en: 0}
 hints: ['in/stages']
 threads: $threads
-budget_wall_s: 1800
+budget_wall_s: 900
 report_json: 'report.json'
 log_file: 'eqcheck.log'
+trace_vcd: 'trace.vcd'
 JOB
 
 cd "$work"
