@@ -36,10 +36,10 @@ modes = ["func"]
 reason = "Each reset port is asynchronous and feeds only a two-flop synchronizer in its own domain."
 
 [[crossing]]
-scheme = "other"
+scheme = "reset"
 from = ["rst_n", "ctrl_rst_n"]
 modes = ["shift"]
-reason = "In shift the synchronizer flops are links of the scan chains, so their first stages feed the next scan flop, and both resets are held inactive while the chains shift."
+reason = "The synchronizer flops are links of the scan chains in shift, and the reset ports still reach only the first stages of their synchronizers."
 
 # PORTS THAT THE DESIGN LEAVES CONSTANT OR UNREAD
 [[allow]]
