@@ -1,6 +1,6 @@
 # MODEL CHECKING OF THE ORDERING PROTOCOL
 MODEL_BUILD    := build/model
-MODEL_THREADS  ?= 2
+MODEL_THREADS  ?= 4
 MODELS         := ordering_messages intake_pipeline
 MODEL_CFLAGS   := -std=c11 -O2 -mcx16
 

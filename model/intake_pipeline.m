@@ -2,50 +2,100 @@
 const
   SLOTS: 2;                -- late slots, tag modulo SLOTS
   QUEUE: 2;                -- early queue
-  POOL: 4;                 -- early tests in flight: queued, or issued until write-back
   CLEAR_VALUE: 0;
   QUADS: 3;                -- rasterizer transfers in one run
-  HEAD_BOUND: 4;           -- cycles a hazard-free early head may wait
-  DRAIN_BOUND: 48;         -- cycles to drain once the rasterizer and shader core wait
+  YOUNGER_LOSSES: 1;       -- issue slots a passed early head may lose to younger late results
+  HEAD_LOSSES: 3;          -- issue slots a passed early head may lose in all
+  DRAIN_BOUND: 48;         -- cycles to drain while the rasterizer and shader core send nothing
 
-  -- Set to false to check a late requester in every cycle in which one
-  -- is eligible, and the early head only otherwise.
-  ALTERNATE_CHECK: true;
+  -- Issued tests in the check table: the issue register and the stage after it,
+  -- so an early test stops blocking from the check in cycle n+2. Set to 1 to
+  -- release it from the check in cycle n+1.
+  CHECK_STAGES: 2;
+
+  -- Set to true to take the late payload from the next late candidate even
+  -- when a late result waits for the issue slot.
+  PAYLOAD_FROM_NEXT: false;
+
+  -- Set to true to clear the flag copies at the read edge of a test to the
+  -- quad, and not at its write-back edge.
+  FLAG_CLEAR_AT_READ: false;
 
 type
   Tag: 0..SLOTS-1;
-  Entry: 0..POOL+SLOTS-1;  -- early tests first, then one entry per late slot
+  Entry: 0..QUEUE+SLOTS-1;  -- early queue first, then one entry per late slot
+  QueueIndex: 0..QUEUE-1;
   Pixel: 0..1;
   Value: 0..1;
+  Serial: 0..QUADS;
   PixelMask: array [Pixel] of boolean;
   PixelValues: array [Pixel] of Value;
+  EntryMask: array [Entry] of boolean;
 
-  EntryState: enum { FREE, QUEUED, RESERVED, TESTED, ISSUED };
   ShaderState: enum { IDLE, RUNNING, READING, READ_SENT_TEST, TEST_SENT };
 
-  Quad: record
-    state: EntryState;
+  -- rasterizer transfer: 0 none, 1-6 early test, 7-38 late reservation
+  RastChoice: 0..38;
+  -- shader-core transfer: 0 none, 1-2 depth read, 3-4 late test
+  ShaderChoice: 0..4;
+  Kind: enum { NONE, EARLY, LATE };
+
+  RastInput: record
+    choice: RastChoice;
+    expect: PixelValues;
+    serial: Serial;
+  end;
+
+  ShaderInput: record
+    valid: boolean;
+    tag: Tag;
+  end;
+
+  EarlyEntry: record
+    valid: boolean;
+    pixels: PixelMask;
+    depth: Value;
+    expect: PixelValues;
+    serial: Serial;
+    flag: boolean;          -- clear flag copy
+  end;
+
+  LateSlot: record
+    open: boolean;
+    arrived: boolean;       -- late test stored
+    issued: boolean;        -- late test issued
+    zread: boolean;         -- depth read pending
+    pixels: PixelMask;      -- reservation pixels, the overlap mask
+    expect: PixelValues;
+    flag: boolean;          -- clear flag copy
+    writes: PixelMask;      -- late test coverage
+    depth: Value;
+  end;
+
+  Candidate: record
+    valid: boolean;
+    zread: boolean;
+    tag: Tag;
+    older: EntryMask;       -- age row taken with the choice
+  end;
+
+  Source: record
+    zread: boolean;
+    tag: Tag;
+  end;
+
+  -- issue register and the lane stages up to write-back
+  Stage: record
+    valid: boolean;
+    zread: boolean;
     late: boolean;
+    tag: Tag;
     pixels: PixelMask;
     writes: PixelMask;
     depth: Value;
-    expect: PixelValues;
-    read_pending: boolean;
-  end;
-
-  -- one issued operation in the lane pipeline
-  Stage: record
-    valid: boolean;
-    entry: Entry;
-    zread: boolean;
-    flagged: boolean;
-  end;
-
-  -- a candidate that passed the check, waiting for the issue slot
-  Passed: record
-    valid: boolean;
-    entry: Entry;
-    zread: boolean;
+    expect: PixelValues;    -- issue register only
+    serial: Serial;
+    flagged: boolean;       -- after the read edge
   end;
 
   ShaderQuad: record
@@ -55,126 +105,104 @@ type
     depth: Value;
   end;
 
-  -- rasterizer transfer of a cycle: 0 none, 1-6 early test, 7-38 late reservation
-  RastChoice: 0..38;
-  -- shader-core transfer of a cycle: 0 none, 1-2 depth read, 3-4 late test
-  ShaderChoice: 0..4;
-  Kind: enum { NONE, EARLY, LATE };
-
 var
   -- UNIT
-  odd: boolean;                     -- cycle parity; odd cycles are issue slots
-  q: array [Entry] of Quad;
-  older: array [Entry] of array [Entry] of boolean;
-  early_passed: Passed;
-  late_passed: Passed;
-  round_robin: Tag;
-  read_stage: Stage;                -- cycle n+1
-  lane_stage: Stage;                -- cycle n+2
-  result_stage: Stage;              -- cycle n+3, writes at edge n+4
+  slot_cycle: boolean;            -- issue register valid, read edge at its end
+  rast_in: RastInput;
+  late_in: ShaderInput;
+  zread_in: ShaderInput;
+  rast_ready: boolean;
+  late_tag: Tag;
+  early: array [QueueIndex] of EarlyEntry;
+  early_head: QueueIndex;
+  head_pixels: PixelMask;         -- head of the queue, registered a cycle ahead
+  slot: array [Tag] of LateSlot;
+  older: array [Entry] of EntryMask;
+  round_robin: boolean;           -- slot 1 comes first
+  candidate: Candidate;
+  late_pass: Candidate;
+  source: Source;
+  late_pick: boolean;
+  queued_ready: boolean;
+  input_ready: boolean;
+  early_known: boolean;
+  issue: Stage;
+  stage1: Stage;
+  stage2: Stage;
+  writeback: Stage;
   flag: boolean;
   store: PixelValues;
 
   -- ENVIRONMENT AND CHECKS
-  next_tag: Tag;
   shader: array [Tag] of ShaderQuad;
   sent: 0..QUADS;
+  marked: boolean;                -- a quad that writes 1 is in flight
   ref: PixelValues;
-  head_wait: 0..HEAD_BOUND;
+  early_sent: Serial;
+  next_pass: Serial;
+  younger_losses: 0..YOUNGER_LOSSES;
+  head_losses: 0..HEAD_LOSSES;
   drain_wait: 0..DRAIN_BOUND;
 
 -- HELPERS
 function slot_entry(t: Tag): Entry;
 begin
-  return POOL + t;
+  return QUEUE + t;
 end;
 
-function overlaps(i: Entry; j: Entry): boolean;
+function entry_valid(i: Entry): boolean;
 begin
-  if flag then
-    return true;
+  if i < QUEUE then
+    return early[i].valid;
   end;
-  return exists p: Pixel do q[i].pixels[p] & q[j].pixels[p] end;
+  return slot[i - QUEUE].open;
 end;
 
-function blocked(j: Entry): boolean;
+function entry_pixels(i: Entry): PixelMask;
 begin
-  return exists i: Entry do
-    q[i].state != FREE & older[i][j] & overlaps(i, j)
+  if i < QUEUE then
+    return early[i].pixels;
   end;
+  return slot[i - QUEUE].pixels;
 end;
 
-function marked_in_flight(): boolean;
+function share(a: PixelMask; b: PixelMask): boolean;
 begin
-  return exists i: Entry do
-    q[i].state != FREE & !isundefined(q[i].depth) & q[i].depth = 1
-  end | exists t: Tag do
-    shader[t].state != IDLE & !isundefined(shader[t].depth) & shader[t].depth = 1
-  end;
+  return exists p: Pixel do a[p] & b[p] end;
 end;
 
-function queued_count(): 0..POOL;
-var n: 0..POOL;
+-- One position and one buffer: every active entry matches the position.
+function position_match(active: EntryMask): boolean;
+begin
+  return (exists i: Entry do active[i] end) |
+         issue.valid & !issue.zread |
+         CHECK_STAGES > 1 & stage1.valid;
+end;
+
+function pixel_match(active: EntryMask; pixels: PixelMask): boolean;
+begin
+  return (exists i: Entry do active[i] & share(entry_pixels(i), pixels) end) |
+         issue.valid & !issue.zread & share(issue.pixels, pixels) |
+         CHECK_STAGES > 1 & stage1.valid & share(stage1.pixels, pixels);
+end;
+
+function queued_count(): 0..QUEUE;
+var n: 0..QUEUE;
 begin
   n := 0;
-  for i: 0..POOL-1 do
-    if q[i].state = QUEUED then
+  for i: QueueIndex do
+    if early[i].valid then
       n := n + 1;
     end;
   end;
   return n;
 end;
 
-function early_head_exists(): boolean;
+function live(): boolean;
 begin
-  return exists j: 0..POOL-1 do q[j].state = QUEUED end;
-end;
-
-function early_head(): Entry;
-begin
-  for j: 0..POOL-1 do
-    if q[j].state = QUEUED & !(exists i: 0..POOL-1 do q[i].state = QUEUED & older[i][j] end) then
-      return j;
-    end;
-  end;
-  error "no early head";
-end;
-
-function late_eligible(t: Tag): boolean;
-var j: Entry;
-begin
-  j := slot_entry(t);
-  if late_passed.valid & late_passed.entry = j then
-    return false;
-  end;
-  return q[j].state != FREE & q[j].read_pending |
-         q[j].state = TESTED & !q[j].read_pending;
-end;
-
-procedure allocate(j: Entry);
-begin
-  for i: Entry do
-    older[i][j] := q[i].state != FREE;
-    older[j][i] := false;
-  end;
-end;
-
-procedure release(j: Entry);
-begin
-  undefine q[j];
-  q[j].state := FREE;
-  for i: Entry do
-    older[i][j] := false;
-    older[j][i] := false;
-  end;
-end;
-
-function seen(p: Pixel): Value;
-begin
-  if flag then
-    return CLEAR_VALUE;
-  end;
-  return store[p];
+  return rast_in.choice != 0 | late_in.valid | zread_in.valid |
+         (exists i: Entry do entry_valid(i) end) |
+         issue.valid | stage1.valid | stage2.valid | writeback.valid;
 end;
 
 -- TRANSFER CHOICES
@@ -229,250 +257,575 @@ begin
   return (c - 1) % 2;
 end;
 
+-- Tag of a reservation sent in this cycle: the one after the reservation in
+-- the input register, if any.
+function pin_tag(): Tag;
+begin
+  if rast_kind(rast_in.choice) = LATE then
+    return (late_tag + 1) % SLOTS;
+  end;
+  return late_tag;
+end;
+
+-- The shader core may send for a tag whose reservation the rasterizer sends in
+-- the same cycle, so both reach the slot at one edge.
+function shader_may(rc: RastChoice; sc: ShaderChoice): boolean;
+var t: Tag;
+begin
+  if sc = 0 then return true; end;
+  t := shader_tag(sc);
+  if rast_kind(rc) = LATE & pin_tag() = t then
+    return (sc <= 2) = rast_read(rc);
+  end;
+  if sc <= 2 then
+    return shader[t].state = RUNNING & shader[t].must_read;
+  end;
+  return (shader[t].state = RUNNING | shader[t].state = READING) & !shader[t].must_read;
+end;
+
 function shader_has_work(): boolean;
 begin
   return exists t: Tag do shader[t].state = RUNNING | shader[t].state = READING end;
 end;
 
+procedure clear_stage(var s: Stage);
+begin
+  undefine s;
+  s.valid := false;
+end;
+
 -- RESET
+-- The quad starts either cleared (flag set, stale words undefined) or loaded
+-- (flag clear, words equal to the reference).
+ruleset loaded: boolean do
 startstate "reset"
 begin
-  odd := false;
-  for j: Entry do
-    undefine q[j];
-    q[j].state := FREE;
-    for i: Entry do
+  slot_cycle := false;
+  undefine rast_in;
+  rast_in.choice := 0;
+  undefine late_in;
+  late_in.valid := false;
+  undefine zread_in;
+  zread_in.valid := false;
+  rast_ready := false;
+  late_tag := 0;
+  for i: QueueIndex do
+    undefine early[i];
+    early[i].valid := false;
+  end;
+  early_head := 0;
+  undefine head_pixels;
+  for t: Tag do
+    undefine slot[t];
+    slot[t].open := false;
+    slot[t].arrived := false;
+    slot[t].issued := false;
+    slot[t].zread := false;
+  end;
+  for i: Entry do
+    for j: Entry do
       older[i][j] := false;
     end;
   end;
-  undefine early_passed;
-  early_passed.valid := false;
-  undefine late_passed;
-  late_passed.valid := false;
-  round_robin := 0;
-  undefine read_stage;
-  read_stage.valid := false;
-  undefine lane_stage;
-  lane_stage.valid := false;
-  undefine result_stage;
-  result_stage.valid := false;
-  flag := true;
-  undefine store;
-  next_tag := 0;
-  sent := 0;
+  round_robin := false;
+  undefine candidate;
+  candidate.valid := false;
+  undefine late_pass;
+  late_pass.valid := false;
+  undefine source;
+  late_pick := false;
+  queued_ready := false;
+  input_ready := false;
+  early_known := false;
+  clear_stage(issue);
+  clear_stage(stage1);
+  clear_stage(stage2);
+  clear_stage(writeback);
+  flag := !loaded;
+  if loaded then
+    for p: Pixel do
+      store[p] := CLEAR_VALUE;
+    end;
+  else
+    undefine store;
+  end;
   for t: Tag do
     undefine shader[t];
     shader[t].state := IDLE;
   end;
+  sent := 0;
+  marked := false;
   for p: Pixel do
     ref[p] := CLEAR_VALUE;
   end;
-  head_wait := 0;
+  early_sent := 0;
+  next_pass := 0;
+  younger_losses := 0;
+  head_losses := 0;
   drain_wait := 0;
+end;
 end;
 
 -- ONE CLOCK EDGE
--- The rule runs the logic of cycle c on the registers of cycle c and takes
--- the rasterizer and shader-core transfers of that cycle.
+-- The rule runs the logic of cycle c on the registers of cycle c, and takes the
+-- transfers that the rasterizer and the shader core drive at their pins in that
+-- cycle. They reach the input registers at the edge, and count in cycle c+1.
 ruleset rc: RastChoice; sc: ShaderChoice do
   rule "clock"
-    -- RASTERIZER TRANSFER
-    (rast_kind(rc) != NONE -> sent < QUADS) &
-    (rast_kind(rc) != NONE & rast_depth(rc) = 1 -> !marked_in_flight()) &
-    (rast_kind(rc) = EARLY -> queued_count() < QUEUE &
-                              exists j: 0..POOL-1 do q[j].state = FREE end) &
-    (rast_kind(rc) = LATE -> q[slot_entry(next_tag)].state = FREE) &
-    -- SHADER-CORE TRANSFER
-    (sc >= 1 & sc <= 2 -> shader[shader_tag(sc)].state = RUNNING & shader[shader_tag(sc)].must_read) &
-    (sc >= 3 -> (shader[shader_tag(sc)].state = RUNNING | shader[shader_tag(sc)].state = READING) &
-                !shader[shader_tag(sc)].must_read)
+    (rc != 0 -> rast_ready & sent < QUADS & (rast_depth(rc) = 1 -> !marked)) &
+    shader_may(rc, sc)
   ==>
-  var cand: Entry;
-  var cand_valid: boolean;
-  var cand_zread: boolean;
-  var cand_late: boolean;
-  var pass: boolean;
-  var head_free: boolean;
-  var win: Passed;
-  var done: Stage;
+  var take_early: boolean;
+  var take_late: boolean;
+  var rast_flag: boolean;
+  var written_back: boolean;
+  var valid_now: EntryMask;
+  var active: EntryMask;
+  var eligible: array [Tag] of boolean;
+  var zread_fresh: boolean;
+  var select_valid: boolean;
+  var select_tag: Tag;
+  var select_zread: boolean;
+  var select_older: EntryMask;
+  var pick_next: boolean;
+  var use_input: boolean;
+  var early_candidate: boolean;
+  var early_pixels: PixelMask;
+  var early_flag: boolean;
+  var early_blocked: boolean;
+  var early_pass: boolean;
+  var cand_live: boolean;
+  var cand_pass: boolean;
+  var squash: boolean;
+  var choose_late: boolean;
+  var late_go: boolean;
+  var from_input: boolean;
+  var from_queue: boolean;
+  var next_issue: Stage;
+  var next_valid: boolean;
+  var next_pixels: PixelMask;
+  var new_entry: Entry;
+  var allocate: boolean;
+  var reserve_tag: Tag;
+  var tail: QueueIndex;
+  var close: array [Tag] of boolean;
+  var open_next: array [Tag] of boolean;
+  var count_next: 0..QUEUE;
+  var tag_next: Tag;
+  var ready_next: boolean;
+  var late_entry: Entry;
   var j: Entry;
   var t: Tag;
   var st: Tag;
-  var idle_env: boolean;
   begin
-    st := shader_tag(sc);
-    idle_env := !shader_has_work() &
-                (sent = QUADS |
-                 (queued_count() = QUEUE | forall i: 0..POOL-1 do q[i].state != FREE end) &
-                 q[slot_entry(next_tag)].state != FREE);
-
-    -- CANDIDATE CHECK
-    cand_valid := false;
-    cand_late := false;
-    undefine cand;
-    undefine cand_zread;
-    if (!ALTERNATE_CHECK | odd) & (late_eligible(0) | late_eligible(1)) then
-      if late_eligible(round_robin) then
-        t := round_robin;
-      else
-        t := 1 - round_robin;
-      end;
-      round_robin := 1 - t;
-      cand := slot_entry(t);
-      cand_valid := true;
-      cand_late := true;
-      cand_zread := q[cand].read_pending;
-    elsif !odd & early_head_exists() then
-      cand := early_head();
-      cand_valid := true;
-      cand_zread := false;
-    end;
-    pass := cand_valid & !blocked(cand);
-
-    head_free := early_head_exists() & !blocked(early_head());
-
-    -- ISSUE SLOT: THE OLDER PASSED CANDIDATE ISSUES, READ AT THE NEXT EDGE
-    undefine win;
-    win.valid := false;
-    if odd then
-      if early_passed.valid & late_passed.valid then
-        if older[early_passed.entry][late_passed.entry] then
-          win := early_passed;
-        else
-          win := late_passed;
-        end;
-      elsif early_passed.valid then
-        win := early_passed;
-      elsif late_passed.valid then
-        win := late_passed;
-      end;
-      undefine early_passed;
-      early_passed.valid := false;
-      undefine late_passed;
-      late_passed.valid := false;
+    take_early := rast_kind(rast_in.choice) = EARLY;
+    take_late := rast_kind(rast_in.choice) = LATE;
+    written_back := writeback.valid;
+    for i: Entry do
+      valid_now[i] := entry_valid(i);
     end;
 
-    -- WRITE-BACK AND READ RETURN AT THE EDGE
-    done := result_stage;
-    if done.valid & !done.zread then
-      j := done.entry;
+    pick_next := !early_known | !early[early_head].valid |
+                 candidate.valid & older[early_head][slot_entry(candidate.tag)];
+
+    -- FLAG COPY OF THE QUAD IN THE INPUT REGISTER
+    rast_flag := flag & !written_back;
+
+    -- LATE CANDIDATE FOR THE NEXT CYCLE
+    zread_fresh := zread_in.valid & slot[zread_in.tag].open;
+    for s: Tag do
+      eligible[s] := slot[s].open & (slot[s].zread | slot[s].arrived & !slot[s].issued) &
+                     !(late_pass.valid & late_pass.tag = s);
+    end;
+    select_valid := true;
+    if zread_fresh then
+      select_tag := zread_in.tag;
+    elsif round_robin & eligible[1] then
+      select_tag := 1;
+    elsif eligible[0] then
+      select_tag := 0;
+    elsif eligible[1] then
+      select_tag := 1;
+    else
+      select_valid := false;
+      undefine select_tag;
+    end;
+    if select_valid then
+      select_zread := zread_fresh | slot[select_tag].zread;
+      select_older := older[slot_entry(select_tag)];
+    else
+      undefine select_zread;
+      undefine select_older;
+    end;
+
+    -- EARLY CHECK
+    -- Every other entry is older than a candidate in the input register, which
+    -- has no flag copy yet and so counts as flagged.
+    use_input := queued_count() = 0;
+    if use_input then
+      early_candidate := take_early;
       for p: Pixel do
-        if q[j].writes[p] then
-          store[p] := q[j].depth;
-        elsif done.flagged then
+        early_pixels[p] := rast_pixel(rast_in.choice, p);
+      end;
+      early_flag := true;
+      active := valid_now;
+    else
+      early_candidate := true;
+      early_pixels := head_pixels;
+      early_flag := early[early_head].flag;
+      for i: Entry do
+        active[i] := valid_now[i] & older[early_head][i];
+      end;
+    end;
+    early_blocked := pixel_match(active, early_pixels) | early_flag & position_match(active);
+    early_pass := !slot_cycle & early_candidate & !early_blocked;
+
+    -- LATE CHECK
+    cand_pass := false;
+    if candidate.valid then
+      t := candidate.tag;
+      if candidate.zread then
+        cand_live := slot[t].zread;
+      else
+        cand_live := slot[t].arrived & !slot[t].issued & !slot[t].zread &
+                     !(zread_in.valid & zread_in.tag = t);
+      end;
+      for i: Entry do
+        active[i] := valid_now[i] & candidate.older[i];
+      end;
+      cand_pass := cand_live &
+                   !(pixel_match(active, slot[t].pixels) | slot[t].flag & position_match(active));
+    end;
+
+    -- ISSUE
+    -- A late result of the last cycle, else a late candidate of this cycle when
+    -- there is no early candidate, else the early head.
+    squash := late_pass.valid & !late_pass.zread &
+              (slot[late_pass.tag].zread | zread_in.valid & zread_in.tag = late_pass.tag);
+    if late_pass.valid then
+      choose_late := late_pick;
+      late_go := !slot_cycle & !squash;
+    else
+      choose_late := !(queued_ready | take_early & input_ready);
+      late_go := !slot_cycle & cand_pass;
+    end;
+    from_input := early_pass & !choose_late & use_input;
+    from_queue := early_pass & !choose_late & !use_input;
+
+    undefine next_issue;
+    next_issue.valid := false;
+    if choose_late & late_go then
+      t := source.tag;
+      next_issue.valid := true;
+      next_issue.zread := source.zread;
+      next_issue.late := true;
+      next_issue.tag := t;
+      next_issue.pixels := slot[t].pixels;
+      next_issue.expect := slot[t].expect;
+      if source.zread then
+        if !slot[t].zread then
+          error "ownership: depth read issued for a slot without a pending read";
+        end;
+      else
+        if !(slot[t].open & slot[t].arrived & !slot[t].issued & !slot[t].zread) then
+          error "ownership: late test issued for a slot that is not waiting";
+        end;
+        next_issue.writes := slot[t].writes;
+        next_issue.depth := slot[t].depth;
+      end;
+    elsif !choose_late & early_pass then
+      next_issue.valid := true;
+      next_issue.zread := false;
+      next_issue.late := false;
+      if use_input then
+        for p: Pixel do
+          next_issue.pixels[p] := rast_pixel(rast_in.choice, p);
+        end;
+        next_issue.depth := rast_depth(rast_in.choice);
+        next_issue.expect := rast_in.expect;
+        next_issue.serial := rast_in.serial;
+      else
+        next_issue.pixels := early[early_head].pixels;
+        next_issue.depth := early[early_head].depth;
+        next_issue.expect := early[early_head].expect;
+        next_issue.serial := early[early_head].serial;
+      end;
+      next_issue.writes := next_issue.pixels;
+    end;
+
+    -- EARLY HEAD WAIT
+    -- Counted in check cycles in which the head passed and another entry took
+    -- or wasted the slot.
+    if !slot_cycle & early_candidate then
+      if early_pass & choose_late then
+        if late_pass.valid then
+          late_entry := slot_entry(late_pass.tag);
+        else
+          late_entry := slot_entry(source.tag);
+        end;
+        if !use_input & !older[early_head][late_entry] then
+          assert younger_losses < YOUNGER_LOSSES "deadlock: early head loses a second slot to a younger late result";
+          younger_losses := younger_losses + 1;
+        end;
+        assert head_losses < HEAD_LOSSES "deadlock: early head loses too many slots";
+        head_losses := head_losses + 1;
+      elsif early_pass then
+        younger_losses := 0;
+        head_losses := 0;
+      end;
+    end;
+
+    -- WRITE-BACK AT THE EDGE
+    if writeback.valid then
+      for p: Pixel do
+        if writeback.writes[p] then
+          store[p] := writeback.depth;
+        elsif writeback.flagged then
           store[p] := CLEAR_VALUE;
         end;
       end;
-      if done.flagged then
+      if writeback.flagged then
         flag := false;
       end;
-      if q[j].late then
-        t := j - POOL;
+      if writeback.depth = 1 then
+        marked := false;
+      end;
+      if writeback.late then
+        t := writeback.tag;
         if shader[t].state != TEST_SENT then
           error "order: late pass mask that the shader core does not expect";
         end;
         undefine shader[t];
         shader[t].state := IDLE;
       else
-        assert !(exists i: 0..POOL-1 do q[i].state != FREE & older[i][j] end)
-          "order: early pass mask out of acceptance order";
-      end;
-      release(j);
-    elsif done.valid & done.zread then
-      t := done.entry - POOL;
-      if shader[t].state = READING then
-        shader[t].state := RUNNING;
-      elsif shader[t].state = READ_SENT_TEST then
-        shader[t].state := TEST_SENT;
-      else
-        error "order: depth-read return that the shader core does not expect";
+        assert writeback.serial = next_pass "order: early pass mask out of acceptance order";
+        next_pass := next_pass + 1;
       end;
     end;
 
-    -- LANE PIPELINE
-    result_stage := lane_stage;
-    lane_stage := read_stage;
-    undefine read_stage;
-    read_stage.valid := false;
-    if win.valid then
-      j := win.entry;
-      read_stage.valid := true;
-      read_stage.entry := j;
-      read_stage.zread := win.zread;
-      read_stage.flagged := flag;
-      if win.zread then
-        for p: Pixel do
-          if q[j].pixels[p] then
-            assert seen(p) = q[j].expect[p] "data: depth read differs from the API-order reference";
-          end;
-        end;
-        q[j].read_pending := false;
-      else
-        for p: Pixel do
-          if q[j].writes[p] then
-            assert seen(p) = q[j].expect[p] "data: test reads a value that differs from the API-order reference";
-          end;
-        end;
-        q[j].state := ISSUED;
-      end;
+    -- READ EDGE AND LANE STAGES
+    for s: Tag do
+      close[s] := stage2.valid & stage2.late & stage2.tag = s;
     end;
-
-    -- CHECK RESULT REGISTERS
-    if pass then
-      if cand_late then
-        late_passed.valid := true;
-        late_passed.entry := cand;
-        late_passed.zread := cand_zread;
-      else
-        early_passed.valid := true;
-        early_passed.entry := cand;
-        early_passed.zread := false;
-      end;
-    end;
-
-    -- EARLY HEAD WAIT
-    if head_free & !(win.valid & !win.zread & !q[win.entry].late) then
-      assert head_wait < HEAD_BOUND "deadlock: hazard-free early head is not issued";
-      head_wait := head_wait + 1;
+    if stage2.valid then
+      writeback := stage2;
     else
-      head_wait := 0;
+      clear_stage(writeback);
+    end;
+    stage2 := stage1;
+    clear_stage(stage1);
+    if issue.valid then
+      if issue.zread then
+        for p: Pixel do
+          if issue.pixels[p] then
+            assert (flag ? CLEAR_VALUE : store[p]) = issue.expect[p]
+              "data: depth read differs from the API-order reference";
+          end;
+        end;
+        t := issue.tag;
+        if shader[t].state = READING then
+          shader[t].state := RUNNING;
+        elsif shader[t].state = READ_SENT_TEST then
+          shader[t].state := TEST_SENT;
+        else
+          error "order: depth-read return that the shader core does not expect";
+        end;
+      else
+        for p: Pixel do
+          if issue.writes[p] then
+            assert (flag ? CLEAR_VALUE : store[p]) = issue.expect[p]
+              "data: test reads a value that differs from the API-order reference";
+          end;
+        end;
+        stage1 := issue;
+        undefine stage1.expect;
+        stage1.flagged := flag;
+        if FLAG_CLEAR_AT_READ then
+          for i: QueueIndex do
+            if early[i].valid then early[i].flag := false; end;
+          end;
+          for s: Tag do
+            if slot[s].open then slot[s].flag := false; end;
+          end;
+        end;
+      end;
+    end;
+    issue := next_issue;
+
+    -- FLAG COPIES CLEARED BY THE WRITE-BACK
+    if written_back & !FLAG_CLEAR_AT_READ then
+      for i: QueueIndex do
+        if early[i].valid then early[i].flag := false; end;
+      end;
+      for s: Tag do
+        if slot[s].open then slot[s].flag := false; end;
+      end;
     end;
 
-    -- ACCEPT THE RASTERIZER TRANSFER
+    -- EARLY QUEUE
+    next_valid := early[early_head].valid | take_early;
+    if early[early_head].valid then
+      next_pixels := early[early_head].pixels;
+    else
+      for p: Pixel do
+        next_pixels[p] := rast_pixel(rast_in.choice, p);
+      end;
+    end;
+    if early[early_head].valid then
+      tail := 1 - early_head;
+    else
+      tail := early_head;
+    end;
+    if from_queue then
+      undefine early[early_head];
+      early[early_head].valid := false;
+      early_head := 1 - early_head;
+    end;
+    allocate := false;
+    if take_early then
+      if early[tail].valid then
+        error "ownership: early test written over a queued one";
+      end;
+      new_entry := tail;
+      allocate := true;
+      if !from_input then
+        early[tail].valid := true;
+        for p: Pixel do
+          early[tail].pixels[p] := rast_pixel(rast_in.choice, p);
+        end;
+        early[tail].depth := rast_depth(rast_in.choice);
+        early[tail].expect := rast_in.expect;
+        early[tail].serial := rast_in.serial;
+        early[tail].flag := rast_flag;
+      end;
+    end;
+
+    -- LATE SLOTS
+    st := shader_tag(sc);
+    for s: Tag do
+      if late_in.valid & late_in.tag = s & (slot[s].open | take_late & late_tag = s) then
+        slot[s].arrived := true;
+        slot[s].writes := shader[s].writes;
+        slot[s].depth := shader[s].depth;
+        undefine shader[s].writes;
+        undefine shader[s].depth;
+      end;
+      if next_issue.valid & next_issue.late & next_issue.tag = s then
+        if next_issue.zread then
+          slot[s].zread := false;
+        else
+          slot[s].issued := true;
+        end;
+      end;
+      if zread_in.valid & zread_in.tag = s & (slot[s].open | take_late & late_tag = s) then
+        slot[s].zread := true;
+      end;
+      if close[s] then
+        undefine slot[s];
+        slot[s].open := false;
+        slot[s].arrived := false;
+        slot[s].issued := false;
+        slot[s].zread := false;
+      end;
+    end;
+    if take_late then
+      t := late_tag;
+      if slot[t].open then
+        error "ownership: reservation of an open slot";
+      end;
+      new_entry := slot_entry(t);
+      allocate := true;
+      slot[t].open := true;
+      for p: Pixel do
+        slot[t].pixels[p] := rast_pixel(rast_in.choice, p);
+      end;
+      slot[t].expect := rast_in.expect;
+      slot[t].flag := rast_flag;
+      late_tag := (late_tag + 1) % SLOTS;
+    end;
+
+    -- AGE MATRIX
+    -- Bits of free entries are kept, as in the RTL, and masked by the valid bits.
+    if allocate then
+      for i: Entry do
+        if i != new_entry then
+          older[new_entry][i] := valid_now[i];
+          older[i][new_entry] := false;
+        end;
+      end;
+    end;
+
+    -- REGISTERED CHOICES FOR THE NEXT CYCLE
+    late_pick := pick_next;
+    if slot_cycle & cand_pass & !PAYLOAD_FROM_NEXT then
+      source.zread := candidate.zread;
+      source.tag := candidate.tag;
+      late_pass := candidate;
+    else
+      if select_valid then
+        source.zread := select_zread;
+        source.tag := select_tag;
+      else
+        undefine source;
+      end;
+      undefine late_pass;
+      late_pass.valid := false;
+    end;
+    undefine late_pass.older;
+    queued_ready := next_valid;
+    input_ready := !next_valid;
+    if !slot_cycle then
+      early_known := early_pass & choose_late;
+    end;
+    if next_valid then
+      head_pixels := next_pixels;
+    else
+      undefine head_pixels;
+    end;
+    undefine candidate;
+    candidate.valid := select_valid;
+    if select_valid then
+      candidate.zread := select_zread;
+      candidate.tag := select_tag;
+      candidate.older := select_older;
+      if !slot_cycle & !zread_fresh then
+        round_robin := select_tag = 0;
+      end;
+    end;
+
+    -- RASTERIZER READY
+    for s: Tag do
+      open_next[s] := slot[s].open;
+    end;
+    count_next := queued_count();
+    tag_next := late_tag;
+    ready_next := (count_next = 0 | count_next = 1 & !rast_ready) &
+                  !open_next[tag_next] & (!rast_ready | !open_next[(tag_next + 1) % SLOTS]);
+
+    -- TRANSFERS OF THIS CYCLE INTO THE INPUT REGISTERS
+    undefine rast_in;
+    rast_in.choice := rc;
     if rast_kind(rc) != NONE then
       sent := sent + 1;
+      if rast_depth(rc) = 1 then
+        marked := true;
+      end;
     end;
     if rast_kind(rc) = EARLY then
-      j := 0;
-      while q[j].state != FREE do
-        j := j + 1;
-      end;
-      allocate(j);
-      q[j].state := QUEUED;
-      q[j].late := false;
+      rast_in.serial := early_sent;
+      early_sent := early_sent + 1;
       for p: Pixel do
-        q[j].pixels[p] := rast_pixel(rc, p);
-      end;
-      q[j].writes := q[j].pixels;
-      q[j].depth := rast_depth(rc);
-      for p: Pixel do
-        if q[j].pixels[p] then
-          q[j].expect[p] := ref[p];
+        if rast_pixel(rc, p) then
+          rast_in.expect[p] := ref[p];
           ref[p] := rast_depth(rc);
         end;
       end;
     elsif rast_kind(rc) = LATE then
-      t := next_tag;
-      j := slot_entry(t);
+      t := late_tag;
       assert shader[t].state = IDLE "ownership: tag reused while the shader core still holds it";
-      allocate(j);
-      q[j].state := RESERVED;
-      q[j].late := true;
-      q[j].read_pending := false;
       for p: Pixel do
-        q[j].pixels[p] := rast_pixel(rc, p);
-        if q[j].pixels[p] then
-          q[j].expect[p] := ref[p];
+        if rast_pixel(rc, p) then
+          rast_in.expect[p] := ref[p];
         end;
         shader[t].writes[p] := rast_write(rc, p);
         if rast_write(rc, p) then
@@ -482,27 +835,21 @@ ruleset rc: RastChoice; sc: ShaderChoice do
       shader[t].state := RUNNING;
       shader[t].must_read := rast_read(rc);
       shader[t].depth := rast_depth(rc);
-      next_tag := (next_tag + 1) % SLOTS;
     end;
+    rast_ready := ready_next;
 
-    -- ACCEPT THE SHADER-CORE TRANSFER
-    j := slot_entry(st);
+    undefine late_in;
+    late_in.valid := false;
+    undefine zread_in;
+    zread_in.valid := false;
     if sc >= 1 & sc <= 2 then
-      if q[j].state != RESERVED | q[j].read_pending then
-        error "ownership: depth read of a slot that is not open for it";
-      end;
-      q[j].read_pending := true;
+      zread_in.valid := true;
+      zread_in.tag := st;
       shader[st].state := READING;
       shader[st].must_read := false;
     elsif sc >= 3 then
-      if q[j].state != RESERVED then
-        error "ownership: late test for a slot that is not reserved";
-      end;
-      q[j].state := TESTED;
-      q[j].writes := shader[st].writes;
-      q[j].depth := shader[st].depth;
-      undefine shader[st].writes;
-      undefine shader[st].depth;
+      late_in.valid := true;
+      late_in.tag := st;
       if shader[st].state = RUNNING then
         shader[st].state := TEST_SENT;
       else
@@ -511,23 +858,27 @@ ruleset rc: RastChoice; sc: ShaderChoice do
     end;
 
     -- DRAIN WATCHDOG
-    -- With nothing left to send, the unit alone must empty every table.
-    if idle_env & exists i: Entry do q[i].state != FREE end then
+    -- While neither side sends and the shader core has nothing to send, the
+    -- unit alone must empty every table.
+    if rc = 0 & sc = 0 & !shader_has_work() & live() then
       assert drain_wait < DRAIN_BOUND "deadlock: entries stay in flight with nothing left to send";
       drain_wait := drain_wait + 1;
     else
       drain_wait := 0;
     end;
 
-    odd := !odd;
+    slot_cycle := !slot_cycle;
   end;
 end;
 
 -- OWNERSHIP
 invariant "ownership: a late slot and its shader quad agree"
   forall t: Tag do
-    (q[slot_entry(t)].state = FREE) = (shader[t].state = IDLE)
+    slot[t].open -> shader[t].state != IDLE
   end;
 
+invariant "ownership: issue in slot cycles, write-back in the others"
+  (issue.valid -> slot_cycle) & (writeback.valid -> !slot_cycle);
+
 invariant "ownership: one issue per slot"
-  !(read_stage.valid & lane_stage.valid) & !(lane_stage.valid & result_stage.valid);
+  !(issue.valid & stage1.valid) & !(stage1.valid & stage2.valid) & !(stage2.valid & writeback.valid);
