@@ -616,8 +616,8 @@ written back, and there is no bypass.
        no quad that uses it is sent
    * - Control reset while quads are in flight
      - Accepted quads and late slots keep their copied state and are finished.
-       No rasterizer transfer or late test is accepted until the reset ends.
-       Depth reads go on
+       No rasterizer transfer or late test is accepted until the readies rise
+       again, as given in Resets. Depth reads go on
    * - Register write to the pass configuration during a pass
      - A buffer uses the copy taken when the engine started its prepare. A write
        between the prepare's acceptance and that start may or may not be seen,
@@ -704,8 +704,10 @@ Responses and stalls
        delayed. Quads after a tile end wait if their buffer's load is not done,
        and a later tile end's buffer waits for its flush
    * - Core reset alone in mid-burst
-     - An AW or AR already offered stays valid until accepted. An open or
-       accepted write burst is completed with ``l2_wstrb`` 0 and the right
+     - An AW or AR offered at edge *A+3* (see Resets) stays valid until
+       accepted. Write beats that the port took from the engine up to edge
+       *A+2*, at most two, are sent with their data. The rest of every burst
+       whose address was offered is sent with ``l2_wstrb`` 0 and the right
        ``l2_wlast``. Remaining R beats and B responses are accepted and
        dropped, and their responses still set ``ERROR``. No new AW or AR is
        offered until every burst is closed, which may be after the reset ends
@@ -839,41 +841,95 @@ written.
 Resets
 ======
 
-Each reset is synchronized by two flops in its own domain. If ``rst_n`` is first
-sampled low at edge *A* and first sampled high again at edge *B*, the core logic
-resets at edges *A+2* to *B+1*. The same holds for ``ctrl_rst_n`` in ``ctrl_clk``
-edges. A reset must last at least four cycles of its clock.
+Each reset port feeds a two-flop synchronizer in its own domain, and the
+synchronizer's output is registered once more to give the reset of the logic.
+The port readies are held low from the synchronizer's output until the logic has
+left reset. In this section every level is the level as sampled at a rising edge
+of the domain's clock, edge *A* is the first edge that samples the reset port low,
+and edge *B* is the first that samples it high again. For ``ctrl_rst_n`` the edges
+are those of ``ctrl_clk``, each of which coincides with a ``clk`` edge. The logic
+of a domain is in reset at edges *A+3* to *B+2*. A reset must last at least four
+cycles of its clock.
+
+Up to edge *A+2* the logic works as usual, so a transfer can still complete at
+edges *A* to *A+2*. At edge *A+3* every transfer that the domain holds is dropped
+with the rest of its state. Results sampled at edges *A* to *A+3* belong to
+transfers accepted before the reset, and no other result of a transfer accepted
+before *A+3* ever comes out. The rasterizer and the shader core share ``rst_n``,
+so they ignore these results.
+
+Core reset alone
+----------------
+
+Edges are ``clk`` edges.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 35 65
 
-   * - Reset
-     - Behaviour at the ports
-   * - Core alone
-     - ``rast_quad_ready``, ``shd_late_ready`` and ``shd_zread_ready`` are low
-       at every edge at which the core logic resets, so no transfer completes
-       then. A transfer accepted at edge *A* or *A+1* is lost with the rest of
-       the state. ``rast_pass_valid``, ``shd_pass_valid``, ``shd_zret_valid``
-       and ``tex_out_valid`` are low from edge *A+2*, and the summary returns
-       near 0x0000, far 0xFFFF. The L2 port drains as given above. The control
-       ports and registers work throughout
-   * - Control alone
-     - ``ctl_awready``, ``ctl_wready`` and ``ctl_arready`` are low at every
-       ``ctrl_clk`` edge at which the registers reset, and ``ctl_bvalid`` and
-       ``ctl_rvalid`` are low from the first of them. An access in progress is
-       dropped. ``rast_quad_ready`` and ``shd_late_ready`` are low at every
-       ``clk`` edge from the first register reset until the control reset
-       ends. Every other core port works throughout
-   * - Both
-     - Every ready and valid output is low, ``l2_rready`` and ``l2_bready``
-       included
+   * - Ports
+     - Level
+   * - ``rast_quad_ready``, ``shd_late_ready``, ``shd_zread_ready``
+     - Low at edges *A+3* to *B+3*, and high at edge *B+4* unless a control
+       reset holds them, so the first transfer after the reset can complete
+       at *B+4*
+   * - ``rast_pass_valid``, ``shd_pass_valid``, ``shd_zret_valid``
+     - Low from edge *A+4* until results of transfers accepted after the reset
+       come out
+   * - ``tex_out_valid``, ``tex_out_data``
+     - ``tex_out_valid`` is low at edges *A+4* to *B+4*. Beats sampled on
+       ``tex_in_*`` up to edge *A+1* and from edge *B+3* on come out two edges
+       later as usual, and beats sampled at edges *A+2* to *B+2* are dropped
+   * - ``rast_zsum_near``, ``rast_zsum_far``
+     - 0x0000 and 0xFFFF from edge *A+4*, which culls nothing, until a buffer
+       prepared after the reset becomes the render buffer
+   * - ``l2_*``
+     - The L2 port stays out of a core reset alone and drains as given in
+       Responses and stalls
+   * - ``ctl_*``
+     - Not affected. The registers keep their values and accesses go on
 
-After a reset ends, every ready output that it held low is high again by edge
-*B+3* of its clock unless the unit is busy for another reason, and a transfer in
-the first cycle in which ready is high completes normally. After a core reset the
-late tag sequence restarts at 0, no buffer holds a tile, and the render buffer is
-0.
+After a core reset the late tag sequence restarts at 0, no buffer holds a tile,
+and the render buffer is 0.
+
+Control reset alone
+-------------------
+
+Edges are ``ctrl_clk`` edges unless the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Ports
+     - Level
+   * - ``ctl_awready``, ``ctl_wready``, ``ctl_arready``
+     - Low at edges *A+3* to *B+3*, and high at edge *B+4*, so the first access
+       after the reset can be taken at *B+4*
+   * - ``ctl_bvalid``, ``ctl_rvalid``
+     - Low from edge *A+4* until the response of an access accepted after the
+       reset. An access whose response has not been taken by edge *A+3* gets
+       none
+   * - ``rast_quad_ready``, ``shd_late_ready`` (``clk``)
+     - Low at every ``clk`` edge from the one at ``ctrl_clk`` edge *A+2* to the
+       one before ``ctrl_clk`` edge *B+3*. ``shd_late_ready`` is high at the
+       ``clk`` edge of ``ctrl_clk`` edge *B+3*, and so is ``rast_quad_ready``
+       unless the intake cannot take the transfer
+   * - Every other core port (``clk``)
+     - Not affected. ``shd_zread_ready`` stays high, and pass masks, depth
+       read returns, L2 traffic and the pass-through go on
+
+Every register returns to its reset value at edge *A+3*, whatever was written
+before. A quad or late reservation accepted before the reset has copied its state
+entry and keeps it.
+
+Both resets
+-----------
+
+Each domain behaves as it does in its own reset. The L2 port resets at every
+``clk`` edge at which the logic of both domains is in reset, so ``l2_awvalid``,
+``l2_wvalid``, ``l2_arvalid``, ``l2_rready`` and ``l2_bready`` are low at the edge
+after each such edge. The L2 table above gives when both resets may be used.
 
 Latency and throughput
 ======================

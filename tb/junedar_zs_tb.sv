@@ -293,6 +293,8 @@ module junedar_zs_tb;
     .rast_quad_load     (rast_quad_load),
     .rast_pass_valid    (rast_pass_valid),
     .rast_pass_mask     (rast_pass_mask),
+    .rast_zsum_near     (rast_zsum_near),
+    .rast_zsum_far      (rast_zsum_far),
     .shd_late_valid     (shd_late_valid),
     .shd_late_ready     (shd_late_ready),
     .shd_late_tag       (shd_late_tag),
@@ -913,6 +915,29 @@ module junedar_zs_tb;
                       3'(random32()), 3'(random32()), 3'(random32())));
   endtask
 
+  // Key 2000 everywhere but pixel g, whose samples set key 1020 against key 1001 at comparison c: samples 0
+  // and 1, samples 2 and 3, or the pair of pairs.
+  function logic [383:0] bound_depths(int g, int c);
+    logic [383:0] depths;
+    logic [15:0]  keys [4];
+    depths = flat_depths(24'h200000);
+    keys = '{16'h2000, 16'h2000, 16'h2000, 16'h2000};
+    if (c == 0) begin
+      keys[0] = 16'h1020;
+      keys[1] = 16'h1001;
+    end else if (c == 1) begin
+      keys[2] = 16'h1020;
+      keys[3] = 16'h1001;
+    end else begin
+      keys[0] = 16'h1020;
+      keys[1] = 16'h1020;
+      keys[2] = 16'h1001;
+    end
+    for (int s = 0; s < 4; s++)
+      depths[24 * (4 * g + s) +: 24] = {keys[s], 8'h00};
+    return depths;
+  endfunction
+
   // TILES: load, clear, resolve, flush, discard, sample counts, D16, the gap at each tile end
   task automatic test_tiles();
     int   tile;
@@ -963,6 +988,37 @@ module junedar_zs_tb;
     check_summary_all();
     tile_end();
     wait_quiet();
+
+    // Bounds of loaded quads, looked up in each buffer before any test. In region r < 12 one quad holds the
+    // region's nearest depth (key 1001) in the sample that one comparison of its pixel sets against key 1020,
+    // which has the same upper bits, so a fault in any of the twelve comparisons moves the region's near.
+    configure(SAMPLES_4, 0, END_FLUSH, RESOLVE_SAMPLE0, {8'h00, 24'h200000}, 40'h04_0000_0000, 40'h05_0000_0000);
+    tile = new_tile();
+    start_pass(tile, 0);
+    for (int r = 0; r < 12; r++)
+      early(4 * (r % 4), 4 * (r / 4), STATE_ALWAYS, 1, 16'hFFFF, bound_depths(r / 3, r % 3));
+    tile_end();
+    wait_quiet();
+    configure(SAMPLES_4, 0, END_DISCARD, RESOLVE_SAMPLE0, {8'h00, 24'h200000}, 40'h04_0000_0000, 40'h05_0000_0000);
+    for (int k = 0; k < 2; k++) begin
+      prepare(tile, 1);
+      tile_end();
+      wait_quiet();
+      check_summary_all();
+    end
+    tile_end();
+    wait_quiet();
+
+    // A tile end right behind a quad on the first address that the engine flushes: the ended buffer goes to
+    // the engine only once that quad has written back
+    configure(SAMPLES_4, 0, END_FLUSH, RESOLVE_SAMPLE0, {8'h00, 24'h800000}, 40'h04_0000_0000, 40'h05_0000_0000);
+    for (int gap = 0; gap < 4; gap++) begin
+      start_pass(new_tile(), 0);
+      wait_quiet();
+      early(0, 0, STATE_ALWAYS, 1, 16'hFFFF, flat_depths(24'h123456 + 24'(gap)));
+      tile_end(gap);
+      wait_quiet();
+    end
 
     // Discard writes nothing
     configure(SAMPLES_4, 0, END_DISCARD, RESOLVE_SAMPLE0, 32'h0000_0000, 40'h04_0000_0000, 40'h05_0000_0000);
@@ -1127,10 +1183,18 @@ module junedar_zs_tb;
   task automatic test_resets();
     logic [31:0] value;
     int          waited;
+    longint      quads_before;
+    longint      lates_before;
+    longint      registers_before;
+    longint      accesses_before;
     standard_states();
     configure(SAMPLES_4, 0, END_FLUSH, RESOLVE_SAMPLE0, 32'h2200_0000, 40'h08_0000_0000, 40'h09_0000_0000);
+    texture_on = 1;
+    texture_percent = 40;
 
-    // Core reset alone in traffic, in the middle of a write burst
+    // Core reset alone in traffic, in the middle of a write burst under L2 stalls; the next prepare waits at
+    // the port and is taken at edge B+4
+    u_l2.stall_percent = 30;
     start_pass(new_tile(), 0);
     prepare(new_tile(), 1);
     random_quads(250, 30, 0);
@@ -1152,6 +1216,7 @@ module junedar_zs_tb;
     rst_n = 1;
     u_rasterizer.probe_in_reset = 0;
     u_shader.probe_in_reset = 0;
+    quads_before = u_scoreboard.first_cycle_quads;
     start_pass(new_tile(), 0);
     random_quads(200, 30, 0);
     register_read(REG_PASS_CONFIG, value);
@@ -1161,9 +1226,24 @@ module junedar_zs_tb;
     check_status();
     if (u_scoreboard.zero_strobe_beats == 0)
       fail("the write burst cut by the core reset was not completed with WSTRB 0");
+    if (u_scoreboard.first_cycle_quads != quads_before + 1)
+      fail("the transfer waiting at the rasterizer port was not taken at edge B+4 of the core reset");
+    u_l2.stall_percent = 0;
 
-    // Core reset alone while idle; the summary culls nothing with no tile
-    core_reset(5);
+    // Core reset alone while idle, with register accesses during it; the summary culls nothing with no tile
+    accesses_before = u_scoreboard.register_accesses_in_core_reset;
+    fork
+      core_reset(30);
+      begin
+        wait_cycles(6);
+        register_write(REG_CLEAR_VALUE, 32'h2211_3344);
+        register_read(REG_CLEAR_VALUE, value);
+        register_read(REG_STATE_BASE + 12'h00C, value);
+      end
+    join
+    if (u_scoreboard.register_accesses_in_core_reset < accesses_before + 3)
+      fail("the control ports did not work through a core reset");
+    register_write(REG_CLEAR_VALUE, 32'h2200_0000);
     wait_cycles(6);
     check_summary_all();
     start_pass(new_tile(), 0);
@@ -1172,16 +1252,24 @@ module junedar_zs_tb;
     check_summary_all();
     check_status();
 
-    // Control reset alone with reservations open: they keep their copied state
+    // Control reset alone in traffic with reservations open and a flush running: the reservations keep their
+    // copied state, a register write in progress is dropped, early results, a depth read and the flush go on,
+    // and the rasterizer transfer and the late test that wait at their ports are taken at the clk edge of
+    // ctrl_clk edge B+3
     prepare(new_tile(), 0);
-    wait_quiet();
+    tile_end();
+    while (u_rasterizer.pending() != 0) @(posedge clk);
+    u_shader.hold_reads = 1;
+    u_shader.hold_lates = 1;
     for (int i = 0; i < 6; i++)
-      late(i, 3, (i % 2) ? STATE_GREATER : STATE_STENCIL, i % 2, 16'hFFFF, i % 2, i % 4, 30, 250 + 10 * i,
-           16'hFFFF, random_depths(24'h100000, 24'hF00000));
+      late(i, 3, (i % 2) ? STATE_GREATER : STATE_STENCIL, i % 2, 16'hFFFF, i % 2, i % 4, 0,
+           (i == 0) ? 0 : 250 + 10 * i, 16'hFFFF, random_depths(24'h100000, 24'hF00000));
     for (int i = 0; i < 40; i++)
       early(i % 16, 6 + i / 16, i % 5, 1, 16'hFFFF, random_depths(24'h100000, 24'hF00000));
-    while (u_rasterizer.pending() != 0) @(posedge clk);
-    wait_cycles(20);
+    while (u_rasterizer.pending() > 30) @(posedge clk);
+    quads_before = u_scoreboard.first_cycle_quads;
+    lates_before = u_scoreboard.first_cycle_lates;
+    void'(u_control.post(0, REG_CLEAR_VALUE, 32'h0BAD_0BAD, 4'hF, 0));
     fork
       control_reset(8);
       begin
@@ -1189,6 +1277,8 @@ module junedar_zs_tb;
         @(negedge clk);
         u_rasterizer.probe_in_control_reset = 1;
         u_shader.probe_in_control_reset = 1;
+        u_shader.hold_reads = 0;
+        u_shader.hold_lates = 0;
         void'(u_control.post(1, REG_PASS_CONFIG, 32'h0, 4'h0, 0));
         repeat (3) @(posedge ctrl_clk);
         @(negedge clk);
@@ -1199,16 +1289,27 @@ module junedar_zs_tb;
     register_write(REG_STATE_BASE + 12'h010, 32'h0000_0013);
     register_read(REG_STATE_BASE + 12'h010, value);
     register_read(REG_CLEAR_VALUE, value);
+    if (value !== 32'h0)
+      fail($sformatf("CLEAR_VALUE %h after a control reset that cut its write, expected 0", value));
+    if (u_scoreboard.first_cycle_quads != quads_before + 1)
+      fail("the transfer waiting at the rasterizer port was not taken at ctrl_clk edge B+3 of the control reset");
+    if (u_scoreboard.first_cycle_lates != lates_before + 1)
+      fail("the late test waiting at its port was not taken at ctrl_clk edge B+3 of the control reset");
+    if (u_scoreboard.results_in_control_reset == 0 || u_scoreboard.zreads_in_control_reset == 0
+        || u_scoreboard.l2_beats_in_control_reset == 0)
+      fail("no pass mask, depth read or L2 beat went through during the control reset");
     wait_quiet();
     standard_states();
     configure(SAMPLES_4, 0, END_FLUSH, RESOLVE_SAMPLE0, 32'h2200_0000, 40'h08_0000_0000, 40'h09_0000_0000);
+    prepare(new_tile(), 0);
     tile_end();
     random_quads(100, 30, 0);
     tile_end();
     wait_quiet();
     check_status();
 
-    // Control reset alone while idle, and a write in its first cycle after
+    // Control reset alone while idle, and a write that waits at the port and is taken at edge B+4
+    registers_before = u_scoreboard.first_cycle_registers;
     fork
       control_reset(4);
       begin
@@ -1219,6 +1320,8 @@ module junedar_zs_tb;
     join
     register_read(REG_CLEAR_VALUE, value);
     register_read(REG_PASS_CONFIG, value);
+    if (u_scoreboard.first_cycle_registers != registers_before + 1)
+      fail("the register write waiting at the control port was not taken at edge B+4 of the control reset");
 
     // Both resets, with L2 idle
     reset_both(6);
@@ -1230,6 +1333,7 @@ module junedar_zs_tb;
     tile_end();
     wait_quiet();
     check_status();
+    texture_on = 0;
   endtask
 
   // REGISTERS: reset values, read/write, strobes, W1C, SLVERR, a state entry rewritten in traffic

@@ -161,7 +161,8 @@ module zs_l2_memory
       reset_low++;
     else
       reset_low = 0;
-    if (reset_low == 3) begin
+    // The port takes no new request from edge A+3 of a core reset, so what it offers then is from before.
+    if (reset_low == 4) begin
       writes_owed = writes_open;
       reads_owed = reads_open;
       address_held = awvalid;
@@ -171,10 +172,10 @@ module zs_l2_memory
       address_held = 0;
     if (!arvalid)
       read_address_held = 0;
-    if (awvalid && writes_owed != 0 && !address_held && (reset_low == 0 || reset_low >= 3))
+    if (awvalid && writes_owed != 0 && !address_held && (reset_low == 0 || reset_low >= 4))
       fail($sformatf("new write burst at %h offered while %0d bursts from before the reset are open", awaddr,
                      writes_owed));
-    if (arvalid && reads_owed != 0 && !read_address_held && (reset_low == 0 || reset_low >= 3))
+    if (arvalid && reads_owed != 0 && !read_address_held && (reset_low == 0 || reset_low >= 4))
       fail($sformatf("new read burst at %h offered while %0d bursts from before the reset are open", araddr,
                      reads_owed));
 

@@ -21,6 +21,8 @@ module zs_scoreboard
   input logic         rast_quad_load,
   input logic         rast_pass_valid,
   input logic [15:0]  rast_pass_mask,
+  input logic [15:0]  rast_zsum_near,
+  input logic [15:0]  rast_zsum_far,
   input logic         shd_late_valid,
   input logic         shd_late_ready,
   input logic [2:0]   shd_late_tag,
@@ -76,23 +78,30 @@ module zs_scoreboard
   input logic [511:0] tex_out_data
 );
 
-  // Cycles that the two-flop synchronizers and a port register take to carry a reset edge.
-  localparam int CORE_SETTLE    = 3;
-  localparam int CONTROL_SETTLE = 6;
-  localparam int REVERT_AFTER   = 4;
-
   zs_reference  model;
   int           errors;
   longint       cycle;
-  int           core_low;
-  int           core_high;
-  int           core_last_low;
-  int           control_low;
-  int           control_high;
-  int           control_last_low;
-  int           control_edge_low;
-  int           control_edge_high;
-  int           control_edge_last_low;
+
+  // RESET WINDOWS
+  // For the latest reset of a domain, A is the first edge of its own clock that samples the reset port low
+  // and B the first that samples it high again (0 while it is still low). Edges of ctrl_clk are counted at
+  // the clk edges that coincide with them.
+  longint       core_a;
+  longint       core_b;
+  bit           core_started;        // the first core reset has ended
+  bit           core_was_low;
+  longint       control_edge;
+  bit           control_tick;        // this clk edge is also a ctrl_clk edge
+  longint       control_a;
+  longint       control_b;
+  bit           control_was_low;
+  bit           port_reset_seen;     // both logic resets were active at the previous clk edge
+  longint       first_cycle_quads;       // transfers at the first edge that a reset allows
+  longint       first_cycle_lates;
+  longint       first_cycle_registers;
+  longint       results_in_control_reset;
+  longint       zreads_in_control_reset;
+  longint       register_accesses_in_core_reset;
 
   // L2 WRITE MONITOR
   logic [39:0]  write_addresses [$];
@@ -100,6 +109,9 @@ module zs_scoreboard
   logic [15:0]  write_strobes [$];
   int           write_beat;
   logic [127:0] actual [logic [39:0]];
+  logic [127:0] owed_at_reset [logic [39:0]];   // beats that the port may still send with data after a core reset
+  int           beats_after_reset;
+  longint       l2_beats_in_control_reset;
   int           stale_reads [logic [39:0]];   // loads cut by a core reset, whose address may still go out
   longint       zero_strobe_beats;
 
@@ -129,17 +141,26 @@ module zs_scoreboard
     model = new();
     errors = 0;
     cycle = 0;
-    core_low = 0;
-    core_high = 100;
-    core_last_low = 0;
-    control_low = 0;
-    control_high = 100;
-    control_last_low = 0;
-    control_edge_low = 0;
-    control_edge_high = 100;
-    control_edge_last_low = 0;
+    core_a = 0;
+    core_b = 0;
+    core_started = 0;
+    core_was_low = 0;
+    control_edge = 0;
+    control_tick = 0;
+    control_a = 0;
+    control_b = 0;
+    control_was_low = 0;
+    port_reset_seen = 0;
+    first_cycle_quads = 0;
+    first_cycle_lates = 0;
+    first_cycle_registers = 0;
+    results_in_control_reset = 0;
+    zreads_in_control_reset = 0;
+    register_accesses_in_core_reset = 0;
     write_beat = 0;
     zero_strobe_beats = 0;
+    beats_after_reset = 0;
+    l2_beats_in_control_reset = 0;
     register_writes = 0;
     register_reads = 0;
     tex_valid_delay[0] = 0;
@@ -166,13 +187,14 @@ module zs_scoreboard
     end
   endfunction
 
-  // A domain counts as in reset once its synchronizer has carried the edge, and until it has carried the release.
-  function bit core_in_reset();
-    return (core_low >= CORE_SETTLE) || (core_low == 0 && core_high < CORE_SETTLE && core_last_low >= CORE_SETTLE);
+  // A clk edge from A+first to B+last of the latest core reset.
+  function bit core_window(int first, int last);
+    return core_a != 0 && cycle >= core_a + first && (core_b == 0 || cycle <= core_b + last);
   endfunction
 
-  function bit control_in_reset();
-    return (control_low >= CONTROL_SETTLE) || (control_low == 0 && control_high < CONTROL_SETTLE && control_last_low >= CONTROL_SETTLE);
+  // The same in ctrl_clk edges; a clk edge between two of them counts as the earlier one.
+  function bit control_window(int first, int last);
+    return control_a != 0 && control_edge >= control_a + first && (control_b == 0 || control_edge <= control_b + last);
   endfunction
 
   function bit idle();
@@ -205,9 +227,13 @@ module zs_scoreboard
                      near_expected, far_expected));
   endfunction
 
-  // Settles what the engine owed L2 when a core reset cut it off: what reached the memory stands.
+  // Settles what the engine owed L2 when a core reset cut it off: what reached the memory stands, and a beat
+  // that the port had already taken may still follow with its data.
   function void settle_owed_writes();
+    owed_at_reset.delete();
+    beats_after_reset = 0;
     foreach (model.expected_write[a]) begin
+      owed_at_reset[a] = model.expected_write[a];
       if (actual.exists(a))
         model.l2[a] = actual[a];
       else
@@ -228,8 +254,18 @@ module zs_scoreboard
     for (int i = 0; i < 16; i++)
       if (strobe[i])
         actual[addr][8*i +: 8] = data[8*i +: 8];
+    if (!model.expected_write.exists(addr) && owed_at_reset.exists(addr)) begin
+      beats_after_reset++;
+      if (beats_after_reset > 2)
+        fail($sformatf("L2 write at %h with data after a core reset, beyond the two beats the port can hold", addr));
+      if (owed_at_reset[addr] !== data)
+        fail($sformatf("L2 write at %h after a core reset: data %h, expected %h", addr, data, owed_at_reset[addr]));
+      model.l2[addr] = actual[addr];
+      owed_at_reset.delete(addr);
+      return;
+    end
     if (!model.expected_write.exists(addr)) begin
-      fail($sformatf("L2 write at %h that no tile end owes (core reset %0d edges low, %0d high)", addr, core_low, core_high));
+      fail($sformatf("L2 write at %h that no tile end owes", addr));
       return;
     end
     if (model.expected_write[addr] !== data)
@@ -239,35 +275,102 @@ module zs_scoreboard
 
   // CORE DOMAIN
   always @(posedge clk) begin
+    bit core_logic_reset;
+    bit control_logic_reset;
+    bit results_live;
+    bit transfers_live;
+
+    // Reset edges A and B of both domains
     cycle++;
-    if (!rst_n) begin
-      core_low++;
-      core_high = 0;
-    end else begin
-      if (core_low != 0)
-        core_last_low = core_low;
-      core_low = 0;
-      core_high++;
+    if (!rst_n && !core_was_low) begin
+      core_a = cycle;
+      core_b = 0;
     end
-    if (!ctrl_rst_n) begin
-      control_low++;
-      control_high = 0;
-    end else begin
-      if (control_low != 0)
-        control_last_low = control_low;
-      control_low = 0;
-      control_high++;
+    if (rst_n && core_was_low) begin
+      core_b = cycle;
+      core_started = 1;
+    end
+    core_was_low = !rst_n;
+    control_tick = ctrl_clk === 1'b1;
+    if (control_tick) begin
+      control_edge++;
+      if (!ctrl_rst_n && !control_was_low) begin
+        control_a = control_edge;
+        control_b = 0;
+      end
+      if (ctrl_rst_n && control_was_low)
+        control_b = control_edge;
+      control_was_low = !ctrl_rst_n;
     end
 
-    if ((core_low > CORE_SETTLE || (core_low == 0 && core_high < CORE_SETTLE && core_last_low > CORE_SETTLE))
-        && (rast_pass_valid !== 1'b0 || shd_pass_valid !== 1'b0 || shd_zret_valid !== 1'b0))
-      fail("a result valid is not low in a core reset");
+    // The logic of each domain is in reset at edges A+3 to B+2 of its clock. The control flop is seen at a
+    // clk edge as it was after the ctrl_clk edge before.
+    core_logic_reset = core_window(3, 2);
+    control_logic_reset = control_tick ? control_window(3, 2) : control_window(2, 1);
+
+    // CORE RESET AT THE PORTS
+    if (core_window(3, 3) && (rast_quad_ready !== 1'b0 || shd_late_ready !== 1'b0 || shd_zread_ready !== 1'b0))
+      fail($sformatf("a core ready is %b%b%b at edge %0d of a core reset, expected low from A+3 to B+3",
+                     rast_quad_ready, shd_late_ready, shd_zread_ready, cycle - core_a));
+    if (core_b != 0 && cycle == core_b + 4 && !control_window(2, 2)
+        && (rast_quad_ready !== 1'b1 || shd_late_ready !== 1'b1 || shd_zread_ready !== 1'b1))
+      fail($sformatf("a core ready is %b%b%b at edge B+4 of a core reset, expected high", rast_quad_ready,
+                     shd_late_ready, shd_zread_ready));
+    if (core_window(4, 4) && (rast_pass_valid !== 1'b0 || shd_pass_valid !== 1'b0 || shd_zret_valid !== 1'b0
+                              || tex_out_valid !== 1'b0))
+      fail($sformatf("a result valid is %b%b%b%b at edge %0d of a core reset, expected low from A+4 to B+4",
+                     rast_pass_valid, shd_pass_valid, shd_zret_valid, tex_out_valid, cycle - core_a));
+    if (core_window(4, 3) && (rast_zsum_near !== 16'h0000 || rast_zsum_far !== 16'hFFFF))
+      fail($sformatf("summary near %h far %h in a core reset, expected 0000 FFFF", rast_zsum_near, rast_zsum_far));
+
+    // CONTROL RESET AT THE CORE PORTS
+    if (control_window(2, 2) && (rast_quad_ready !== 1'b0 || shd_late_ready !== 1'b0))
+      fail($sformatf("rast_quad_ready or shd_late_ready is %b%b at control edge %0d of a control reset, expected low from A+2 to B+3",
+                     rast_quad_ready, shd_late_ready, control_edge - control_a));
+    if (control_tick && control_b != 0 && control_edge == control_b + 3 && !core_window(3, 3)
+        && shd_late_ready !== 1'b1)
+      fail("shd_late_ready is not high at control edge B+3 of a control reset");
+
+    // CONTROL RESET AT ITS OWN PORTS
+    if (control_tick && control_window(3, 3) && (ctl_awready !== 1'b0 || ctl_wready !== 1'b0 || ctl_arready !== 1'b0))
+      fail($sformatf("a control ready is %b%b%b at edge %0d of a control reset, expected low from A+3 to B+3",
+                     ctl_awready, ctl_wready, ctl_arready, control_edge - control_a));
+    if (control_tick && control_b != 0 && control_edge == control_b + 4
+        && (ctl_awready !== 1'b1 || ctl_wready !== 1'b1 || ctl_arready !== 1'b1))
+      fail($sformatf("a control ready is %b%b%b at edge B+4 of a control reset, expected high", ctl_awready,
+                     ctl_wready, ctl_arready));
+    if (control_tick && control_window(4, 4) && (ctl_bvalid !== 1'b0 || ctl_rvalid !== 1'b0))
+      fail($sformatf("ctl_bvalid or ctl_rvalid is %b%b at edge %0d of a control reset, expected low from A+4",
+                     ctl_bvalid, ctl_rvalid, control_edge - control_a));
+
+    // BOTH RESETS: the L2 port resets at every clk edge at which both logic resets are active
+    if (port_reset_seen && (l2_awvalid !== 1'b0 || l2_wvalid !== 1'b0 || l2_arvalid !== 1'b0 || l2_rready !== 1'b0
+                            || l2_bready !== 1'b0))
+      fail($sformatf("L2 valid or ready %b%b%b%b%b after an edge of both resets, expected low", l2_awvalid, l2_wvalid,
+                     l2_arvalid, l2_rready, l2_bready));
+    port_reset_seen = core_logic_reset && control_logic_reset;
+
+    // No control output is unknown once the reset has acted
+    if (core_started && !core_window(0, 3)
+        && $isunknown({rast_quad_ready, rast_pass_valid, shd_late_ready, shd_pass_valid, shd_zread_ready,
+                       shd_zret_valid, tex_out_valid, l2_awvalid, l2_wvalid, l2_arvalid, l2_rready, l2_bready}))
+      fail("a core control output is unknown after reset");
+    if (control_tick && control_b != 0 && !control_window(0, 3)
+        && $isunknown({ctl_awready, ctl_wready, ctl_bvalid, ctl_arready, ctl_rvalid}))
+      fail("a control output is unknown after reset");
 
     if (!rst_n)
       model.core_reset();
 
+    // Results sampled from A to A+3 belong to transfers from before the reset, which the rasterizer and shader
+    // models, reset with rst_n, have dropped.
+    results_live = core_started && !core_window(0, 4);
+    if (results_live && control_window(2, 2) && (rast_pass_valid === 1'b1 || shd_pass_valid === 1'b1
+                                                 || shd_zret_valid === 1'b1))
+      results_in_control_reset++;
+
     // EARLY PASS MASKS, IN ACCEPTANCE ORDER
-    if (rast_pass_valid === 1'b1 && rst_n && core_high > CORE_SETTLE) begin
+    if (rast_pass_valid === 1'b1 && results_live) begin
       early_results++;
       if (model.early_mask.size() == 0)
         fail($sformatf("early pass mask %h with no early test outstanding", rast_pass_mask));
@@ -281,12 +384,12 @@ module zs_scoreboard
         void'(model.early_known.pop_front());
         model.early_popped++;
       end
-    end else if (rast_pass_valid !== 1'b0 && rst_n && core_high > CORE_SETTLE) begin
+    end else if (rast_pass_valid !== 1'b0 && results_live) begin
       fail("rast_pass_valid is unknown");
     end
 
     // DEPTH READ RETURNS
-    if (shd_zret_valid === 1'b1 && rst_n && core_high > CORE_SETTLE) begin
+    if (shd_zret_valid === 1'b1 && results_live) begin
       int t;
       t = shd_zret_tag;
       zread_results++;
@@ -301,12 +404,12 @@ module zs_scoreboard
                            model.zret_data[t][32*p +: 32]));
         model.zret_expected[t] = 0;
       end
-    end else if (shd_zret_valid !== 1'b0 && rst_n && core_high > CORE_SETTLE) begin
+    end else if (shd_zret_valid !== 1'b0 && results_live) begin
       fail("shd_zret_valid is unknown");
     end
 
     // LATE PASS MASKS
-    if (shd_pass_valid === 1'b1 && rst_n && core_high > CORE_SETTLE) begin
+    if (shd_pass_valid === 1'b1 && results_live) begin
       int t;
       t = shd_pass_tag;
       late_results++;
@@ -321,7 +424,7 @@ module zs_scoreboard
           fail($sformatf("late test of slot %0d wrote back before its depth read returned", t));
         model.late_closed(t);
       end
-    end else if (shd_pass_valid !== 1'b0 && rst_n && core_high > CORE_SETTLE) begin
+    end else if (shd_pass_valid !== 1'b0 && results_live) begin
       fail("shd_pass_valid is unknown");
     end
 
@@ -337,57 +440,63 @@ module zs_scoreboard
       $display("%0t l2 aw %b %h ar %b %h", $time, l2_awvalid && l2_awready, l2_awaddr, l2_arvalid && l2_arready,
                l2_araddr);
 
-    // RASTERIZER TRANSFERS
-    if (rast_quad_valid && rast_quad_ready === 1'b1) begin
-      if (core_in_reset())
-        fail($sformatf("rasterizer transfer accepted while the core is in reset (%0d edges low, %0d high)", core_low, core_high));
-      else if (control_in_reset())
-        fail("rasterizer transfer accepted while the control domain is in reset");
-      if (rst_n) begin
-        quads_accepted++;
-        model.accept(rast_quad_kind, rast_quad_tag, rast_quad_x, rast_quad_y, rast_quad_state, rast_quad_front,
-                     rast_quad_coverage, rast_quad_depth, rast_quad_tile, rast_quad_load);
-        check_model();
-      end
+    // TRANSFERS
+    // The readies are checked above, so a transfer here is one that the ports allow. One taken from A to A+2 of
+    // a core reset is lost with the logic's state.
+    transfers_live = core_started && !core_window(0, 3);
+    if (core_b != 0 && cycle == core_b + 4 || control_tick && control_b != 0 && control_edge == control_b + 3) begin
+      if (rast_quad_valid && rast_quad_ready === 1'b1)
+        first_cycle_quads++;
+      if (shd_late_valid && shd_late_ready === 1'b1)
+        first_cycle_lates++;
     end
+    if (shd_zread_valid && shd_zread_ready === 1'b1 && control_window(2, 2))
+      zreads_in_control_reset++;
 
-    // SHADER TRANSFERS
-    if (shd_zread_valid && shd_zread_ready === 1'b1) begin
-      if (core_in_reset())
-        fail($sformatf("depth read accepted while the core is in reset (%0d edges low, %0d high)", core_low, core_high));
-      if (rst_n) begin
-        string problem;
-        zreads++;
-        problem = model.zread(shd_zread_tag, shd_zread_sample);
-        if (problem != "")
-          fail(problem);
-      end
+    if (rast_quad_valid && rast_quad_ready === 1'b1 && transfers_live) begin
+      quads_accepted++;
+      model.accept(rast_quad_kind, rast_quad_tag, rast_quad_x, rast_quad_y, rast_quad_state, rast_quad_front,
+                   rast_quad_coverage, rast_quad_depth, rast_quad_tile, rast_quad_load);
+      check_model();
     end
-    if (shd_late_valid && shd_late_ready === 1'b1) begin
-      if (core_in_reset())
-        fail($sformatf("late test accepted while the core is in reset (%0d edges low, %0d high)", core_low, core_high));
-      else if (control_in_reset())
-        fail("late test accepted while the control domain is in reset");
-      if (rst_n) begin
-        string problem;
-        late_tests++;
-        problem = model.late_test(shd_late_tag, shd_late_coverage, shd_late_depth);
-        if (problem != "")
-          fail(problem);
-      end
+    if (shd_zread_valid && shd_zread_ready === 1'b1 && transfers_live) begin
+      string problem;
+      zreads++;
+      problem = model.zread(shd_zread_tag, shd_zread_sample);
+      if (problem != "")
+        fail(problem);
+    end
+    if (shd_late_valid && shd_late_ready === 1'b1 && transfers_live) begin
+      string problem;
+      late_tests++;
+      problem = model.late_test(shd_late_tag, shd_late_coverage, shd_late_depth);
+      if (problem != "")
+        fail(problem);
     end
 
     // READIES THAT DROP ONLY IN RESET
-    if (rst_n && core_high > CORE_SETTLE + 1 && shd_zread_ready !== 1'b1)
+    if (core_b != 0 && cycle >= core_b + 4 && shd_zread_ready !== 1'b1)
       fail("shd_zread_ready is low outside a core reset");
-    if (rst_n && core_high > CORE_SETTLE + 1 && ctrl_rst_n && control_high > CONTROL_SETTLE + 2
+    if (core_b != 0 && cycle >= core_b + 4 && control_b != 0 && control_edge >= control_b + 3
         && shd_late_ready !== 1'b1)
       fail("shd_late_ready is low outside a reset");
+
+    if (control_tick && control_b != 0 && control_edge == control_b + 4
+        && (ctl_awvalid && ctl_awready === 1'b1 || ctl_wvalid && ctl_wready === 1'b1 || ctl_arvalid && ctl_arready === 1'b1))
+      first_cycle_registers++;
+    if (control_tick && core_window(3, 3) && (ctl_bvalid && ctl_bready || ctl_rvalid && ctl_rready))
+      register_accesses_in_core_reset++;
+
+    // The registers reset at ctrl_clk edges A+3 to B+2; a quad accepted before A+3 copied the old table.
+    if (control_tick && control_window(3, 2))
+      model.control_reset();
 
     // L2 TRAFFIC
     if (l2_awvalid && l2_awready)
       write_addresses.push_back(l2_awaddr);
     if (l2_wvalid && l2_wready) begin
+      if (control_window(2, 2))
+        l2_beats_in_control_reset++;
       write_data.push_back(l2_wdata);
       write_strobes.push_back(l2_wstrb);
     end
@@ -400,8 +509,8 @@ module zs_scoreboard
         write_beat++;
       end
     end
-    // Beats loaded up to the edge at which the core logic resets carry data; later ones must not.
-    if (!rst_n && core_low == REVERT_AFTER) begin
+    // Beats that the engine handed over up to edge A+2 carry data; later ones must not.
+    if (cycle == core_a + 3) begin
       settle_owed_writes();
       foreach (model.expected_read[a])
         stale_reads[a] = (stale_reads.exists(a) ? stale_reads[a] : 0) + model.expected_read[a];
@@ -421,14 +530,12 @@ module zs_scoreboard
       model.error_bits[1] = 1;
 
     // TEXTURE PASS-THROUGH, TWO CYCLES
-    if (rst_n && core_high > CORE_SETTLE + 2) begin
+    // tex_in sampled up to A+1 and from B+3 on comes out two edges later; the reset window is checked above.
+    if (core_started && !core_window(4, 4)) begin
       if (tex_out_valid !== tex_valid_delay[1])
         fail($sformatf("tex_out_valid %b, expected %b", tex_out_valid, tex_valid_delay[1]));
       else if (tex_out_valid && tex_out_data !== tex_data_delay[1])
         fail("tex_out_data differs from tex_in_data two cycles earlier");
-    end else if ((core_low > CORE_SETTLE || (core_low == 0 && core_high < CORE_SETTLE && core_last_low > CORE_SETTLE))
-                 && tex_out_valid !== 1'b0) begin
-      fail("tex_out_valid is not low in a core reset");
     end
     tex_valid_delay[1] = tex_valid_delay[0];
     tex_data_delay[1] = tex_data_delay[0];
@@ -438,24 +545,8 @@ module zs_scoreboard
 
   // CONTROL DOMAIN
   always @(posedge ctrl_clk) begin
-    if (!ctrl_rst_n) begin
-      control_edge_low++;
-      control_edge_high = 0;
-      model.control_reset();
+    if (!ctrl_rst_n)
       control_read_addr.delete();
-    end else begin
-      if (control_edge_low != 0)
-        control_edge_last_low = control_edge_low;
-      control_edge_low = 0;
-      control_edge_high++;
-    end
-    if ((ctl_awvalid && ctl_awready === 1'b1) || (ctl_wvalid && ctl_wready === 1'b1)
-        || (ctl_arvalid && ctl_arready === 1'b1)) begin
-      if (control_edge_low >= 3 || (control_edge_low == 0 && control_edge_high < 3 && control_edge_last_low >= 3))
-        fail("control transfer accepted while the control domain is in reset");
-    end
-    if (control_edge_low > 3 && (ctl_bvalid !== 1'b0 || ctl_rvalid !== 1'b0))
-      fail("ctl_bvalid or ctl_rvalid is not low in a control reset");
     if (ctl_awvalid && ctl_awready)
       control_write_addr = ctl_awaddr;
     if (ctl_wvalid && ctl_wready) begin

@@ -33,6 +33,8 @@ module zs_shader_model
   bit     zread_busy;
   bit     probe_in_reset;
   bit     probe_in_control_reset;
+  bit     hold_reads;          // send no depth read while set
+  bit     hold_lates;          // send no late test while set
   int     late_sent;
   int     zread_sent;
   int     slot_users [8];      // reservations of a tag not yet written back
@@ -51,6 +53,8 @@ module zs_shader_model
     zread_busy = 0;
     probe_in_reset = 0;
     probe_in_control_reset = 0;
+    hold_reads = 0;
+    hold_lates = 0;
     late_sent = 0;
     zread_sent = 0;
     for (int t = 0; t < 8; t++) begin
@@ -124,7 +128,8 @@ module zs_shader_model
         pick = -1;
         due = 0;
         foreach (jobs[i])
-          if (!jobs[i].read_done && jobs[i].read_time <= cycle && owns_slot(i) && (pick < 0 || jobs[i].read_time < due)) begin
+          if (!jobs[i].read_done && jobs[i].read_time <= cycle && owns_slot(i) && !hold_reads
+              && (pick < 0 || jobs[i].read_time < due)) begin
             pick = i;
             due = jobs[i].read_time;
           end
@@ -145,7 +150,8 @@ module zs_shader_model
         pick = -1;
         due = 0;
         foreach (jobs[i])
-          if (jobs[i].read_done && jobs[i].late_time <= cycle && owns_slot(i) && (pick < 0 || jobs[i].late_time < due)) begin
+          if (jobs[i].read_done && jobs[i].late_time <= cycle && owns_slot(i) && !hold_lates
+              && (pick < 0 || jobs[i].late_time < due)) begin
             pick = i;
             due = jobs[i].late_time;
           end
