@@ -22,3 +22,9 @@ endef
 
 ORFS_RESULTS = $(1)/results/asap7/$(DESIGN)/base
 ORFS_LOGS    = $(1)/logs/asap7/$(DESIGN)/base
+
+# Tracks over the adjusted capacity that global routing reports last in a log, 0 when it reports none.
+# $(1): log of the global routing stage.
+define route-overflow
+$$(grep 'GRT-9010' $(1) | tail -1 | sed -n 's/.* by \([0-9]*\) tracks.*/\1/p' | grep . || echo 0)
+endef
