@@ -11,8 +11,8 @@ include tools/synthesis.mk tools/layout.mk
 -include mk/*.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place equivalence check-floorplan picture
-all: place picture equivalence check-floorplan
+.PHONY: all synth floorplan place cts route final equivalence check-floorplan picture gate-cases
+all: final picture equivalence check-floorplan
 
 # CONTENT HASHES
 # A stage runs again when the sha256 of its inputs changes, whatever their dates. The hash file is
@@ -39,13 +39,25 @@ $(SYNTH_DIR)/stamp: $(BUILD)/synth.sha256
 	$(call run-synthesis,$(SYNTH_DIR))
 	sha256sum $(SYNTH_NET) | cut -d' ' -f1 > $@
 
+# GATES
+# Each gate reads a stage's DEF in OpenROAD and fails the stage: on a constraint query that matches
+# nothing or an untimed endpoint (both modes), on an illegal macro, or on a supply pin off VDD and
+# VSS or a supply net that is not joined. $(1): DEF, $(2): gate, $(3): constraint files, $(4): work folder.
+SHIFT_SDC  := constraints/$(DESIGN)_shift.sdc
+GATE_FILES := flow/gate_load.tcl flow/gate_constraints.tcl flow/gate_macros.tcl flow/gate_supply.tcl
+define gate
+	GATE_DEF=$(abspath $(1)) GATE_SDC='$(abspath $(3))' \
+	  $(call orfs-run,$(or $(4),$(ORFS_WORK)),$(SYNTH_NET),$(SDC),openroad,$(2))
+endef
+
 # FLOORPLAN AND PLACEMENT
 # Macros, pins, taps, grid and the scan swap run in the flow's floorplan stages; the chains are
 # stitched after the first global placement.
 ORFS_WORK  := $(BUILD)/orfs
 RESULTS    := $(call ORFS_RESULTS,$(ORFS_WORK))
+REPORTS    := $(ORFS_WORK)/reports/asap7/$(DESIGN)/base
 FLOW_FILES := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/pdn.tcl \
-              flow/scan.tcl flow/export.tcl $(LAYOUT_TOOL_FILES)
+              flow/scan.tcl flow/export.tcl $(GATE_FILES) $(LAYOUT_TOOL_FILES)
 $(eval $(call content_hash,floorplan,$(FLOW_FILES) $(SDC),$(SYNTH_DIR)/stamp))
 
 floorplan: $(BUILD)/floorplan/stamp
@@ -54,16 +66,22 @@ $(BUILD)/floorplan/stamp: $(BUILD)/floorplan.sha256
 	mkdir -p $(@D)
 	$(call orfs,$(ORFS_WORK),$(SYNTH_NET),$(SDC)) do-yosys do-1_synth do-floorplan
 	EXPORT_STAGE=2_floorplan EXPORT_SDC=2_floorplan $(call orfs-run,$(ORFS_WORK),$(SYNTH_NET),$(SDC),$(LAYOUT_EXE),flow/export.tcl)
+	$(call gate,$(RESULTS)/2_floorplan.def,flow/gate_macros.tcl)
+	$(call gate,$(RESULTS)/2_floorplan.def,flow/gate_supply.tcl)
 	cp $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.def $(@D)/
 	sha256sum $(RESULTS)/2_floorplan.def | cut -d' ' -f1 > $@
 
-$(eval $(call content_hash,place,flow/config.mk flow/scan.tcl flow/report_place.tcl,$(BUILD)/floorplan/stamp))
+$(eval $(call content_hash,place,flow/config.mk flow/scan.tcl flow/report_place.tcl $(GATE_FILES) $(SHIFT_SDC),$(BUILD)/floorplan/stamp))
 
 place: $(BUILD)/place/stamp
 $(BUILD)/place/stamp: $(BUILD)/place.sha256
 	mkdir -p $(@D)
 	$(call orfs,$(ORFS_WORK),$(SYNTH_NET),$(SDC)) do-place
 	EXPORT_STAGE=3_place EXPORT_SDC=3_place $(call orfs-run,$(ORFS_WORK),$(SYNTH_NET),$(SDC),$(LAYOUT_EXE),flow/export.tcl)
+	$(call gate,$(RESULTS)/3_place.def,flow/gate_constraints.tcl,$(SDC))
+	$(call gate,$(RESULTS)/3_place.def,flow/gate_constraints.tcl,$(SHIFT_SDC))
+	$(call gate,$(RESULTS)/3_place.def,flow/gate_macros.tcl)
+	$(call gate,$(RESULTS)/3_place.def,flow/gate_supply.tcl)
 	REPORT_STAGE=3_3_place_gp $(call orfs-run,$(ORFS_WORK),$(SYNTH_NET),$(SDC),$(LAYOUT_EXE),flow/report_place.tcl) \
 	  > $(@D)/global_place.rpt
 	REPORT_STAGE=3_place REPORT_ROUTE=1 $(call orfs-run,$(ORFS_WORK),$(SYNTH_NET),$(SDC),$(LAYOUT_EXE),flow/report_place.tcl) \
@@ -71,6 +89,91 @@ $(BUILD)/place/stamp: $(BUILD)/place.sha256
 	cp $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_place.odb $(RESULTS)/3_place.def $(RESULTS)/3_place.v $(@D)/
 	cp $(RESULTS)/3_place_without_scan_outputs.v $(@D)/
 	sha256sum $(@D)/3_place.def | cut -d' ' -f1 > $@
+
+# CLOCK TREE
+# The tree, the banks hung ahead of their registers, the SDC read again with propagated clocks, and
+# repair at both corners.
+CTS_FILES := flow/config.mk flow/cts.tcl flow/post_cts.tcl flow/report_stage.tcl flow/export.tcl
+$(eval $(call content_hash,cts,$(CTS_FILES),$(BUILD)/place/stamp))
+
+cts: $(BUILD)/cts/stamp
+$(BUILD)/cts/stamp: $(BUILD)/cts.sha256
+	mkdir -p $(@D)
+	$(call orfs,$(ORFS_WORK),$(SYNTH_NET),$(SDC)) do-cts
+	EXPORT_STAGE=4_cts EXPORT_SDC=4_cts $(call orfs-run,$(ORFS_WORK),$(SYNTH_NET),$(SDC),$(LAYOUT_EXE),flow/export.tcl)
+	REPORT_STAGE=4_cts REPORT_PARASITICS=placement \
+	  $(call orfs-run,$(ORFS_WORK),$(SYNTH_NET),$(SDC),$(LAYOUT_EXE),flow/report_stage.tcl) > $(@D)/cts.rpt
+	cp $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(RESULTS)/4_cts.def $(RESULTS)/4_cts.v $(@D)/
+	cp $(call ORFS_LOGS,$(ORFS_WORK))/4_1_cts.log $(@D)/
+	PICTURE_DEF=$(abspath $(@D)/4_cts.def) PICTURE_PNG=$(abspath $(@D)/layout.png) QT_QPA_PLATFORM=offscreen \
+	  $(call orfs-run,$(ORFS_WORK),$(SYNTH_NET),$(SDC),openroad,flow/picture.tcl)
+	sha256sum $(@D)/4_cts.def | cut -d' ' -f1 > $@
+
+# ROUTING
+# Global routing fails the flow on overflow (tracks over the adjusted capacity after its repairs), and
+# any marker left by detailed routing fails it too. ROUTE_OVERFLOW_LIMIT is 0; a run that accepts
+# more has to say so on the command line.
+ROUTE_OVERFLOW_LIMIT ?= 0
+ROUTE_FILES := flow/config.mk flow/global_route.tcl flow/report_stage.tcl flow/export.tcl
+$(eval $(call content_hash,route,$(ROUTE_FILES),$(BUILD)/cts/stamp))
+
+route: $(BUILD)/route/stamp
+$(BUILD)/route/stamp: $(BUILD)/route.sha256
+	mkdir -p $(@D)
+	rm -f $(REPORTS)/congestion*.rpt $(@D)/congestion*.rpt
+	$(call orfs,$(ORFS_WORK),$(SYNTH_NET),$(SDC)) do-5_1_grt
+	cp $(call ORFS_LOGS,$(ORFS_WORK))/5_1_grt.log $(REPORTS)/congestion*.rpt $(@D)/
+	@overflow=$(call route-overflow,$(@D)/5_1_grt.log); \
+	  echo "route: global routing overflow $$overflow tracks, limit $(ROUTE_OVERFLOW_LIMIT)"; \
+	  test $$overflow -le $(ROUTE_OVERFLOW_LIMIT)
+	$(call orfs,$(ORFS_WORK),$(SYNTH_NET),$(SDC)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(call ORFS_LOGS,$(ORFS_WORK))/5_2_route.log $(REPORTS)/5_route_drc.rpt $(@D)/
+	@if grep -q 'violation type' $(@D)/5_route_drc.rpt; then \
+	  echo "route: $$(grep -c 'violation type' $(@D)/5_route_drc.rpt) detailed-routing violations"; exit 1; fi
+	EXPORT_STAGE=5_route EXPORT_SDC=5_route $(call orfs-run,$(ORFS_WORK),$(SYNTH_NET),$(SDC),$(LAYOUT_EXE),flow/export.tcl)
+	REPORT_STAGE=5_route REPORT_PARASITICS=extraction \
+	  $(call orfs-run,$(ORFS_WORK),$(SYNTH_NET),$(SDC),$(LAYOUT_EXE),flow/report_stage.tcl) > $(@D)/route.rpt
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(RESULTS)/5_route.def $(RESULTS)/5_route.v $(@D)/
+	PICTURE_DEF=$(abspath $(@D)/5_route.def) PICTURE_PNG=$(abspath $(@D)/layout.png) QT_QPA_PLATFORM=offscreen \
+	  $(call orfs-run,$(ORFS_WORK),$(SYNTH_NET),$(SDC),openroad,flow/picture.tcl)
+	sha256sum $(@D)/5_route.def | cut -d' ' -f1 > $@
+
+# FINAL
+# Filler cells go in at the end of routing, and the platform has no metal fill rules. The final
+# report runs the grid analysis, and the GDS is merged with the cell layouts. Sign-off takes the DEF.
+FINAL_FILES := flow/config.mk flow/final.tcl
+$(eval $(call content_hash,final,$(FINAL_FILES),$(BUILD)/route/stamp))
+
+final: $(BUILD)/final/stamp
+$(BUILD)/final/stamp: $(BUILD)/final.sha256
+	mkdir -p $(@D)
+	$(call orfs,$(ORFS_WORK),$(SYNTH_NET),$(SDC)) do-finish do-gds
+	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(RESULTS)/6_final.v \
+	  $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef $(@D)/
+	cp $(call ORFS_LOGS,$(ORFS_WORK))/6_report.log $(@D)/
+	PICTURE_DEF=$(abspath $(@D)/6_final.def) PICTURE_PNG=$(abspath $(@D)/layout.png) QT_QPA_PLATFORM=offscreen \
+	  $(call orfs-run,$(ORFS_WORK),$(SYNTH_NET),$(SDC),openroad,flow/picture.tcl)
+	sha256sum $(@D)/6_final.def | cut -d' ' -f1 > $@
+
+# GATE CASES
+# Passes only when each gate fails on its bad input from tests/cases, for the expected reason.
+GATE_CASES := $(BUILD)/gate_cases
+gate-cases: $(BUILD)/place/stamp
+	rm -rf $(GATE_CASES)
+	mkdir -p $(GATE_CASES)
+	tests/cases/sdc_without_texture_budget.sh $(SDC) $(GATE_CASES)/untimed.sdc
+	! $(call gate,$(BUILD)/place/3_place.def,flow/gate_constraints.tcl,$(GATE_CASES)/untimed.sdc,$(GATE_CASES)) \
+	  > $(GATE_CASES)/untimed.log 2>&1
+	grep -m 1 'gate_constraints: tex_out_.* is not timed' $(GATE_CASES)/untimed.log
+	! $(call gate,$(BUILD)/place/3_place.def,flow/gate_constraints.tcl,$(SDC) tests/cases/sdc_unmatched_query.sdc,$(GATE_CASES)) \
+	  > $(GATE_CASES)/unmatched.log 2>&1
+	grep -m 1 'gate_constraints: sdc_unmatched_query.sdc:.* matches nothing' $(GATE_CASES)/unmatched.log
+	tests/cases/macro_off_grid.sh $(BUILD)/place/3_place.def $(GATE_CASES)/off_grid.def
+	! $(call gate,$(GATE_CASES)/off_grid.def,flow/gate_macros.tcl,,$(GATE_CASES)) > $(GATE_CASES)/off_grid.log 2>&1
+	grep -m 1 'gate_macros: .*g_bank\\\[3\\\].* off the placement grid' $(GATE_CASES)/off_grid.log
+	tests/cases/supply_unconnected.sh $(BUILD)/place/3_place.def $(GATE_CASES)/supply.def
+	! $(call gate,$(GATE_CASES)/supply.def,flow/gate_supply.tcl,,$(GATE_CASES)) > $(GATE_CASES)/supply.log 2>&1
+	grep -m 1 'gate_supply: .*g_bank\\\[3\\\].*/VDD is on VDD_CUT, not VDD' $(GATE_CASES)/supply.log
 
 # PICTURE
 picture: $(BUILD)/place/layout.png

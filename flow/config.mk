@@ -38,7 +38,33 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
-export PLACE_DENSITY         = 0.55
+# The lane band centre, where the intake, the lanes and the engine's read path meet, overflowed
+# its east-west tracks at a density of 0.55; a lower density and one site of padding spread it.
+export PLACE_DENSITY         = 0.48
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan.tcl
+
+# CLOCK TREE
+# A tree of BUFx12-class cells; clock pins aim at 70 ps at SS so that they stay near 60 ps at the
+# typical corner. Timing repair waits for post_cts.tcl, which reads the SDC again once the tree
+# stands (FLOW_SDC keeps its path, since the flow unsets SDC_FILE by then).
+export PRE_CTS_TCL            = $(FLOW_DIR)cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)post_cts.tcl
+export CTS_ARGS               = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L \
+                                -max_slew 70 -max_skew 30 -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC              := $(SDC_FILE)
+
+# REPAIR
+# Hold is repaired with a margin for the later rise of hold uncertainty from 5 to 10 ps, and data
+# nets to about 100 ps (30% under the 140 ps limit), so that the margin ECO stays small.
+export HOLD_SLACK_MARGIN = 15
+export SLEW_MARGIN       = 30
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)global_route.tcl
+
+# FINAL
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)final.tcl

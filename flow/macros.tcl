@@ -19,12 +19,13 @@ if {[dict size $banks] != 16} {
 }
 
 # BANDS
-# South band 8 um and north band 16 um; the lane band between the macro rows takes the rest.
+# South band 6 um and north band 13 um; the lane band between the macro rows takes the rest. The
+# lane band carries the east-west crossbar and overflowed its tracks with bands of 8 and 16 um.
 set macro_master [[dict get $banks 0,0] getMaster]
 set macro_width [ord::dbu_to_microns [$macro_master getWidth]]
 set macro_height [ord::dbu_to_microns [$macro_master getHeight]]
-set north_band 16.0
-set south_band 8.0
+set north_band 13.0
+set south_band 6.0
 set side_column 20.0
 set channel 12.0
 set north_row_y [expr {$core_y1 - $north_band - $macro_height}]

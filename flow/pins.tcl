@@ -66,8 +66,13 @@ place_edge [ports_of $block shd_*] $side_tracks east $horizontal_layer $die
 
 # PASS-THROUGH
 # Every second track of the north edge carries the bus, and each bit leaves south at the x where it entered.
-set texture_in [concat [ports_of $block tex_in_valid] [ports_of $block tex_in_data*]]
-set texture_out [concat [ports_of $block tex_out_valid] [ports_of $block tex_out_data*]]
+# The valid bit takes the middle of the bus, next to the clock gate of the stage it enables, whose
+# clock arrives early.
+set texture_in_data [ports_of $block tex_in_data*]
+set texture_out_data [ports_of $block tex_out_data*]
+set half [expr {[llength $texture_in_data] / 2}]
+set texture_in [concat [lrange $texture_in_data 0 $half-1] [ports_of $block tex_in_valid] [lrange $texture_in_data $half end]]
+set texture_out [concat [lrange $texture_out_data 0 $half-1] [ports_of $block tex_out_valid] [lrange $texture_out_data $half end]]
 set north_others [concat [ports_of $block ctl_*] [ports_of $block l2_*]]
 set clock_ports {clk ctrl_clk rst_n ctrl_rst_n}
 set north_count [expr {[llength $texture_in] + [llength $north_others] + [llength $clock_ports]}]
