@@ -90,7 +90,9 @@ The texture unit's 512-bit return bus to the register file enters on the north
 edge (``tex_in_valid``, ``tex_in_data``) and leaves on the south edge
 (``tex_out_valid``, ``tex_out_data``), two ``clk`` edges later. Each north pin
 stands at the same x as its south pin, so the chip routes the bus straight
-through. There is no ready, and the register file takes every beat that
+through. The valid pins stand in the middle of the bus, beside the clock pins,
+because the valid enables the clock gate of the first stage, which sits near the
+root of the clock tree. There is no ready, and the register file takes every beat that
 ``tex_out_valid`` marks. The stages reset with ``rst_n``, so beats in the block
 during a core reset are lost.
 

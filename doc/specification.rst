@@ -408,20 +408,23 @@ area.
 
                north: clk, ctrl_clk, resets, l2_*, ctl_*, tex_in_*
      +------------------------------------------------------------+
-     | north band: tile_engine, l2_port, control_regs, stage 1    |  16 um
+     | north band: tile_engine, l2_port, control_regs, stage 1    |  13 um
      |   [A0][ch][A1]  [A2][ch][A3]  [A4][ch][A5]  [A6][ch][A7]   |  42 um  buffer 0
    W | summary    intake: early | check | late slots   depth read | E 44 um
      |   lanes 2b, 2b+1 under bank b                              |
      |   [B0][ch][B1]  [B2][ch][B3]  [B4][ch][B5]  [B6][ch][B7]   |  42 um  buffer 1
-     | south band: pass-through stage 2                           |   8 um
+     | south band: pass-through stage 2                           |   6 um
      +------------------------------------------------------------+
                south: tex_out_*, scan_*
 
 Bands
 -----
 
-The bands are north 16 um, macro row 42 um, lane band 44 um, macro row 42 um and
-south 8 um, which adds up to the 152 um height. Across, the west and east columns
+The plan's bands were north 16 um, macro row 42 um, lane band 44 um, macro row
+42 um and south 8 um, which adds up to the 152 um height. The first routed runs
+left global-route overflow in the lane band, so we cut the north band to 13 um
+and the south band to 6 um, which gives the lane band 5 um more (run 5 in the
+run records). The core came out at 246.5 x 154.2 um from the synthesized area. Across, the west and east columns
 are 20 um each and each macro pair takes 16.72 + 12 + 16.72 = 45.44 um, so the
 four pairs leave about 7 um between neighbouring pairs (243 - 40 - 181.8 = 21.2
 um).

@@ -3,8 +3,9 @@ Runs
 
 Every run of the flow that decided something, at the slow corner (SS, 0.63 V,
 100 C) unless the row says otherwise. WNS and TNS are setup figures in ps; the
-placement figures use estimated parasitics and ideal clocks. Overflow is the
-global router's estimate after placement. Area is the placed cell area with the
+placement figures use estimated parasitics and ideal clocks, the routed ones the
+router's extraction. Overflow is the global router's count of tracks over the
+adjusted capacity. Area is the placed cell area with the
 16 macros (11,236 um2).
 
 .. list-table::
@@ -40,3 +41,43 @@ global router's estimate after placement. Area is the placed cell area with the
      - not run
      - 21,288 (56.0%)
      - issue_payload.rst
+   * - 3
+     - 9ce9575
+     - GDS
+     - +11.7
+     - 0
+     - +9.4 (FF)
+     - 293 tracks
+     - 0
+     - 22,589 (59%)
+     - first_route.rst
+   * - 4
+     - 9ce9575
+     - GDS
+     - +16.4
+     - 0
+     - +8.5 (FF)
+     - 14 tracks
+     - 0
+     - 22,728 (60%)
+     - first_route.rst
+   * - 5
+     - 9ce9575
+     - GDS
+     - +18.0
+     - 0
+     - +11.9 (FF)
+     - 2 tracks
+     - 0
+     - 22,758 (60%)
+     - first_route.rst
+   * - 6
+     - 9ce9575
+     - GDS, whole sign-off run
+     - +16.4
+     - 0
+     - +10.7 (FF)
+     - 1 track
+     - 0 (router); 67 (sign-off deck)
+     - 22,785 (60%)
+     - first_route.rst, first_signoff.rst
