@@ -1,5 +1,8 @@
 include = "signoff/junedar_zs.limits.toml"
 design = "design.json"
+# The timing audit takes about 2 s a port for each mode at the slow corner; with 2,587 ports it
+# ran past the 60-minute time-out of patience 3.
+patience = 8
 related_clocks = [["clk", "ctrl_clk"]]
 
 [files]
