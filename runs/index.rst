@@ -74,9 +74,9 @@ adjusted capacity. Area is the placed cell area with the
    * - 6
      - 9ce9575
      - GDS, whole sign-off run
-     - +16.4
+     - +23.8 (sign-off)
      - 0
-     - +10.7 (FF)
+     - +10.2 (FF, sign-off)
      - 1 track
      - 0 (router); 67 (sign-off deck)
      - 22,785 (60%)
