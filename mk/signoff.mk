@@ -18,3 +18,9 @@ signoff-ci:
 
 signoff-full:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)
+
+# The whole level from a clean checkout: the flow to GDS, the sign-off command and the own checks.
+.PHONY: signoff
+signoff:
+	$(MAKE) final
+	$(MAKE) -k signoff-full check-floorplan check-reset-x check-scan check-targets
