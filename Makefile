@@ -114,7 +114,7 @@ $(BUILD)/cts/stamp: $(BUILD)/cts.sha256
 # any marker left by detailed routing fails it too. ROUTE_OVERFLOW_LIMIT is 0; a run that accepts
 # more has to say so on the command line.
 ROUTE_OVERFLOW_LIMIT ?= 0
-ROUTE_FILES := flow/config.mk flow/global_route.tcl flow/report_stage.tcl flow/export.tcl
+ROUTE_FILES := flow/config.mk flow/global_route.tcl flow/scan_enable.tcl flow/report_stage.tcl flow/export.tcl
 $(eval $(call content_hash,route,$(ROUTE_FILES),$(BUILD)/cts/stamp))
 
 route: $(BUILD)/route/stamp

@@ -47,13 +47,15 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan.tcl
 
 # CLOCK TREE
-# A tree of BUFx12-class cells; clock pins aim at 70 ps at SS so that they stay near 60 ps at the
-# typical corner. Timing repair waits for post_cts.tcl, which reads the SDC again once the tree
+# A tree of BUFx12-class cells. Every clock pin, upper buffers included, must stay under 50 ps at
+# the typical corner, about 58 ps at SS: register pins aim at 45 ps, leaf clusters hold 12 sinks and
+# no tree wire runs over 40 um. Timing repair waits for post_cts.tcl, which reads the SDC again once the tree
 # stands (FLOW_SDC keeps its path, since the flow unsets SDC_FILE by then).
 export PRE_CTS_TCL            = $(FLOW_DIR)cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)post_cts.tcl
 export CTS_ARGS               = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L \
-                                -max_slew 70 -max_skew 30 -repair_clock_nets
+                                -max_slew 45 -max_skew 30 -distance_between_buffers 40 \
+                                -sink_clustering_size 12 -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC              := $(SDC_FILE)
 
@@ -64,7 +66,8 @@ export HOLD_SLACK_MARGIN = 15
 export SLEW_MARGIN       = 30
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)scan_enable.tcl
 
 # FINAL
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)final.tcl

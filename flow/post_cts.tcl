@@ -180,6 +180,25 @@ foreach {name original} $::bank_clock_nets {
 puts [format "Clock tree: mean register latency clk %.1f ps, ctrl_clk %.1f ps after the banks" \
   [mean_latency clk] [mean_latency ctrl_clk]]
 
+# CLOCK GATE DRIVE
+# A gated branch starts at its gate, and an x1 gate gives the first buffer behind it the slowest
+# clock edge of the tree. Every gate that drives a tree buffer is raised to x2.
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} { continue }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} { continue }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_R]
+      incr gate_count
+      break
+    }
+  }
+}
+puts "Clock tree: $gate_count clock gates raised to x2"
+estimate_parasitics -placement
+
 # REPAIR
 # Both corners, with the hold margin and the data transition margin of the flow's settings.
 repair_design_helper
