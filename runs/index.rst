@@ -81,3 +81,13 @@ adjusted capacity. Area is the placed cell area with the
      - 0 (router); 67 (sign-off deck)
      - 22,785 (60%)
      - first_route.rst, first_signoff.rst
+   * - 7
+     - 9ce9575
+     - GDS, sign-off of timing, electrical, power, IR, DRC, routing, grid
+     - +27.7 (sign-off)
+     - 0
+     - +11.4 (FF, sign-off)
+     - 3 tracks
+     - 0 (router and sign-off deck)
+     - 23,464 (62%)
+     - grid_and_scan_enable.rst
