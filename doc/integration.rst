@@ -16,8 +16,11 @@ Clocks
   with its rising edges aligned to ``clk``. The block times every path between
   the two domains as an ordinary synchronous path and has no synchronizers, so
   the divider must keep a fixed phase and the two clocks must be aligned at the
-  block's pins. The block balances its own two trees within 20 ps, and any
-  offset between the pins adds to that.
+  block's pins. The rising edge of ``ctrl_clk`` must reach its pin within 25 ps
+  of the coinciding ``clk`` edge at its pin, early or late, at every corner. The
+  block times every path between the two clocks with 25 ps added to its setup
+  and hold uncertainty for that offset, in both modes. It balances its own two
+  trees within 20 ps, which its sign-off sees.
 - The AXI4-Lite master that drives ``ctl_*`` runs on the same ``ctrl_clk``, or on
   a clock in phase with it at the block's pins.
 - In scan shift both clock pins carry the 100 MHz shift clock.
@@ -32,12 +35,16 @@ Resets
 - ``ctrl_rst_n`` resets the control registers. It must also reset the
   AXI4-Lite master's port to the block, because an access in progress is
   dropped.
-- Both resets may be asserted asynchronously, and each is synchronized inside
-  its own domain. Each must stay low for at least four cycles of its clock.
-- L2 does not reset with ``rst_n``. After a core reset alone the block completes
-  or drains every open burst by itself, so the fabric sees only whole bursts.
-  Assert both resets together only at power-on, with the fabric's port reset
-  too, or while ``STATUS`` shows the engine idle.
+- ``l2_rst_n`` is L2's reset, and it resets only the block's L2 port. It must
+  be asserted at power-on and whenever L2 and the fabric drop their open
+  bursts, and only while ``rst_n`` is asserted as well (asserted no earlier and
+  released no later).
+- The resets may be asserted asynchronously and in any overlap, and each is
+  synchronized inside its own domain. Each must stay low for at least four
+  cycles of its clock.
+- L2 does not reset with ``rst_n`` or ``ctrl_rst_n``. After a core reset, with or
+  without a control reset, the block completes or drains every open burst by
+  itself, so the fabric sees only whole bursts.
 
 AXI4 to L2
 ==========
@@ -164,12 +171,15 @@ check.
   whose depth or coverage the shader changes, as a late reservation. After
   reset it starts with a tile prepare and a tile end, and it sends at most one
   prepare per tile end. It always takes ``rast_pass_*`` and may look up the
-  summary in any cycle.
+  summary in any cycle. A lookup covers every transfer accepted up to its own
+  edge, so the rasterizer allows for the quads still in its own pipeline
+  between a lookup and their transfer.
 - The shader core sends a late test only for an open reservation and exactly
   once, sends a quad's depth reads before its late test with at most one
-  pending at a time, and always takes ``shd_pass_*`` and ``shd_zret_*``.
-- L2 follows AXI4, returns ID 0 responses in order, and stays out of a core
-  reset.
+  pending for each sample, matches returns by tag and sample, and always takes
+  ``shd_pass_*`` and ``shd_zret_*``.
+- L2 follows AXI4, returns ID 0 responses in order, and resets only with
+  ``l2_rst_n``.
 - The driver programs ``PASS_CONFIG``, ``CLEAR_VALUE`` and the base registers
   between passes, and rewrites a state entry only while no quad that uses it is
   being sent.

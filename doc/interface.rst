@@ -52,6 +52,11 @@ Clocks, resets and scan
      - 1
      - ``ctrl_clk``
      - Control reset, active low, synchronized inside
+   * - ``l2_rst_n``
+     - in
+     - 1
+     - ``clk``
+     - L2's reset, active low, synchronized inside. Resets only the L2 port
    * - ``scan_en``
      - in
      - 1
@@ -218,6 +223,10 @@ Shader core (east)
      - out
      - 3
      - Its tag
+   * - ``shd_zret_sample``
+     - out
+     - 2
+     - Its sample slot
    * - ``shd_zret_data``
      - out
      - 128
@@ -439,13 +448,14 @@ Shader core transfers
   reservation's position, buffer, state entry and front face. Its pass mask
   comes back on ``shd_pass_*`` with the tag, in write-back order.
 - A depth read names an open reservation and a sample. It returns, on
-  ``shd_zret_*`` with the tag, the four pixels of that quad at that sample as
-  stored, whatever their coverage. For a quad whose clear flag is set it returns
-  the clear value.
-- At most one depth read per reservation is pending at a time. A further read of
-  the same reservation may be sent once the previous one has returned. Every
-  depth read of a reservation is accepted at an earlier edge than that
-  reservation's late test.
+  ``shd_zret_*`` with the tag and the sample, the four pixels of that quad at
+  that sample as stored, whatever their coverage. A pixel whose clear flag is
+  set returns the clear value.
+- Up to four depth reads of one reservation may be pending at once, one for each
+  sample. Reads of one reservation return in any order, and the shader core
+  matches them by tag and sample. A read of a sample may be sent again once its
+  previous return has come back. Every depth read of a reservation is accepted
+  at an earlier edge than that reservation's late test.
 
 Depth and stencil test
 ======================
@@ -556,7 +566,7 @@ Age is acceptance order at the rasterizer port. A late test and a depth read tak
 the age of their reservation. Two entries overlap when they have the same buffer
 and position and share at least one pixel. A pixel belongs to an entry when any of
 its samples is covered (``covered`` above, using the reservation's coverage for a
-late slot). A position whose clear flag is set counts as all four pixels.
+late slot). Clear flags play no part.
 
 The stored result is always the result of applying the tests of each pixel in
 age order. An entry never issues while an older overlapping entry has not
@@ -578,10 +588,9 @@ written back, and there is no bypass.
      - Order free. Both writes are kept, and each pass mask is as if the other
        were absent
    * - A freshly cleared position, first quad on pixel 0, second on pixel 1
-     - The second waits until the first has written back. The first writes all
-       eight banks (clear value outside pixel 0) and clears the flag. The second
-       then finds the clear value in pixel 1, and a third quad on pixel 2 finds
-       the clear value there too
+     - Order free, as for any disjoint pixels, so neither waits. Each finds the
+       clear value in its own pixel and writes that pixel's two banks and clears
+       its flag. A third quad on pixel 2 still finds the clear value there
    * - Depth read and an older overlapping test
      - The read waits until that test has written back
    * - Depth read and a younger overlapping test
@@ -590,6 +599,10 @@ written back, and there is no bypass.
      - The read is served first. The late test waits until every read of its
        reservation has returned, and the read returns the values before the
        late test
+   * - Depth reads of several samples of one reservation
+     - Each is served once no older overlapping entry is open, in any order, and
+       each returns with its sample. All return the values before the late
+       test
    * - Late reservation whose tag's slot is still open
      - The reservation may be accepted into the input register, but it and every
        later transfer wait until the slot's late test has written back.
@@ -600,8 +613,16 @@ written back, and there is no bypass.
      - Order free
    * - Tile prepare while the other buffer is still being flushed or resolved
      - The prepare is accepted at once and the current tile goes on. The engine
-       finishes writing the old tile, then loads or clears. The old tile's data
-       in L2 is complete and unaffected
+       finishes writing the old tile, with its last B response, then loads or
+       clears. The old tile's data in L2 is complete and unaffected, and a load
+       of the same image reads it
+   * - Tile prepare with load whose depth image overlaps the image that the
+       render buffer's end operation will write (the same tile loaded in the
+       next pass, say)
+     - The load waits until the render buffer has ended, drained and been
+       stored with its last B response, and then reads the stored data. Tests
+       of the render buffer are not delayed. A load that overlaps no such image
+       starts as soon as its buffer is free
    * - Tile end with open late slots of the ended buffer
      - Quads after the end go to the other buffer. The open slots, their depth
        reads and late tests are served on the ended buffer, which goes to the
@@ -631,7 +652,8 @@ The ended buffer is resolved, flushed or discarded as its copied end operation
 says. ``STATUS`` shows the buffer states.
 
 A summary lookup samples ``rast_zsum_region`` at edge 0 and drives near and far
-from edge 1. It reads the render buffer.
+from edge 1. It reads the render buffer as it stands after every tile end
+accepted at or before edge 0. Quad ``(x, y)`` lies in region ``(y/4)*4 + x/4``.
 
 - Take every depth held in a valid sample slot (below the sample count) of the
   region at any time since the buffer's prepare, the clear value or the loaded
@@ -645,8 +667,19 @@ from edge 1. It reads the render buffer.
   quad.
 - A write-back is included in every lookup that samples its region at least four
   edges after the write-back edge.
+- An early test or late reservation accepted at or before edge 0, into the
+  buffer that the lookup reads, is pending in its region until its write-back
+  (for a reservation, that of its late test) is included as above. A pending
+  test can lower a depth when its copied state entry has ``depth_test`` and
+  ``depth_write`` set and its function is LESS, LESS_EQUAL, NOT_EQUAL or ALWAYS,
+  and raise one when the function is GREATER, GREATER_EQUAL, NOT_EQUAL or
+  ALWAYS. While a pending test of the region can lower, near is 0x0000, and
+  while one can raise, far is 0xFFFF. Coverage and the test's depth are not
+  looked at.
 - While the render buffer holds no tile or its load or clear is not done, the
   lookup returns near 0x0000 and far 0xFFFF, which culls nothing.
+- Transfers accepted after edge 0 are not covered. The rasterizer allows for
+  the quads of its own pipeline between a lookup and their transfer.
 
 L2
 ==
@@ -711,9 +744,10 @@ Responses and stalls
        ``l2_wlast``. Remaining R beats and B responses are accepted and
        dropped, and their responses still set ``ERROR``. No new AW or AR is
        offered until every burst is closed, which may be after the reset ends
-   * - Both resets
-     - The L2 port resets with nothing open. It is used only at power-on or with
-       the block idle on L2
+   * - Core and control resets together, in any overlap
+     - As for a core reset alone. The L2 port drains and keeps its counts
+   * - ``l2_rst_n``
+     - The L2 port resets with nothing open, as L2 itself does (see Resets)
 
 Registers
 =========
@@ -923,13 +957,25 @@ Every register returns to its reset value at edge *A+3*, whatever was written
 before. A quad or late reservation accepted before the reset has copied its state
 entry and keeps it.
 
-Both resets
------------
+Core and control resets together
+--------------------------------
 
-Each domain behaves as it does in its own reset. The L2 port resets at every
-``clk`` edge at which the logic of both domains is in reset, so ``l2_awvalid``,
-``l2_wvalid``, ``l2_arvalid``, ``l2_rready`` and ``l2_bready`` are low at the edge
-after each such edge. The L2 table above gives when both resets may be used.
+Each domain behaves as it does in its own reset, whatever the overlap of the two.
+The L2 port stays out of both, drains as in a core reset alone, and keeps its
+counts of open bursts.
+
+L2 reset
+--------
+
+``l2_rst_n`` is L2's own reset, synchronized in the ``clk`` domain like
+``rst_n``, with edges *A* and *B* counted the same way. The L2 port is in reset
+at edges *A+3* to *B+2*, drops every open burst and count, and drives
+``l2_awvalid``, ``l2_wvalid``, ``l2_arvalid``, ``l2_rready`` and ``l2_bready`` low
+at edges *A+4* to *B+3*. L2 and the fabric drop their side of every burst in the
+same reset. ``l2_rst_n`` must be asserted at power-on and may only be asserted
+inside a core reset, with its edge *A* no earlier than that of ``rst_n`` and its
+edge *B* no later, so the tile engine never waits on a burst that the reset
+dropped.
 
 Latency and throughput
 ======================
@@ -969,8 +1015,8 @@ candidate, and an L2 model that answers in one cycle and never stalls.
      - at most 8 per shader round trip
      - at most 8 per shader round trip
    * - Cost of a depth read to the early stream
-     - one issue slot
-     - one issue slot
+     - one issue slot for each sample read
+     - one issue slot for each sample read
    * - Cost of a tile prepare or tile end whose next buffer is ready
      - at most one issue slot each
      - at most one issue slot each
@@ -1002,8 +1048,8 @@ produce them, and its assertions flag them.
    * - Depth read of a slot that is not open
      - Undefined. The read may be dropped or answered with the data of a later
        reservation of that slot. It never changes stored depth or stencil
-   * - Second depth read of a reservation while one is pending, or a read at or
-       after its late test
+   * - Depth read of a reservation and sample whose previous read has not
+       returned, or a read at or after the reservation's late test
      - Undefined for the returned data and for the order of that quad
    * - Late test of a slot that is not open, or a second late test of a slot
      - Undefined

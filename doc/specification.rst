@@ -138,15 +138,14 @@ A 4x quad therefore touches every bank of its buffer once, at one address.
   banks ``2j`` and ``2j+1``, which share a pin channel. A depth read still needs
   one slot.
 
-Clear is fast. Each buffer has one flag per quad (2 x 256 flops). A read of a
-flagged quad, by the lanes, a depth read or the engine, returns the buffer's clear
-value in every slot in place of the array words. The first write to a flagged
-quad writes all eight banks, with the clear value where the quad is not covered,
-and clears the flag. While the flag is set the ordering check treats any quad on
-that position as covering all four pixels. Without that rule, two quads with
-disjoint pixels could both read the flag, and the one that writes back second
-would either lose the first one's pixel or uncover words left from the previous
-tile.
+Clear is fast. Each buffer has one flag per pixel (2 x 1,024 flops, four per
+quad position). A read of a flagged pixel, by the lanes, a depth read or the
+engine, returns the buffer's clear value in its four slots in place of the array
+words. A quad writes both banks of every pixel that it covers, so the write-back
+of a flagged pixel rewrites its whole word pair, with the clear value in the
+slots that were not covered, and clears that pixel's flag. Pixels that the quad
+does not cover keep their flags. Two quads on one position with disjoint pixels
+therefore neither wait for each other nor expose words of the previous tile.
 
 The crossbar is distributed. Each bank has a source mux (lanes or engine) on its
 address, data and enables, and each lane pair has an A/B mux on the read data.
@@ -171,10 +170,12 @@ an early test, a late reservation, a tile prepare or a tile end, in API order.
   of its state entry) and, when it arrives, the late test. Every late test
   therefore finds room, and ``shd_late_ready`` never waits on the ordering
   check. A slot stays open until its late test has written back.
-- A depth read names an open slot. It sets a pending flag and sample in that
-  slot, so ``shd_zread_ready`` never drops outside reset. The read is served
-  once every older overlapping entry has written back, and it sees the stored
-  values before that slot's own late test, which waits for it.
+- A depth read names an open slot and a sample. Each slot has one pending flag
+  per sample, so up to four reads of one reservation can wait at once and
+  ``shd_zread_ready`` never drops outside reset. Each read is served on its own
+  once every older overlapping entry has written back, returns its sample
+  number with the data, and sees the stored values before that slot's own late
+  test, which waits until no read of its slot is pending.
 - The state entry and the front face are copied when a quad is accepted. A later
   table write or a control reset never changes an accepted quad.
 - In-flight entries are the queued early tests, the open late slots and the
@@ -186,8 +187,8 @@ an early test, a late reservation, a tile prepare or a tile end, in API order.
   gates issue. The candidate and the entry table are registered, and the check
   drives only valid bits, so it fits in one cycle.
 - Two entries overlap when they share buffer, position and at least one pixel.
-  A pixel counts when any of its samples is covered, and a position whose clear
-  flag is set counts as all four pixels.
+  A pixel counts when any of its samples is covered. Clear flags are kept per
+  pixel, so they play no part in the check.
 - The oldest entry that has not written back is never blocked, so some candidate
   always makes progress. There is no bypass. A quad that overlaps an older open
   entry waits until that entry has written back.
@@ -252,12 +253,22 @@ life, including its tile end.
   one quad (four beats, 512 bits) into all eight banks at a time, in the write
   slots of the idle buffer. The summary of the buffer starts empty and takes
   every loaded quad.
-- Clear sets all 256 flags of the buffer and sets the summary to the clear depth.
+- Clear sets all 1,024 flags of the buffer and sets the summary to the clear depth.
   It takes a few cycles and no L2 traffic.
 
 A tile end swaps the render buffer. Quads after it go to the other buffer and
 issue once its load or clear is done. The ended buffer goes to the engine once
 every entry of it has written back, late slots included.
+
+A load must see every store that comes before it in API order. The render
+buffer's own tile is stored only after its end, so a load whose 16 KiB image
+overlaps the image that the render buffer's end operation will write (the depth
+image for a flush, the resolved image for a resolve) waits until that buffer has
+ended and its store has had its last B response. The engine takes the ended
+buffer first, then the load. An ended buffer's store always completes, B
+responses included, before the engine starts its next operation, so earlier
+stores are ordered as well. Overlap is decided on the byte ranges modulo
+2\ :sup:`40`, and a load that overlaps nothing runs ahead as before.
 
 - Resolve writes one beat per quad, with the depth of sample 0, or the minimum
   or maximum over the buffer's valid samples, and the stencil of sample 0.
@@ -288,8 +299,19 @@ both buffers, at 16 bits. Near is the depth's bits 23:8 rounded down and far is
 rounded up, saturating at 0xFFFF. Every write-back and every loaded quad can only
 lower near or raise far, so near is never above, and far never below, any stored
 depth of its region. Like any coarse summary it is conservative but not tight
-(*GPU Rendering Architecture: Past Present Future*, section 2.2.4). The
-rasterizer looks up the render buffer, and the lookup is registered.
+(*GPU Rendering Architecture: Past Present Future*, section 2.2.4).
+
+The rasterizer culls against the summary, so a lookup must also allow for every
+test that was accepted before it and has not reached the summary yet. Such a test
+is pending in its region from its acceptance until its write-back is included.
+A pending test whose state entry enables depth test and depth write can lower a
+depth when its function is LESS, LESS_EQUAL, NOT_EQUAL or ALWAYS, and raise one
+when it is GREATER, GREATER_EQUAL, NOT_EQUAL or ALWAYS. The lookup returns near
+0x0000 while a pending test of its region can lower, and far 0xFFFF while one can
+raise. With the usual LESS function, far therefore stays exact and culling goes
+on while quads are in flight. A lookup reads the render buffer as of every tile
+end accepted before it, and returns 0x0000 and 0xFFFF while that buffer holds no
+tile or its load or clear is not done. The lookup is registered.
 
 Clocks and resets
 =================
@@ -297,13 +319,20 @@ Clocks and resets
 ``clk`` runs at 1.05 GHz (0.952 ns). ``ctrl_clk`` runs at 525 MHz, divided by two
 from the core clock outside the block, with its rising edges aligned to ``clk``.
 The two are synchronous with a fixed phase, so paths between them are timed as
-ordinary paths and there is no synchronizer between them. The control domain
+ordinary paths and there is no synchronizer between them. The chip may deliver
+the two rising edges up to 25 ps apart at the block's pins, either way, so every
+path between the clocks carries 25 ps more setup and hold uncertainty than the
+specification's margins, in both modes. The control domain
 holds the AXI4-Lite slave and the registers. The core domain copies a state
 entry when it accepts a quad and the pass configuration when the engine starts a
 prepare. Status flags into the control domain are held for at least two core
 cycles, so every ``ctrl_clk`` edge sees them.
 
-Each reset port feeds a two-flop synchronizer in its own domain. Every flop
+Three reset ports come in. ``rst_n`` resets the core, ``ctrl_rst_n`` the
+control registers, and ``l2_rst_n``, which is L2's own reset, resets only the L2
+port. The L2 port keeps the counts of bursts that L2 has open, so nothing but
+L2's reset may clear them. Each reset port feeds a two-flop synchronizer in its
+own domain (``l2_rst_n`` in the core domain). Every flop
 resets synchronously, because the ASAP7 scan flops have no asynchronous reset.
 The synchronized reset is ORed into every clock-gate enable, and valid bits and
 state machines that drive control outputs are on ungated clocks, so every flop
@@ -328,9 +357,14 @@ takes its reset value.
        ``rast_quad_ready`` and ``shd_late_ready`` low until it ends.
      - Accepted quads (their copied state), the copied pass configuration of
        every prepared buffer, and all tile engine work
-   * - Both
-     - Resets everything, ``l2_port`` included
-     -
+   * - Core and control together, in any overlap
+     - Each does what it does alone. ``l2_port`` drains as in a core reset
+       alone
+     - As for each alone
+   * - L2 (``l2_rst_n``)
+     - Returns ``l2_port`` to idle with nothing open. It is asserted at power-on
+       and whenever L2 resets, and only inside a core reset
+     - Everything outside ``l2_port``
 
 While a domain is in reset no port of that domain accepts a transfer. The exact
 ready and valid behaviour around each reset is in the interface specification.
