@@ -37,8 +37,9 @@ Resets
   dropped.
 - ``l2_rst_n`` is L2's reset, and it resets only the block's L2 port. It must
   be asserted at power-on and whenever L2 and the fabric drop their open
-  bursts, and only while ``rst_n`` is asserted as well (asserted no earlier and
-  released no later).
+  bursts. The port's valids fall three ``clk`` edges after ``l2_rst_n`` is
+  sampled low, so the fabric ignores them for those edges. An L2 reset outside
+  a core reset leaves the tile in flight undefined and sets ``ERROR``.
 - The resets may be asserted asynchronously and in any overlap, and each is
   synchronized inside its own domain. Each must stay low for at least four
   cycles of its clock.
@@ -75,8 +76,8 @@ describe it. The fabric ties them at its port:
      - chip policy
      - The block needs no particular value
 
-A burst with ``l2_wstrb`` 0 on every beat is written only after a core reset
-alone, and the fabric must complete it as a write of no bytes. Errors in
+A burst with ``l2_wstrb`` 0 on every beat is written only after a core reset,
+with or without a control reset, and the fabric must complete it as a write of no bytes. Errors in
 ``RRESP`` or ``BRESP`` are recorded in the block's ``ERROR`` register and not
 retried.
 
@@ -84,7 +85,7 @@ Scan
 ====
 
 - Full scan in 16 chains, ``scan_in[15:0]`` and ``scan_out[15:0]`` on the south
-  edge, with about 900 flops per chain. Each chain is clocked by one clock.
+  edge, with about 1,000 flops per chain. Each chain is clocked by one clock.
 - ``scan_en`` is held at 0 in functional operation. In shift it is a timed
   input, and it forces every SRAM chip enable off, so shifting never disturbs
   the tile buffers.
@@ -177,7 +178,9 @@ check.
 - The shader core sends a late test only for an open reservation and exactly
   once, sends a quad's depth reads before its late test with at most one
   pending for each sample, matches returns by tag and sample, and always takes
-  ``shd_pass_*`` and ``shd_zret_*``.
+  ``shd_pass_*`` and ``shd_zret_*``. It sends nothing for a reservation before
+  it has received the ``shd_pass_*`` of the previous reservation with the same
+  tag.
 - L2 follows AXI4, returns ID 0 responses in order, and resets only with
   ``l2_rst_n``.
 - The driver programs ``PASS_CONFIG``, ``CLEAR_VALUE`` and the base registers

@@ -470,7 +470,7 @@ sample ``s = l%4``):
   copied state entry. The operations come from the front set when ``front`` is 1
   and from the back set otherwise.
 - ``old_depth`` and ``old_stencil`` are the stored values, or the buffer's clear
-  value when the quad's clear flag is set.
+  value when the clear flag of the sample's pixel is set.
 - In D16, ``incoming`` is the sample's depth as ``{depth[23:8], 8'h00}``, the
   stencil test is taken as disabled, and the stencil never changes. In D24S8
   ``incoming`` is the depth as given.
@@ -555,9 +555,11 @@ A sample that is not covered keeps its stored value. Depths compare as unsigned
      - DECR_WRAP
      - (old - 1) mod 256
 
-A quad writes back only the banks of the pixels it covers. A quad that was read
-while its clear flag was set writes all eight banks, with the clear value in the
-slots of pixels it does not cover, and clears the flag.
+A quad writes back both banks of every pixel it covers, and nothing else. The
+slots of such a pixel that are not covered are written with the values read,
+which are the clear value when the pixel's flag was set, and the write clears
+that pixel's flag. The flags of pixels that the quad does not cover stay as
+they are.
 
 Ordering
 ========
@@ -603,6 +605,11 @@ written back, and there is no bypass.
      - Each is served once no older overlapping entry is open, in any order, and
        each returns with its sample. All return the values before the late
        test
+   * - Depth read and a younger test on a pixel outside the reservation's
+       pixels
+     - Order free. The read returns that pixel as it stands before or after the
+       younger test's write-back, and reads of different samples of one
+       reservation may differ there
    * - Late reservation whose tag's slot is still open
      - The reservation may be accepted into the input register, but it and every
        later transfer wait until the slot's late test has written back.
@@ -640,9 +647,11 @@ written back, and there is no bypass.
        No rasterizer transfer or late test is accepted until the readies rise
        again, as given in Resets. Depth reads go on
    * - Register write to the pass configuration during a pass
-     - A buffer uses the copy taken when the engine started its prepare. A write
-       between the prepare's acceptance and that start may or may not be seen,
-       so software changes these registers only between passes
+     - A buffer uses the copy taken when the engine took its prepare, which is
+       at once unless the engine still holds an earlier prepare that has not
+       started. A write between the prepare's acceptance and that copy may or
+       may not be seen, so software changes these registers only between
+       passes. A load that waits behind a store keeps its copy
 
 Tiles and the depth summary
 ===========================
@@ -969,13 +978,21 @@ L2 reset
 
 ``l2_rst_n`` is L2's own reset, synchronized in the ``clk`` domain like
 ``rst_n``, with edges *A* and *B* counted the same way. The L2 port is in reset
-at edges *A+3* to *B+2*, drops every open burst and count, and drives
-``l2_awvalid``, ``l2_wvalid``, ``l2_arvalid``, ``l2_rready`` and ``l2_bready`` low
-at edges *A+4* to *B+3*. L2 and the fabric drop their side of every burst in the
-same reset. ``l2_rst_n`` must be asserted at power-on and may only be asserted
-inside a core reset, with its edge *A* no earlier than that of ``rst_n`` and its
-edge *B* no later, so the tile engine never waits on a burst that the reset
-dropped.
+at edges *A+3* to *B+2* and drops every open burst and count. ``l2_awvalid``,
+``l2_wvalid``, ``l2_arvalid``, ``l2_rready`` and ``l2_bready`` are low at edges
+*A+3* to *B+3*, driven from the synchronizer's output as the core readies are,
+so the port takes no beat while its logic is in reset. L2 and the fabric drop
+their side of every burst in the same reset, and ignore the port's valids up to
+edge *A+2*.
+
+An L2 reset may come alone, in mid-traffic. The port then completes towards the
+tile engine every burst that the engine has open: each missing R beat is given
+as zero data with the error of an RRESP other than OKAY, W beats are taken and
+dropped, and each missing B response counts as an error. The engine therefore
+finishes its operation with ``ERROR`` set, and the tile's data is undefined.
+Requests that the engine makes while the port is in reset are completed the
+same way. The port offers new bursts to L2 from edge *B+4*. At power-on
+``l2_rst_n`` is asserted with ``rst_n``.
 
 Latency and throughput
 ======================
@@ -1053,6 +1070,9 @@ produce them, and its assertions flag them.
      - Undefined for the returned data and for the order of that quad
    * - Late test of a slot that is not open, or a second late test of a slot
      - Undefined
+   * - Depth read or late test of a reservation sent before the shader core has
+       received the ``shd_pass_*`` of the previous reservation with that tag
+     - Undefined. The block may serve it against the previous reservation
    * - Late reservation out of tag sequence
      - Undefined
    * - Second tile prepare before a tile end

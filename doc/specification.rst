@@ -89,7 +89,8 @@ Units
      - 2k
 
 With clock tree and repair buffers we expect about 50,000 cells with scan, of
-which about 14,500 are flip-flops. Three wrappers hold every kit cell that the RTL
+which about 16,000 are flip-flops (1,536 of them for the per-pixel clear
+flags). Three wrappers hold every kit cell that the RTL
 names: ``tile_ram`` (the SRAM macro), ``clock_gate`` (ICG cell) and ``sync_cell``
 (reset synchronizer).
 
@@ -136,7 +137,8 @@ A 4x quad therefore touches every bank of its buffer once, at one address.
 - With ``LANES = 8`` a quad takes two read slots, with samples 0 and 1 of every
   pixel (even banks) first and samples 2 and 3 (odd banks) second. Lane pair ``j`` serves
   banks ``2j`` and ``2j+1``, which share a pin channel. A depth read still needs
-  one slot.
+  one slot. An entry then counts as written back, and a pixel's flag clears,
+  only at its second write.
 
 Clear is fast. Each buffer has one flag per pixel (2 x 1,024 flops, four per
 quad position). A read of a flagged pixel, by the lanes, a depth read or the
@@ -246,8 +248,9 @@ cleared, and targets the buffer that is not being rendered. The engine starts on
 it as soon as that buffer's previous tile has been resolved, flushed or
 discarded, while the current tile renders. It copies the pass configuration
 (sample count, format, end operation, resolve select, clear value and base
-addresses) for that buffer when it starts, and uses the copy for the tile's whole
-life, including its tile end.
+addresses) when it takes the prepare, and uses the copy for the tile's whole
+life, including its tile end. The engine holds one prepare that has not
+started, so a later prepare is taken only once that one starts.
 
 - Load sets the flags of the buffer clear, reads 64 bursts of 16 beats and writes
   one quad (four beats, 512 bits) into all eight banks at a time, in the write
@@ -302,7 +305,7 @@ depth of its region. Like any coarse summary it is conservative but not tight
 (*GPU Rendering Architecture: Past Present Future*, section 2.2.4).
 
 The rasterizer culls against the summary, so a lookup must also allow for every
-test that was accepted before it and has not reached the summary yet. Such a test
+test that was accepted up to its own edge and has not reached the summary yet. Such a test
 is pending in its region from its acceptance until its write-back is included.
 A pending test whose state entry enables depth test and depth write can lower a
 depth when its function is LESS, LESS_EQUAL, NOT_EQUAL or ALWAYS, and raise one
@@ -310,7 +313,7 @@ when it is GREATER, GREATER_EQUAL, NOT_EQUAL or ALWAYS. The lookup returns near
 0x0000 while a pending test of its region can lower, and far 0xFFFF while one can
 raise. With the usual LESS function, far therefore stays exact and culling goes
 on while quads are in flight. A lookup reads the render buffer as of every tile
-end accepted before it, and returns 0x0000 and 0xFFFF while that buffer holds no
+end accepted up to its own edge, and returns 0x0000 and 0xFFFF while that buffer holds no
 tile or its load or clear is not done. The lookup is registered.
 
 Clocks and resets
@@ -362,8 +365,9 @@ takes its reset value.
        alone
      - As for each alone
    * - L2 (``l2_rst_n``)
-     - Returns ``l2_port`` to idle with nothing open. It is asserted at power-on
-       and whenever L2 resets, and only inside a core reset
+     - Returns ``l2_port`` to idle with nothing open towards L2. Bursts that the
+       engine has open are completed inside the port with errors, so the engine
+       never waits on L2's dropped traffic
      - Everything outside ``l2_port``
 
 While a domain is in reset no port of that domain accepts a transfer. The exact
@@ -376,7 +380,7 @@ Scan and clock gating
 
 Every flop becomes an ``SDFH*`` scan flop, in 16 chains. Each chain is clocked by
 one clock, so no lockup latch is needed, and chain lengths within a domain differ
-by at most 10%. At about 14,500 flops a chain holds about 900, so one load at the
+by at most 10%. At about 16,000 flops a chain holds about 1,000, so one load at the
 100 MHz shift clock takes about 9 us.
 
 ``scan_en`` drives the test enable of every clock gate and forces every
@@ -585,7 +589,9 @@ Register to register on ``clk`` leaves 952 - 30 (uncertainty) - 40 (setup) =
 882 ps at the late derate, 840 ps at nominal delay, of which the launching flop
 takes about 80 ps. That leaves about 760 ps of logic and wire. A path between
 ``ctrl_clk`` and ``clk`` has one ``clk`` period (a ``ctrl_clk`` launch is captured
-at the next ``clk`` edge, and the reverse), less up to 20 ps of tree balance.
+at the next ``clk`` edge, and the reverse), less the 25 ps pin offset and up to
+20 ps of tree balance, so 952 - 30 - 25 - 40 - 20 = 837 ps. Its hold carries
+5 + 25 = 30 ps of uncertainty in A0 and 35 ps in B0.
 
 .. list-table::
    :header-rows: 1
