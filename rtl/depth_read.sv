@@ -13,6 +13,7 @@ module depth_read
 
   output logic                                shd_zret_valid,
   output logic [TAG_BITS-1:0]                 shd_zret_tag,
+  output logic [1:0]                          shd_zret_sample,
   output logic [4*SAMPLE_BITS-1:0]            shd_zret_data
 );
 
@@ -46,8 +47,10 @@ module depth_read
   always_ff @(posedge data_clk) begin
     if (rst) begin
       shd_zret_tag <= '0;
+      shd_zret_sample <= 2'd0;
     end else begin
       shd_zret_tag <= zread_tag;
+      shd_zret_sample <= zread_sample;
     end
   end
 

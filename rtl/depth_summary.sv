@@ -7,10 +7,16 @@ module depth_summary
   input  logic                               scan_en,
 
   // RASTERIZER LOOKUP
-  input  logic                               render_buffer,
   input  logic [3:0]                         rast_zsum_region,
   output logic [15:0]                        rast_zsum_near,
   output logic [15:0]                        rast_zsum_far,
+
+  // LOOKUP STATE FROM THE INTAKE
+  output logic [3:0]                         lookup_region,
+  input  logic                               lookup_buffer,  // render buffer after the tile ends taken so far
+  input  logic                               lookup_ready,   // its fill is in the summary
+  input  logic                               pending_lower,  // a test in the intake can lower a depth there
+  input  logic                               pending_raise,  // or raise one
 
   // TILE ENGINE
   input  logic                               sum_init_valid,
@@ -28,13 +34,22 @@ module depth_summary
   input  logic                               lane_buffer,
   input  logic [QUAD_ADDR_BITS-1:0]          lane_addr,
   input  logic [QUAD_SAMPLES*DEPTH_BITS-1:0] lane_depth,
-  input  logic [QUAD_SAMPLES-1:0]            lane_mask
+  input  logic [QUAD_SAMPLES-1:0]            lane_mask,
+  input  logic                               lane_lower,
+  input  logic                               lane_raise
 );
 
   // QUAD BOUNDS
+  logic        lane_stage_valid;
+  logic        lane_stage_buffer;
+  logic [3:0]  lane_stage_region;
+  logic        lane_stage_lower;
+  logic        lane_stage_raise;
   logic        lane_bound_valid;
   logic        lane_bound_buffer;
   logic [3:0]  lane_bound_region;
+  logic        lane_bound_lower;
+  logic        lane_bound_raise;
   logic [15:0] lane_bound_near;
   logic [15:0] lane_bound_far;
   logic        load_bound_valid;
@@ -44,35 +59,53 @@ module depth_summary
   logic [15:0] load_bound_far;
 
   quad_bounds u_lane_bounds (
-    .clk        (clk),
-    .rst        (rst),
-    .scan_en    (scan_en),
-    .in_valid   (lane_valid),
-    .in_buffer  (lane_buffer),
-    .in_addr    (lane_addr),
-    .in_depth   (lane_depth),
-    .in_mask    (lane_mask),
-    .out_valid  (lane_bound_valid),
-    .out_buffer (lane_bound_buffer),
-    .out_region (lane_bound_region),
-    .out_near   (lane_bound_near),
-    .out_far    (lane_bound_far)
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .in_valid     (lane_valid),
+    .in_buffer    (lane_buffer),
+    .in_addr      (lane_addr),
+    .in_depth     (lane_depth),
+    .in_mask      (lane_mask),
+    .in_lower     (lane_lower),
+    .in_raise     (lane_raise),
+    .stage_valid  (lane_stage_valid),
+    .stage_buffer (lane_stage_buffer),
+    .stage_region (lane_stage_region),
+    .stage_lower  (lane_stage_lower),
+    .stage_raise  (lane_stage_raise),
+    .out_valid    (lane_bound_valid),
+    .out_buffer   (lane_bound_buffer),
+    .out_region   (lane_bound_region),
+    .out_lower    (lane_bound_lower),
+    .out_raise    (lane_bound_raise),
+    .out_near     (lane_bound_near),
+    .out_far      (lane_bound_far)
   );
 
   quad_bounds u_load_bounds (
-    .clk        (clk),
-    .rst        (rst),
-    .scan_en    (scan_en),
-    .in_valid   (sum_load_valid),
-    .in_buffer  (sum_load_buffer),
-    .in_addr    (sum_load_addr),
-    .in_depth   (sum_load_depth),
-    .in_mask    (sum_load_mask),
-    .out_valid  (load_bound_valid),
-    .out_buffer (load_bound_buffer),
-    .out_region (load_bound_region),
-    .out_near   (load_bound_near),
-    .out_far    (load_bound_far)
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .in_valid     (sum_load_valid),
+    .in_buffer    (sum_load_buffer),
+    .in_addr      (sum_load_addr),
+    .in_depth     (sum_load_depth),
+    .in_mask      (sum_load_mask),
+    .in_lower     (1'b0),
+    .in_raise     (1'b0),
+    .stage_valid  (),
+    .stage_buffer (),
+    .stage_region (),
+    .stage_lower  (),
+    .stage_raise  (),
+    .out_valid    (load_bound_valid),
+    .out_buffer   (load_bound_buffer),
+    .out_region   (load_bound_region),
+    .out_lower    (),
+    .out_raise    (),
+    .out_near     (load_bound_near),
+    .out_far      (load_bound_far)
   );
 
   // STORAGE
@@ -112,7 +145,8 @@ module depth_summary
   assign init_far = sum_init_empty ? 16'h0000 : clear_far;
 
   // ENTRIES
-  // Reset leaves the widest bounds, which hold for any content.
+  // Not reset. A prepare sets the entries of its buffer before the lookup may
+  // read them.
   for (genvar k = 0; k < 2; k++) begin : g_buffer
     logic init_hit;
 
@@ -136,10 +170,7 @@ module depth_summary
       );
 
       always_ff @(posedge entry_clk) begin
-        if (rst) begin
-          entry_near <= 16'h0000;
-          entry_far <= 16'hffff;
-        end else if (init_hit) begin
+        if (init_hit) begin
           entry_near <= init_near;
           entry_far <= init_far;
         end else if (lane_hit) begin
@@ -156,18 +187,36 @@ module depth_summary
     end
   end
 
+  // PENDING WRITE-BACKS
+  // A test that has left the intake stays pending from its write-back until
+  // its bounds are in the entry: at the input and in both stages of the bounds.
+  logic input_hit;
+  logic stage_hit;
+  logic bound_hit;
+  logic hold_near;
+  logic hold_far;
+
+  assign input_hit = lane_valid & (lane_buffer == lookup_buffer) & (quad_region(lane_addr) == lookup_region);
+  assign stage_hit = lane_stage_valid & (lane_stage_buffer == lookup_buffer) & (lane_stage_region == lookup_region);
+  assign bound_hit = lane_bound_valid & (lane_bound_buffer == lookup_buffer) & (lane_bound_region == lookup_region);
+  assign hold_near = ~lookup_ready | pending_lower | (input_hit & lane_lower) | (stage_hit & lane_stage_lower)
+                     | (bound_hit & lane_bound_lower);
+  assign hold_far = ~lookup_ready | pending_raise | (input_hit & lane_raise) | (stage_hit & lane_stage_raise)
+                    | (bound_hit & lane_bound_raise);
+
   // LOOKUP PORT
-  logic [3:0] lookup_region;
+  // The region register has no reset, so that only a buffer stands between it and its pin.
+  always_ff @(posedge clk) begin
+    lookup_region <= rast_zsum_region;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      lookup_region <= '0;
       rast_zsum_near <= 16'h0000;
       rast_zsum_far <= 16'hffff;
     end else begin
-      lookup_region <= rast_zsum_region;
-      rast_zsum_near <= region_near[render_buffer][lookup_region];
-      rast_zsum_far <= region_far[render_buffer][lookup_region];
+      rast_zsum_near <= hold_near ? 16'h0000 : region_near[lookup_buffer][lookup_region];
+      rast_zsum_far <= hold_far ? 16'hffff : region_far[lookup_buffer][lookup_region];
     end
   end
 

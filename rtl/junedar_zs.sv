@@ -7,6 +7,7 @@ module junedar_zs
   input  logic         ctrl_clk,
   input  logic         rst_n,
   input  logic         ctrl_rst_n,
+  input  logic         l2_rst_n,
 
   // RASTERIZER
   input  logic         rast_quad_valid,
@@ -42,6 +43,7 @@ module junedar_zs
   input  logic [1:0]   shd_zread_sample,
   output logic         shd_zret_valid,
   output logic [2:0]   shd_zret_tag,
+  output logic [1:0]   shd_zret_sample,
   output logic [127:0] shd_zret_data,
 
   // L2
@@ -101,10 +103,13 @@ module junedar_zs
   // RESET SYNCHRONIZERS
   logic core_reset_sync;
   logic ctrl_reset_sync;
+  logic l2_reset_sync;
   logic rst;
   logic ctrl_rst;
+  logic l2_rst;
   logic ready_hold;
   logic ctrl_ready_hold;
+  logic l2_hold;
 
   sync_cell u_core_reset (
     .clk (clk),
@@ -118,11 +123,18 @@ module junedar_zs
     .q   (ctrl_reset_sync)
   );
 
+  sync_cell u_l2_reset (
+    .clk (clk),
+    .d   (~l2_rst_n),
+    .q   (l2_reset_sync)
+  );
+
   // The logic enters and leaves reset one edge after the synchronizer, while the port readies
   // follow the synchronizer at once and rise only after the logic has left reset. No port then
   // takes a transfer while the logic behind it is in reset.
   always_ff @(posedge clk) begin
     rst <= core_reset_sync;
+    l2_rst <= l2_reset_sync;
   end
 
   always_ff @(posedge ctrl_clk) begin
@@ -131,6 +143,7 @@ module junedar_zs
 
   assign ready_hold = core_reset_sync | rst;
   assign ctrl_ready_hold = ctrl_reset_sync | ctrl_rst;
+  assign l2_hold = l2_reset_sync | l2_rst;
 
   // INTERNAL NETS
   logic [STATES*STATE_BITS-1:0]      state_table;
@@ -152,9 +165,12 @@ module junedar_zs
   logic                              intake_idle;
   logic                              engine_busy;
 
-  logic                              flag_query_buffer;
-  logic [QUAD_ADDR_BITS-1:0]         flag_query_addr;
-  logic                              flag_query_set;
+  logic [3:0]                        lookup_region;
+  logic                              lookup_buffer;
+  logic                              lookup_ready;
+  logic                              pending_lower;
+  logic                              pending_raise;
+
   logic                              issue_slot;
   issue_t                            issue;
   logic                              result_valid;
@@ -201,6 +217,8 @@ module junedar_zs
   logic                              summary_buffer;
   logic [QUAD_ADDR_BITS-1:0]         summary_addr;
   logic [QUAD_SAMPLES-1:0]           summary_mask;
+  logic                              summary_lower;
+  logic                              summary_raise;
 
   logic                              read_request_valid;
   logic                              read_request_ready;
@@ -264,9 +282,11 @@ module junedar_zs
     .buffer_format_d16  (buffer_format_d16),
     .render_buffer      (render_buffer),
     .intake_idle        (intake_idle),
-    .flag_query_buffer  (flag_query_buffer),
-    .flag_query_addr    (flag_query_addr),
-    .flag_query_set     (flag_query_set),
+    .lookup_region      (lookup_region),
+    .lookup_buffer      (lookup_buffer),
+    .lookup_ready       (lookup_ready),
+    .pending_lower      (pending_lower),
+    .pending_raise      (pending_raise),
     .issue_slot         (issue_slot),
     .issue              (issue),
     .result_valid       (result_valid),
@@ -282,9 +302,6 @@ module junedar_zs
     .scan_en            (scan_en),
     .issue_slot         (issue_slot),
     .issue              (issue),
-    .flag_query_buffer  (flag_query_buffer),
-    .flag_query_addr    (flag_query_addr),
-    .flag_query_set     (flag_query_set),
     .lane_depth_enable  (lane_depth_enable),
     .lane_depth         (lane_depth),
     .lane_sample_enable (lane_sample_enable),
@@ -301,6 +318,8 @@ module junedar_zs
     .summary_buffer     (summary_buffer),
     .summary_addr       (summary_addr),
     .summary_mask       (summary_mask),
+    .summary_lower      (summary_lower),
+    .summary_raise      (summary_raise),
     .result_valid       (result_valid),
     .result_late        (result_late),
     .result_tag         (result_tag),
@@ -339,16 +358,17 @@ module junedar_zs
 
   // DEPTH READ
   depth_read u_depth_read (
-    .clk            (clk),
-    .rst            (rst),
-    .scan_en        (scan_en),
-    .zread_valid    (zread_valid),
-    .zread_tag      (zread_tag),
-    .zread_sample   (zread_sample),
-    .lane_samples   (lane_stored),
-    .shd_zret_valid (shd_zret_valid),
-    .shd_zret_tag   (shd_zret_tag),
-    .shd_zret_data  (shd_zret_data)
+    .clk             (clk),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .zread_valid     (zread_valid),
+    .zread_tag       (zread_tag),
+    .zread_sample    (zread_sample),
+    .lane_samples    (lane_stored),
+    .shd_zret_valid  (shd_zret_valid),
+    .shd_zret_tag    (shd_zret_tag),
+    .shd_zret_sample (shd_zret_sample),
+    .shd_zret_data   (shd_zret_data)
   );
 
   // DEPTH SUMMARY
@@ -356,10 +376,14 @@ module junedar_zs
     .clk              (clk),
     .rst              (rst),
     .scan_en          (scan_en),
-    .render_buffer    (render_buffer),
     .rast_zsum_region (rast_zsum_region),
     .rast_zsum_near   (rast_zsum_near),
     .rast_zsum_far    (rast_zsum_far),
+    .lookup_region    (lookup_region),
+    .lookup_buffer    (lookup_buffer),
+    .lookup_ready     (lookup_ready),
+    .pending_lower    (pending_lower),
+    .pending_raise    (pending_raise),
     .sum_init_valid   (sum_init_valid),
     .sum_init_buffer  (sum_init_buffer),
     .sum_init_empty   (sum_init_empty),
@@ -373,7 +397,9 @@ module junedar_zs
     .lane_buffer      (summary_buffer),
     .lane_addr        (summary_addr),
     .lane_depth       (lane_result_depth),
-    .lane_mask        (summary_mask)
+    .lane_mask        (summary_mask),
+    .lane_lower       (summary_lower),
+    .lane_raise       (summary_raise)
   );
 
   // TILE ENGINE
@@ -428,11 +454,13 @@ module junedar_zs
   );
 
   // L2 PORT
-  // It stays out of a core reset alone and drains open bursts instead.
+  // It stays out of the core and control resets and drains open bursts instead.
+  // Only the reset of L2 itself clears it.
   l2_port u_l2_port (
     .clk                 (clk),
     .rst                 (rst),
-    .ctrl_rst            (ctrl_rst),
+    .l2_rst              (l2_rst),
+    .l2_hold             (l2_hold),
     .scan_en             (scan_en),
     .read_request_valid  (read_request_valid),
     .read_request_ready  (read_request_ready),

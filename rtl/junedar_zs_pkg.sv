@@ -78,6 +78,24 @@ package junedar_zs_pkg;
 
   localparam int STATE_BITS = $bits(state_entry_t);
 
+  // SUMMARY HELPERS
+  // Region of a quad address {y, x}, (y/4)*4 + x/4.
+  function automatic logic [3:0] quad_region(input logic [QUAD_ADDR_BITS-1:0] addr);
+    return {addr[7:6], addr[3:2]};
+  endfunction
+
+  // Whether a test with these settings can lower a stored depth.
+  function automatic logic can_lower(input logic depth_test, input logic depth_write, input logic [2:0] depth_func);
+    return depth_test & depth_write & ((depth_func == CMP_LESS) | (depth_func == CMP_LESS_EQUAL)
+                                       | (depth_func == CMP_NOT_EQUAL) | (depth_func == CMP_ALWAYS));
+  endfunction
+
+  // Whether a test with these settings can raise a stored depth.
+  function automatic logic can_raise(input logic depth_test, input logic depth_write, input logic [2:0] depth_func);
+    return depth_test & depth_write & ((depth_func == CMP_GREATER) | (depth_func == CMP_GREATER_EQUAL)
+                                       | (depth_func == CMP_NOT_EQUAL) | (depth_func == CMP_ALWAYS));
+  endfunction
+
   // PASS CONFIGURATION, COPIED AT TILE PREPARE
   typedef struct packed {
     logic [L2_ADDR_BITS-1:0] resolve_base;

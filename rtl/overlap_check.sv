@@ -11,8 +11,7 @@ module overlap_check
   input  logic [ENTRIES-1:0]                     entry_buffer,
   input  logic [ENTRIES-1:0][QUAD_ADDR_BITS-1:0] entry_addr,
   input  logic [ENTRIES-1:0][3:0]                entry_pixels,
-  output logic                                   position_match,  // an active entry at the same position
-  output logic                                   pixel_match      // one that also shares a pixel
+  output logic                                   pixel_match      // an active entry sharing a pixel
 );
 
   logic [ENTRIES-1:0] same_position;
@@ -25,7 +24,6 @@ module overlap_check
     end
   end
 
-  assign position_match = |same_position;
   assign pixel_match = |same_pixel;
 
 endmodule

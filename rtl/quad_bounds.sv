@@ -11,10 +11,20 @@ module quad_bounds
   input  logic [QUAD_ADDR_BITS-1:0]          in_addr,
   input  logic [QUAD_SAMPLES*DEPTH_BITS-1:0] in_depth,
   input  logic [QUAD_SAMPLES-1:0]            in_mask,
+  input  logic                               in_lower,      // the quad can lower a depth
+  input  logic                               in_raise,      // the quad can raise a depth
+
+  output logic                               stage_valid,   // first stage, for the pending check
+  output logic                               stage_buffer,
+  output logic [3:0]                         stage_region,
+  output logic                               stage_lower,
+  output logic                               stage_raise,
 
   output logic                               out_valid,
   output logic                               out_buffer,
   output logic [3:0]                         out_region,
+  output logic                               out_lower,
+  output logic                               out_raise,
   output logic [15:0]                        out_near,
   output logic [15:0]                        out_far
 );
@@ -59,8 +69,6 @@ module quad_bounds
     end
   end
 
-  logic stage_valid;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_valid <= 1'b0;
@@ -78,14 +86,14 @@ module quad_bounds
     .gated_clk   (stage_clk)
   );
 
-  logic             stage_buffer;
-  logic [3:0]       stage_region;
   logic [3:0][15:0] stage_near;
   logic [3:0][16:0] stage_far;
 
   always_ff @(posedge stage_clk) begin
     stage_buffer <= in_buffer;
-    stage_region <= {in_addr[7:6], in_addr[3:2]};
+    stage_region <= quad_region(in_addr);
+    stage_lower <= in_lower;
+    stage_raise <= in_raise;
     stage_near <= group_near;
     stage_far <= group_far;
   end
@@ -119,6 +127,8 @@ module quad_bounds
   always_ff @(posedge out_clk) begin
     out_buffer <= stage_buffer;
     out_region <= stage_region;
+    out_lower <= stage_lower;
+    out_raise <= stage_raise;
     out_near <= quad_near;
     out_far <= quad_far;
   end

@@ -56,10 +56,14 @@ module quad_intake
   output logic                                render_buffer,
   output logic                                intake_idle,
 
+  // SUMMARY LOOKUP
+  input  logic [3:0]                          lookup_region,
+  output logic                                lookup_buffer,
+  output logic                                lookup_ready,
+  output logic                                pending_lower,
+  output logic                                pending_raise,
+
   // TILE STORE
-  output logic                                flag_query_buffer,
-  output logic [QUAD_ADDR_BITS-1:0]           flag_query_addr,
-  input  logic                                flag_query_set,
   input  logic                                issue_slot,
   output issue_t                              issue,
   input  logic                                result_valid,
@@ -311,25 +315,6 @@ module quad_intake
     end
   end
 
-  // CLEAR FLAG TRACKING
-  // Every entry keeps a copy of the clear flag of its quad, so the check never
-  // waits on the flag lookup. The lookup names the quad in the input register,
-  // and the copy is taken when that quad is accepted. A buffer that is not ready
-  // yet may still hold the flags of its last tile, so the copy is then taken as
-  // set. A flag is only cleared while its buffer renders, by the write-back of a
-  // test to its quad, which clears every copy of that quad at the same edge.
-  logic                      rast_flag;
-  logic                      writeback_valid;
-  logic [1:0]                writeback_epoch;
-  logic [QUAD_ADDR_BITS-1:0] writeback_addr;
-
-  function automatic logic written_back(input logic [1:0] entry_epoch, input logic [QUAD_ADDR_BITS-1:0] entry_addr);
-    return writeback_valid & (writeback_epoch == entry_epoch) & (writeback_addr == entry_addr);
-  endfunction
-
-  assign flag_query_buffer = epoch[0];
-  assign flag_query_addr = rast_addr;
-
   // EARLY QUEUE
   // Two entries in a ring. An early test is written at the tail in any case and
   // becomes valid there unless it issued straight from the input register.
@@ -344,7 +329,6 @@ module quad_intake
   logic [EARLY_ENTRIES-1:0][1:0]                early_epoch;
   logic [EARLY_ENTRIES-1:0][QUAD_ADDR_BITS-1:0] early_addr;
   logic [EARLY_ENTRIES-1:0][3:0]                early_pixels;
-  logic [EARLY_ENTRIES-1:0]                     early_flag;
   logic [EARLY_ENTRIES-1:0][QUAD_SAMPLES-1:0]   early_coverage;
   logic [EARLY_ENTRIES-1:0]                     early_front;
   state_entry_t [EARLY_ENTRIES-1:0]             early_state;
@@ -365,16 +349,12 @@ module quad_intake
         early_epoch[i] <= 2'd0;
         early_addr[i] <= '0;
         early_pixels[i] <= 4'd0;
-        early_flag[i] <= 1'b1;
       end else begin
         early_valid[i] <= early_valid_next[i];
         if (early_write[i]) begin
           early_epoch[i] <= epoch;
           early_addr[i] <= rast_addr;
           early_pixels[i] <= rast_pixels;
-          early_flag[i] <= rast_flag;
-        end else if (written_back(early_epoch[i], early_addr[i])) begin
-          early_flag[i] <= 1'b0;
         end
       end
     end
@@ -414,22 +394,20 @@ module quad_intake
 
   // LATE SLOTS
   // A slot is opened by its reservation and closed when its late test has
-  // written back. The late test and the depth read may be written into the slot
-  // in the same cycle as the reservation, and are dropped if they name a closed
-  // slot.
+  // written back. It keeps one pending bit per sample for depth reads. The late
+  // test and a depth read may be written into the slot in the same cycle as the
+  // reservation, and are dropped if they name a closed slot.
   logic [LATE_SLOTS-1:0]                     slot_open;
   logic [LATE_SLOTS-1:0]                     slot_open_next;
   logic [LATE_SLOTS-1:0]                     slot_arrived;     // late test stored
   logic [LATE_SLOTS-1:0]                     slot_issued;      // late test issued
-  logic [LATE_SLOTS-1:0]                     slot_zread;       // depth read pending
+  logic [LATE_SLOTS-1:0][3:0]                slot_reads;       // depth read pending, by sample
   logic [LATE_SLOTS-1:0]                     slot_close;
   logic [LATE_SLOTS-1:0]                     slot_issue_test;
-  logic [LATE_SLOTS-1:0]                     slot_issue_zread;
-  logic [LATE_SLOTS-1:0][1:0]                slot_sample;
+  logic [LATE_SLOTS-1:0][3:0]                slot_issue_zread;
   logic [LATE_SLOTS-1:0][1:0]                slot_epoch;
   logic [LATE_SLOTS-1:0][QUAD_ADDR_BITS-1:0] slot_addr;
   logic [LATE_SLOTS-1:0][3:0]                slot_pixels;
-  logic [LATE_SLOTS-1:0]                     slot_flag;
   logic [LATE_SLOTS-1:0][QUAD_SAMPLES-1:0]   slot_reserved;    // reservation coverage
   logic [LATE_SLOTS-1:0]                     slot_front;
   state_entry_t [LATE_SLOTS-1:0]             slot_state;
@@ -441,12 +419,14 @@ module quad_intake
     logic test_load;
     logic test_write;
     logic zread_write;
+    logic [3:0] read_set;
     logic test_clk;
 
     assign reserve = take_late & (rast_tag_q == TAG_BITS'(s));
     assign test_load = late_take & (late_tag_q == TAG_BITS'(s));
     assign test_write = test_load & (slot_open[s] | reserve);
     assign zread_write = zread_take & (zread_tag_q == TAG_BITS'(s)) & (slot_open[s] | reserve);
+    assign read_set = zread_write ? 4'b0001 << zread_sample_q : 4'd0;
     assign slot_open_next[s] = reserve | (slot_open[s] & ~slot_close[s]);
 
     always_ff @(posedge clk) begin
@@ -454,27 +434,19 @@ module quad_intake
         slot_open[s] <= 1'b0;
         slot_arrived[s] <= 1'b0;
         slot_issued[s] <= 1'b0;
-        slot_zread[s] <= 1'b0;
-        slot_sample[s] <= 2'd0;
+        slot_reads[s] <= 4'd0;
         slot_epoch[s] <= 2'd0;
         slot_addr[s] <= '0;
         slot_pixels[s] <= 4'd0;
-        slot_flag[s] <= 1'b1;
       end else begin
         slot_open[s] <= slot_open_next[s];
         slot_arrived[s] <= test_write | (slot_arrived[s] & ~slot_close[s]);
         slot_issued[s] <= slot_issue_test[s] | (slot_issued[s] & ~slot_close[s]);
-        slot_zread[s] <= zread_write | (slot_zread[s] & ~slot_issue_zread[s] & ~slot_close[s]);
-        if (zread_write) begin
-          slot_sample[s] <= zread_sample_q;
-        end
+        slot_reads[s] <= read_set | (slot_reads[s] & ~slot_issue_zread[s] & {4{~slot_close[s]}});
         if (reserve) begin
           slot_epoch[s] <= epoch;
           slot_addr[s] <= rast_addr;
           slot_pixels[s] <= rast_pixels;
-          slot_flag[s] <= rast_flag;
-        end else if (written_back(slot_epoch[s], slot_addr[s])) begin
-          slot_flag[s] <= 1'b0;
         end
       end
     end
@@ -515,6 +487,7 @@ module quad_intake
   logic   [TAG_BITS-1:0] late_pass_slot;
   logic   late_source_zread;
   logic   [TAG_BITS-1:0] late_source_slot;
+  logic   [1:0] late_source_sample;
   issue_t early_record;
   issue_t late_record;
   logic   [3:0] early_record_pixels;
@@ -557,7 +530,7 @@ module quad_intake
     late_record_pixels = slot_pixels[late_source_slot];
     late_record.buffer = late_record_epoch[0];
     late_record.addr = slot_addr[late_source_slot];
-    late_record.sample = slot_sample[late_source_slot];
+    late_record.sample = late_source_sample;
     late_record.coverage = slot_coverage[late_source_slot] & slot_reserved[late_source_slot]
                            & sample_mask(buffer_samples[2*late_record.buffer +: 2]);
     late_record.front = slot_front[late_source_slot];
@@ -581,6 +554,8 @@ module quad_intake
   logic   [WRITEBACK_STAGES-1:0][1:0]           stage_epoch;
   logic   [WRITEBACK_STAGES-1:0][QUAD_ADDR_BITS-1:0] stage_addr;
   logic   [WRITEBACK_STAGES-1:0][3:0]           stage_pixels;
+  logic   [WRITEBACK_STAGES-1:0]                stage_lower;
+  logic   [WRITEBACK_STAGES-1:0]                stage_raise;
 
   // Only the fields that steer the tile store are reset.
   always_ff @(posedge clk) begin
@@ -623,6 +598,8 @@ module quad_intake
   assign stage_epoch[0] = {issue_epoch_high, issue.buffer};
   assign stage_addr[0] = issue.addr;
   assign stage_pixels[0] = issue_pixels;
+  assign stage_lower[0] = can_lower(issue.state.depth_test, issue.state.depth_write, issue.state.depth_func);
+  assign stage_raise[0] = can_raise(issue.state.depth_test, issue.state.depth_write, issue.state.depth_func);
 
   for (genvar k = 1; k < WRITEBACK_STAGES; k++) begin : stage
     always_ff @(posedge clk) begin
@@ -642,18 +619,10 @@ module quad_intake
         stage_pixels[k] <= stage_pixels[k-1];
       end
     end
-  end
 
-  // The last stage is written back at the following edge.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      writeback_valid <= 1'b0;
-      writeback_epoch <= 2'd0;
-      writeback_addr <= '0;
-    end else begin
-      writeback_valid <= stage_valid[WRITEBACK_STAGES-1];
-      writeback_epoch <= stage_epoch[WRITEBACK_STAGES-1];
-      writeback_addr <= stage_addr[WRITEBACK_STAGES-1];
+    always_ff @(posedge clk) begin
+      stage_lower[k] <= stage_lower[k-1];
+      stage_raise[k] <= stage_raise[k-1];
     end
   end
 
@@ -661,7 +630,7 @@ module quad_intake
     assign slot_close[s] = stage_valid[WRITEBACK_STAGES-1] & stage_late[WRITEBACK_STAGES-1]
                            & (stage_tag[WRITEBACK_STAGES-1] == TAG_BITS'(s));
     assign slot_issue_test[s] = issue_next.valid & issue_next.late & ~issue_next.zread & (issue_next.tag == TAG_BITS'(s));
-    assign slot_issue_zread[s] = issue_next.valid & issue_next.zread & (issue_next.tag == TAG_BITS'(s));
+    assign slot_issue_zread[s] = (issue_next.valid & issue_next.zread & (issue_next.tag == TAG_BITS'(s))) ? 4'b0001 << issue_next.sample : 4'd0;
   end
 
   // TILE END DRAIN
@@ -730,8 +699,8 @@ module quad_intake
   // TILE READY
   // A quad may issue once its buffer is ready for its own tile: the tile before
   // it in the same buffer must have been handed to the engine, or the ready
-  // still belongs to that tile. Both are taken a cycle late, so that the clear
-  // flags of a freshly cleared buffer are already visible to the flag lookup.
+  // still belongs to that tile. Both are taken a cycle late, which keeps them
+  // off the issue path.
   logic [3:0] epoch_ready;
   logic [3:0] epoch_ready_next;
 
@@ -749,7 +718,87 @@ module quad_intake
     end
   end
 
-  assign rast_flag = (flag_query_set | ~epoch_ready[epoch]) & ~written_back(epoch, rast_addr);
+  // SUMMARY LOOKUP
+  // A lookup reads the render buffer as it stands after the tile end in the
+  // input register. The last quad of a load reaches the summary two edges after
+  // its buffer is ready, so the lookup takes the ready one cycle after the issue.
+  logic [3:0] epoch_summarized;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      epoch_summarized <= 4'd0;
+    end else begin
+      epoch_summarized <= epoch_ready;
+    end
+  end
+
+  assign lookup_buffer = epoch_next[0];
+  assign lookup_ready = epoch_summarized[epoch_next];
+
+  // PENDING TESTS
+  // A test that can lower or raise a depth keeps the lookup of its buffer and
+  // region at the widest bound, from the input register up to its last stage
+  // here. The summary covers it from the write-back on.
+  localparam int INFLIGHT = 1 + EARLY_ENTRIES + LATE_SLOTS + WRITEBACK_STAGES;
+
+  logic [INFLIGHT-1:0]                     inflight_valid;
+  logic [INFLIGHT-1:0]                     inflight_buffer;
+  logic [INFLIGHT-1:0][QUAD_ADDR_BITS-1:0] inflight_addr;
+  logic [INFLIGHT-1:0]                     inflight_lower;
+  logic [INFLIGHT-1:0]                     inflight_raise;
+  logic [STATES-1:0]                       state_lowers;
+  logic [STATES-1:0]                       state_raises;
+
+  // Both are decoded for every table entry, so the state index of the input
+  // register only drives a bit select on its way to the lookup.
+  always_comb begin
+    for (int n = 0; n < STATES; n++) begin
+      state_entry_t entry;
+      entry = state_table[STATE_BITS*n +: STATE_BITS];
+      state_lowers[n] = can_lower(entry.depth_test, entry.depth_write, entry.depth_func);
+      state_raises[n] = can_raise(entry.depth_test, entry.depth_write, entry.depth_func);
+    end
+  end
+
+  always_comb begin
+    inflight_valid[0] = take_early | take_late;
+    inflight_buffer[0] = epoch[0];
+    inflight_addr[0] = rast_addr;
+    inflight_lower[0] = state_lowers[rast_state_q];
+    inflight_raise[0] = state_raises[rast_state_q];
+    for (int i = 0; i < EARLY_ENTRIES; i++) begin
+      inflight_valid[1 + i] = early_valid[i];
+      inflight_buffer[1 + i] = early_epoch[i][0];
+      inflight_addr[1 + i] = early_addr[i];
+      inflight_lower[1 + i] = can_lower(early_state[i].depth_test, early_state[i].depth_write, early_state[i].depth_func);
+      inflight_raise[1 + i] = can_raise(early_state[i].depth_test, early_state[i].depth_write, early_state[i].depth_func);
+    end
+    for (int s = 0; s < LATE_SLOTS; s++) begin
+      inflight_valid[1 + EARLY_ENTRIES + s] = slot_open[s];
+      inflight_buffer[1 + EARLY_ENTRIES + s] = slot_epoch[s][0];
+      inflight_addr[1 + EARLY_ENTRIES + s] = slot_addr[s];
+      inflight_lower[1 + EARLY_ENTRIES + s] = can_lower(slot_state[s].depth_test, slot_state[s].depth_write, slot_state[s].depth_func);
+      inflight_raise[1 + EARLY_ENTRIES + s] = can_raise(slot_state[s].depth_test, slot_state[s].depth_write, slot_state[s].depth_func);
+    end
+    for (int k = 0; k < WRITEBACK_STAGES; k++) begin
+      inflight_valid[1 + ENTRIES + k] = stage_valid[k];
+      inflight_buffer[1 + ENTRIES + k] = stage_epoch[k][0];
+      inflight_addr[1 + ENTRIES + k] = stage_addr[k];
+      inflight_lower[1 + ENTRIES + k] = stage_lower[k];
+      inflight_raise[1 + ENTRIES + k] = stage_raise[k];
+    end
+  end
+
+  always_comb begin
+    pending_lower = 1'b0;
+    pending_raise = 1'b0;
+    for (int j = 0; j < INFLIGHT; j++) begin
+      if (inflight_valid[j] & (inflight_buffer[j] == lookup_buffer) & (quad_region(inflight_addr[j]) == lookup_region)) begin
+        pending_lower = pending_lower | inflight_lower[j];
+        pending_raise = pending_raise | inflight_raise[j];
+      end
+    end
+  end
 
   // AGE MATRIX
   logic [ENTRIES-1:0]              entry_valid;
@@ -781,9 +830,11 @@ module quad_intake
   // candidate of the other cycle issues only when there is no early candidate,
   // so a slot that were always chosen for that cycle could wait for ever. A
   // depth read that has just arrived is taken first, to keep its latency short.
+  // A slot offers its pending reads, lowest sample first, before its late test.
   logic                      late_candidate_valid;
   logic                      late_candidate_zread;
   logic [TAG_BITS-1:0]       late_candidate_slot;
+  logic [1:0]                late_candidate_sample;
   logic [1:0]                late_candidate_epoch;
   logic [QUAD_ADDR_BITS-1:0] late_candidate_addr;
   logic [3:0]                late_candidate_pixels;
@@ -795,6 +846,7 @@ module quad_intake
   logic                      select_valid;
   logic                      select_zread;
   logic [TAG_BITS-1:0]       select_slot;
+  logic [1:0]                select_sample;
   logic [1:0]                select_epoch;
   logic [QUAD_ADDR_BITS-1:0] select_addr;
   logic [3:0]                select_pixels;
@@ -813,11 +865,23 @@ module quad_intake
     return first;
   endfunction
 
+  // Lowest pending sample of a slot.
+  function automatic logic [1:0] first_sample(input logic [3:0] reads);
+    if (reads[0]) begin
+      return 2'd0;
+    end else if (reads[1]) begin
+      return 2'd1;
+    end else if (reads[2]) begin
+      return 2'd2;
+    end
+    return 2'd3;
+  endfunction
+
   assign zread_fresh = zread_take & slot_open[zread_tag_q];
 
   always_comb begin
     for (int s = 0; s < LATE_SLOTS; s++) begin
-      slot_eligible[s] = slot_open[s] & (slot_zread[s] | (slot_arrived[s] & ~slot_issued[s]))
+      slot_eligible[s] = slot_open[s] & (|slot_reads[s] | (slot_arrived[s] & ~slot_issued[s]))
                          & ~(late_pass_valid & (late_pass_slot == TAG_BITS'(s)));
     end
   end
@@ -839,19 +903,24 @@ module quad_intake
     select_valid = |select;
     select_zread = zread_fresh;
     select_slot = '0;
+    select_sample = 2'd0;
     select_epoch = 2'd0;
     select_addr = '0;
     select_pixels = 4'd0;
     select_older = '0;
     for (int s = 0; s < LATE_SLOTS; s++) begin
       if (select[s]) begin
-        select_zread = select_zread | slot_zread[s];
+        select_zread = select_zread | (|slot_reads[s]);
         select_slot = select_slot | TAG_BITS'(s);
+        select_sample = select_sample | first_sample(slot_reads[s]);
         select_epoch = select_epoch | slot_epoch[s];
         select_addr = select_addr | slot_addr[s];
         select_pixels = select_pixels | slot_pixels[s];
         select_older = select_older | older[EARLY_ENTRIES + s];
       end
+    end
+    if (zread_fresh) begin
+      select_sample = zread_sample_q;
     end
   end
 
@@ -860,6 +929,7 @@ module quad_intake
       late_candidate_valid <= 1'b0;
       late_candidate_zread <= 1'b0;
       late_candidate_slot <= '0;
+      late_candidate_sample <= 2'd0;
       late_candidate_epoch <= 2'd0;
       late_candidate_addr <= '0;
       late_candidate_pixels <= 4'd0;
@@ -869,6 +939,7 @@ module quad_intake
       late_candidate_valid <= select_valid;
       late_candidate_zread <= select_zread;
       late_candidate_slot <= select_slot;
+      late_candidate_sample <= select_sample;
       late_candidate_epoch <= select_epoch;
       late_candidate_addr <= select_addr;
       late_candidate_pixels <= select_pixels;
@@ -948,8 +1019,6 @@ module quad_intake
   logic [QUAD_ADDR_BITS-1:0] early_check_addr;
   logic [3:0]                early_check_pixels;
   logic [CHECK_ENTRIES-1:0]  early_active;
-  logic                      early_position_match;
-  logic                      early_pixel_match;
   logic                      early_blocked;
 
   assign early_use_input = ~|early_valid;
@@ -970,19 +1039,11 @@ module quad_intake
     .entry_buffer     (table_buffer),
     .entry_addr       (table_addr),
     .entry_pixels     (table_pixels),
-    .position_match   (early_position_match),
-    .pixel_match      (early_pixel_match)
+    .pixel_match      (early_blocked)
   );
 
-  // An early test checked straight from the input register has no flag copy yet,
-  // so it counts as flagged.
-  assign early_blocked = early_pixel_match | ((early_use_input | early_flag[early_head]) & early_position_match);
-
   // LATE CHECK
-  logic                     late_check_flag;
   logic [CHECK_ENTRIES-1:0] late_active;
-  logic                     late_position_match;
-  logic                     late_pixel_match;
   logic                     late_blocked;
 
   // The age row was taken with the candidate. An entry freed and allocated anew
@@ -1000,12 +1061,8 @@ module quad_intake
     .entry_buffer     (table_buffer),
     .entry_addr       (table_addr),
     .entry_pixels     (table_pixels),
-    .position_match   (late_position_match),
-    .pixel_match      (late_pixel_match)
+    .pixel_match      (late_blocked)
   );
-
-  assign late_check_flag = slot_flag[late_candidate_slot];
-  assign late_blocked = late_pixel_match | (late_check_flag & late_position_match);
 
   // The candidate was chosen a cycle ago, so it is dropped if it has issued since.
   // A late test also waits for a depth read of its own slot that arrived after it
@@ -1015,10 +1072,10 @@ module quad_intake
 
   always_comb begin
     if (late_candidate_zread) begin
-      late_candidate_live = slot_zread[late_candidate_slot];
+      late_candidate_live = slot_reads[late_candidate_slot][late_candidate_sample];
     end else begin
       late_candidate_live = slot_arrived[late_candidate_slot] & ~slot_issued[late_candidate_slot]
-                            & ~slot_zread[late_candidate_slot]
+                            & ~|slot_reads[late_candidate_slot]
                             & ~(zread_take & (zread_tag_q == late_candidate_slot));
     end
   end
@@ -1054,6 +1111,7 @@ module quad_intake
     if (rst) begin
       late_source_zread <= 1'b0;
       late_source_slot <= '0;
+      late_source_sample <= 2'd0;
       late_pick <= 1'b0;
       queued_ready <= 1'b0;
       input_ready <= 1'b0;
@@ -1061,9 +1119,11 @@ module quad_intake
       if (slot_cycle & late_candidate_pass) begin
         late_source_zread <= late_candidate_zread;
         late_source_slot <= late_candidate_slot;
+        late_source_sample <= late_candidate_sample;
       end else begin
         late_source_zread <= select_zread;
         late_source_slot <= select_slot;
+        late_source_sample <= select_sample;
       end
       late_pick <= ~early_known | ~early_valid[early_head] | older[early_head][EARLY_ENTRIES + int'(late_candidate_slot)];
       queued_ready <= early_next_valid & epoch_ready_next[early_next_epoch];
@@ -1080,8 +1140,7 @@ module quad_intake
   // The slot goes to the early head over a younger late result only once the
   // head has passed a check, because the check of this cycle does not steer the
   // payload. A head that has passed keeps passing, as it only loses blockers, so
-  // it waits at most one slot for this. A flag copy taken before its buffer was
-  // ready can fail it once more, which costs a slot but never the order.
+  // it waits at most one slot for this.
   logic                slot_free;
   logic                early_live;
   logic                early_pass;
@@ -1110,7 +1169,7 @@ module quad_intake
 
   assign early_live = early_valid_candidate & epoch_ready[early_check_epoch];
   assign early_pass = ~slot_cycle & slot_free & early_live & ~early_blocked;
-  assign late_squash = ~late_pass_zread & (slot_zread[late_pass_slot] | (zread_take & (zread_tag_q == late_pass_slot)));
+  assign late_squash = ~late_pass_zread & (|slot_reads[late_pass_slot] | (zread_take & (zread_tag_q == late_pass_slot)));
   assign late_pass_go = late_pass_valid & ~late_squash;
   assign choose_late = late_pass_valid ? late_pick : ~(queued_ready | (take_early & input_ready));
   assign late_go = ~slot_cycle & slot_free & (late_pass_valid ? late_pass_go : late_candidate_pass);

@@ -95,6 +95,7 @@ module tile_engine
   logic [31:0]             depth_tile_addr;
   logic [31:0]             resolve_tile_addr;
   logic [DEPTH_BITS-1:0]   clear_depth_stored;
+  logic                    pending_overlap;       // load image overlaps the other buffer's store
   logic                    pending_clk;
 
   assign prep_accept = prep_valid & prep_ready;
@@ -127,13 +128,17 @@ module tile_engine
   end
 
   // START OF AN OPERATION
-  // A drained buffer is taken first, so that a prepare for that buffer waits for it.
+  // A drained buffer is taken first, so that a prepare for that buffer waits for it. A
+  // load that overlaps the other buffer's store waits until that buffer is empty, which
+  // is after its tile end, its store and the store's last B response. The other buffer
+  // cannot be filled again meanwhile, since only the pending prepare fills a buffer.
   logic       end_accept;
   logic [1:0] end_state;
   logic [1:0] end_op_of_buffer;
   logic       end_writes;
   logic       start_write;
   logic       start_prep;
+  logic       load_waits;
   logic       finish_load;
   logic       finish_write;
 
@@ -149,7 +154,9 @@ module tile_engine
   assign end_op_of_buffer = buffer_end_op[end_buffer];
   assign end_writes = (end_op_of_buffer == END_FLUSH) | (end_op_of_buffer == END_RESOLVE);
   assign start_write = end_accept & (end_state == BUFFER_READY) & end_writes;
-  assign start_prep = ~end_accept & pending_valid & operation_idle & (buffer_state[pending_buffer] == BUFFER_EMPTY);
+  assign load_waits = pending_load & pending_overlap & (buffer_state[~pending_buffer] != BUFFER_EMPTY);
+  assign start_prep = ~end_accept & pending_valid & operation_idle & (buffer_state[pending_buffer] == BUFFER_EMPTY)
+                      & ~load_waits;
 
   // OPERATION STATE
   always_ff @(posedge clk) begin
@@ -275,6 +282,73 @@ module tile_engine
   assign buffer_samples = buffer_samples_q;
   assign buffer_format_d16 = buffer_format_d16_q;
   assign buffer_clear_value = buffer_clear_value_q;
+
+  // LOAD AFTER STORE
+  // The other buffer's store image is fixed before a prepare can be accepted, so the
+  // overlap with the load image is decided then and kept with the prepare. Counted in
+  // 16 KiB blocks from the depth base, a store overlaps when it starts in the tile's own
+  // block, or in the block below and reaches into it. The tile adder already fills this
+  // cycle, so the block compares use no carry chain: a + b + carry equals k exactly when
+  // each bit of a ^ b ^ k equals the carry that the bits below must give for k.
+  function automatic logic sum_equals(input logic [25:0] a, input logic [25:0] b, input logic carry,
+                                      input logic [25:0] k);
+    logic [25:0] carries;
+    carries = {(a[24:0] & b[24:0]) | ((a[24:0] | b[24:0]) & ~k[24:0]), carry};
+    return (a ^ b ^ carries) == k;
+  endfunction
+
+  // Both buffers are checked, and the other one is picked last, to keep prep_buffer off
+  // the compares.
+  logic [31:0] base_addr;
+  logic [25:0] base_inverse;
+  logic [25:0] tile_index;
+  logic [1:0]  store_overlaps;      // the load image overlaps buffer k's store image
+  logic        prep_overlap;
+
+  assign base_addr = pass_config.depth_base[L2_ADDR_BITS-1:8];
+  assign base_inverse = ~base_addr[31:6];
+  assign tile_index = {14'd0, prep_tile};
+
+  for (genvar k = 0; k < 2; k++) begin : store_check
+    logic [31:0] store_addr;
+    logic [5:0]  store_offset;      // store address less the depth base, bits 5:0
+    logic        no_borrow;         // no borrow out of bits 5:0 of that difference
+    logic [25:0] next_addend;       // one plus no_borrow
+    logic [25:0] next_sum;          // carry-save form of the block difference plus one
+    logic [25:0] next_carry;
+    logic        in_image;
+    logic        below_image;
+    logic        reaches_image;
+    logic        writes;
+
+    assign store_addr = buffer_end_addr[k];
+    assign store_offset = store_addr[5:0] - base_addr[5:0];
+    assign no_borrow = store_addr[5:0] >= base_addr[5:0];
+    assign next_addend = {24'd0, no_borrow, ~no_borrow};
+    assign next_sum = store_addr[31:6] ^ base_inverse ^ next_addend;
+    assign next_carry = {(store_addr[30:6] & base_inverse[24:0]) | (store_addr[30:6] & next_addend[24:0])
+                         | (base_inverse[24:0] & next_addend[24:0]), 1'b0};
+    assign in_image = sum_equals(store_addr[31:6], base_inverse, no_borrow, tile_index);
+    assign below_image = sum_equals(next_sum, next_carry, 1'b0, tile_index);
+
+    // A store from the block below reaches the tile's block when its 64 bursts (flush)
+    // or 16 bursts (resolve) cross the block edge.
+    always_comb begin
+      if (buffer_end_op[k] == END_RESOLVE)
+        reaches_image = store_offset >= 6'd49;
+      else
+        reaches_image = store_offset != 6'd0;
+    end
+
+    assign writes = (buffer_end_op[k] == END_FLUSH) | (buffer_end_op[k] == END_RESOLVE);
+    assign store_overlaps[k] = writes & (in_image | (below_image & reaches_image));
+  end
+
+  assign prep_overlap = store_overlaps[~prep_buffer];
+
+  always_ff @(posedge pending_clk) begin
+    pending_overlap <= prep_overlap;
+  end
 
   // OPERATION SETTINGS
   logic [1:0] op_samples;

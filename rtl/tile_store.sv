@@ -9,9 +9,6 @@ module tile_store
   // ISSUE AND ORDERING CHECK
   output logic                          issue_slot,
   input  issue_t                        issue,
-  input  logic                          flag_query_buffer,
-  input  logic [QUAD_ADDR_BITS-1:0]     flag_query_addr,
-  output logic                          flag_query_set,
 
   // TEST LANES
   output logic                          lane_depth_enable,
@@ -34,6 +31,8 @@ module tile_store
   output logic                          summary_buffer,
   output logic [QUAD_ADDR_BITS-1:0]     summary_addr,
   output logic [QUAD_SAMPLES-1:0]       summary_mask,
+  output logic                          summary_lower,     // the test can lower a depth
+  output logic                          summary_raise,     // the test can raise a depth
 
   // TEST RESULTS
   output logic                          result_valid,
@@ -70,21 +69,32 @@ module tile_store
 
   assign issue_slot = read_phase;
 
-  // FAST-CLEAR FLAGS
-  logic [1:0][QUADS-1:0] clear_flag;
-  logic                  issue_flagged;
-  logic                  eng_flagged;
-
-  assign flag_query_set = clear_flag[flag_query_buffer][flag_query_addr];
-  assign issue_flagged = clear_flag[issue.buffer][issue.addr];
-  assign eng_flagged = clear_flag[eng_buffer][eng_addr];
-
   // ISSUE STAGE
   logic issue_accept;
   logic issue_test;
 
   assign issue_accept = issue.valid & read_phase;
   assign issue_test = issue_accept & ~issue.zread;
+
+  // FAST-CLEAR FLAGS
+  // One flag per pixel, pixel p of a quad in bit p. Lanes and engine never read
+  // the same buffer, so each buffer has one read port, which the lanes take
+  // whenever an issue names that buffer. The phase is left out of the select,
+  // because the words are only captured at a read edge.
+  logic [1:0][QUADS-1:0][3:0] clear_flag;
+  logic [1:0][3:0]            flag_word;
+  logic [3:0]                 issue_flagged;
+  logic [3:0]                 eng_flagged;
+
+  for (genvar k = 0; k < 2; k++) begin : g_flag_read
+    logic [QUAD_ADDR_BITS-1:0] flag_addr;
+
+    assign flag_addr = (issue.valid & (issue.buffer == k)) ? issue.addr : eng_addr;
+    assign flag_word[k] = clear_flag[k][flag_addr];
+  end
+
+  assign issue_flagged = flag_word[issue.buffer];
+  assign eng_flagged = flag_word[eng_buffer];
 
   // READ STAGE, CAPTURED AT THE READ EDGE
   // These registers hold for two cycles, because issue comes at most every
@@ -117,7 +127,7 @@ module tile_store
   logic [QUAD_ADDR_BITS-1:0] read_addr;
   logic [1:0]                read_sample;
   logic [QUAD_SAMPLES-1:0]   read_coverage;
-  logic                      read_flagged;
+  logic [3:0]                read_flagged;
 
   always_ff @(posedge read_clk) begin
     read_late <= issue.late;
@@ -128,10 +138,10 @@ module tile_store
     read_coverage <= issue.coverage;
   end
 
-  // The flag steers the clear substitution, so it is reset with the stage.
+  // The flags steer the clear substitution, so they are reset with the stage.
   always_ff @(posedge read_clk) begin
     if (rst) begin
-      read_flagged <= 1'b0;
+      read_flagged <= 4'd0;
     end else begin
       read_flagged <= issue_flagged;
     end
@@ -207,14 +217,16 @@ module tile_store
   logic                      write_buffer;
   logic [QUAD_ADDR_BITS-1:0] write_addr;
   logic [QUAD_SAMPLES-1:0]   write_coverage;
-  logic                      write_flagged;
-  logic [BANKS-1:0]          write_banks;
-  logic [BANKS-1:0]          compare_banks;
+  logic                      write_lower;
+  logic                      write_raise;
+  logic [3:0]                write_pixels;
+  logic [3:0]                compare_pixels;
 
-  // A flagged quad writes every bank, so no word of the previous tile survives.
+  // A covered pixel writes both of its banks. Where its flag was set, the lanes
+  // hold the clear value in its uncovered samples.
   always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      compare_banks[b] = read_flagged | (|read_coverage[4*(b/2) +: 4]);
+    for (int p = 0; p < 4; p++) begin
+      compare_pixels[p] = |read_coverage[4*p +: 4];
     end
   end
 
@@ -224,21 +236,21 @@ module tile_store
     write_buffer <= read_buffer;
     write_addr <= read_addr;
     write_coverage <= read_coverage;
+    write_lower <= can_lower(lane_control.depth_test, lane_control.depth_write, lane_control.depth_func);
+    write_raise <= can_raise(lane_control.depth_test, lane_control.depth_write, lane_control.depth_func);
   end
 
   always_ff @(posedge write_clk) begin
     if (rst) begin
-      write_flagged <= 1'b0;
-      write_banks <= '0;
+      write_pixels <= 4'd0;
     end else begin
-      write_flagged <= read_flagged;
-      write_banks <= compare_banks;
+      write_pixels <= compare_pixels;
     end
   end
 
   // FLAG UPDATE
-  // The first write-back of a flagged quad clears its flag at the write edge.
-  // The engine sets or clears a whole buffer that the lanes do not use.
+  // A write-back clears the flags of the pixels that it writes, at the write
+  // edge. The engine sets or clears a whole buffer that the lanes do not use.
   always_ff @(posedge clk) begin
     if (rst) begin
       clear_flag <= '0;
@@ -248,8 +260,8 @@ module tile_store
           clear_flag[k] <= '1;
         end else if (eng_flags_clear && eng_buffer == 1'(k)) begin
           clear_flag[k] <= '0;
-        end else if (write_valid && write_flagged && write_buffer == 1'(k)) begin
-          clear_flag[k][write_addr] <= 1'b0;
+        end else if (write_valid && write_buffer == 1'(k)) begin
+          clear_flag[k][write_addr] <= clear_flag[k][write_addr] & ~write_pixels;
         end
       end
     end
@@ -277,6 +289,8 @@ module tile_store
   assign summary_buffer = write_buffer;
   assign summary_addr = write_addr;
   assign summary_mask = write_coverage;
+  assign summary_lower = write_lower;
+  assign summary_raise = write_raise;
 
   assign result_valid = write_valid;
   assign result_late = write_late;
@@ -300,15 +314,15 @@ module tile_store
 
   // ENGINE READ STAGE
   logic eng_read_accept;
-  logic eng_read_buffer;
-  logic eng_read_flagged;
+  logic       eng_read_buffer;
+  logic [3:0] eng_read_flagged;
 
   assign eng_read_accept = eng_read & read_phase;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       eng_read_buffer <= 1'b0;
-      eng_read_flagged <= 1'b0;
+      eng_read_flagged <= 4'd0;
     end else if (eng_read_accept) begin
       eng_read_buffer <= eng_buffer;
       eng_read_flagged <= eng_flagged;
@@ -344,7 +358,7 @@ module tile_store
       logic                 bank_enable;
       logic [WORD_BITS-1:0] bank_write_data;
 
-      assign bank_enable = (lane_read & issue_banks[b]) | (lane_write & write_banks[b]) | engine_read | engine_write;
+      assign bank_enable = (lane_read & issue_banks[b]) | (lane_write & write_pixels[b/2]) | engine_read | engine_write;
       assign bank_write_data = lane_write ? lane_result[WORD_BITS*b +: WORD_BITS] : eng_write_data[WORD_BITS*b +: WORD_BITS];
 
       tile_ram u_ram (
@@ -361,15 +375,15 @@ module tile_store
 
   // READ DATA SELECT
   // Read data is valid only in the cycle after the read edge. Buffer and
-  // flag come from registers, so the macro output passes two mux levels.
+  // flags come from registers, so the macro output passes two mux levels.
   for (genvar b = 0; b < BANKS; b++) begin : g_read_select
     logic [WORD_BITS-1:0] lane_word;
     logic [WORD_BITS-1:0] eng_word;
 
     assign lane_word = read_buffer ? bank_read_data[1][b] : bank_read_data[0][b];
     assign eng_word = eng_read_buffer ? bank_read_data[1][b] : bank_read_data[0][b];
-    assign lane_read_data[WORD_BITS*b +: WORD_BITS] = read_flagged ? {lane_clear, lane_clear} : lane_word;
-    assign eng_read_data[WORD_BITS*b +: WORD_BITS] = eng_read_flagged ? {eng_clear, eng_clear} : eng_word;
+    assign lane_read_data[WORD_BITS*b +: WORD_BITS] = read_flagged[b/2] ? {lane_clear, lane_clear} : lane_word;
+    assign eng_read_data[WORD_BITS*b +: WORD_BITS] = eng_read_flagged[b/2] ? {eng_clear, eng_clear} : eng_word;
   end
 
 endmodule
