@@ -43,6 +43,11 @@
       "port": "ctrl_rst_n",
       "active": "low",
       "sync": true
+    },
+    {
+      "port": "l2_rst_n",
+      "active": "low",
+      "sync": true
     }
   ],
   "bench": {
@@ -71,6 +76,11 @@
       "+test=resets",
       "+test=registers",
       "+test=passthrough",
+      "+test=prefetch",
+      "+test=summary",
+      "+test=zreads",
+      "+test=l2reset",
+      "+test=clearflags",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -25,6 +25,7 @@ module reset_xsim_tb;
   // PORTS
   logic         rst_n;
   logic         ctrl_rst_n;
+  logic         l2_rst_n;
   logic         rast_quad_ready;
   logic         rast_pass_valid;
   logic [15:0]  rast_pass_mask;
@@ -37,6 +38,7 @@ module reset_xsim_tb;
   logic         shd_zread_ready;
   logic         shd_zret_valid;
   logic [2:0]   shd_zret_tag;
+  logic [1:0]   shd_zret_sample;
   logic [127:0] shd_zret_data;
   logic         l2_awvalid;
   logic [39:0]  l2_awaddr;
@@ -66,6 +68,7 @@ module reset_xsim_tb;
     .ctrl_clk           (ctrl_clk),
     .rst_n              (rst_n),
     .ctrl_rst_n         (ctrl_rst_n),
+    .l2_rst_n           (l2_rst_n),
     .rast_quad_valid    (1'b0),
     .rast_quad_ready    (rast_quad_ready),
     .rast_quad_kind     (2'd0),
@@ -97,6 +100,7 @@ module reset_xsim_tb;
     .shd_zread_sample   (2'd0),
     .shd_zret_valid     (shd_zret_valid),
     .shd_zret_tag       (shd_zret_tag),
+    .shd_zret_sample    (shd_zret_sample),
     .shd_zret_data      (shd_zret_data),
     .l2_awvalid         (l2_awvalid),
     .l2_awready         (1'b1),
@@ -150,7 +154,7 @@ module reset_xsim_tb;
   // scan_out shows the last flop of its chain, which may hold data, so it is checked in the RTL
   // only, where it is tied low.
   bit checking = 1'b0;
-  bit check_l2 = 1'b1;   // off where the L2 port has not seen both resets
+  bit check_l2 = 1'b1;   // off where the L2 port has not seen its own reset
   int errors = 0;
   int unknown_at_start = 0;
   int checked_edges = 0;
@@ -170,6 +174,7 @@ module reset_xsim_tb;
     if ($isunknown(shd_zread_ready)) unknown_names.push_back("shd_zread_ready");
     if ($isunknown(shd_zret_valid)) unknown_names.push_back("shd_zret_valid");
     if ($isunknown(shd_zret_tag)) unknown_names.push_back("shd_zret_tag");
+    if ($isunknown(shd_zret_sample)) unknown_names.push_back("shd_zret_sample");
     if (shd_zret_valid !== 1'b0 && $isunknown(shd_zret_data)) unknown_names.push_back("shd_zret_data");
     if (with_l2) begin
       if ($isunknown(l2_awvalid)) unknown_names.push_back("l2_awvalid");
@@ -323,10 +328,12 @@ module reset_xsim_tb;
 `endif
 
     case (scenario)
-      // Both resets from power-up, then each reset alone from a known state.
+      // Every reset from power-up, then the core and the control reset each alone from a known
+      // state. The L2 reset lies inside the core reset, as the integration requires.
       "power_up": begin
         rst_n = 1'b0;
         ctrl_rst_n = 1'b0;
+        l2_rst_n = 1'b0;
         core_cycles(2 * SETTLE);
         checking = 1'b1;
         core_cycles(CORE_HOLD - 2 * SETTLE);
@@ -334,6 +341,7 @@ module reset_xsim_tb;
         #(HALF_PERIOD / 2);
         rst_n = 1'b1;
         ctrl_rst_n = 1'b1;
+        l2_rst_n = 1'b1;
         core_cycles(AFTER);
         core_reset_alone(1'b1);
         control_reset_alone(1'b1);
@@ -343,6 +351,7 @@ module reset_xsim_tb;
       "core_alone": begin
         rst_n = 1'b1;
         ctrl_rst_n = 1'b1;
+        l2_rst_n = 1'b1;
         check_l2 = 1'b0;
         control_reset_alone(1'b0);
         core_cycles(8);
@@ -353,6 +362,7 @@ module reset_xsim_tb;
       "control_alone": begin
         rst_n = 1'b1;
         ctrl_rst_n = 1'b1;
+        l2_rst_n = 1'b1;
         check_l2 = 1'b0;
         core_reset_alone(1'b0);
         core_cycles(8);

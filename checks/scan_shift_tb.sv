@@ -18,12 +18,13 @@ module scan_shift_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
-  // Every functional input is held at 0 and both resets are inactive; scan_en stays high.
+  // Every functional input is held at 0 and every reset is inactive; scan_en stays high.
   junedar_zs dut (
     .clk                (clk),
     .ctrl_clk           (clk),
     .rst_n              (1'b1),
     .ctrl_rst_n         (1'b1),
+    .l2_rst_n           (1'b1),
     .rast_quad_valid    (1'b0),
     .rast_quad_ready    (),
     .rast_quad_kind     (2'd0),
@@ -55,6 +56,7 @@ module scan_shift_tb;
     .shd_zread_sample   (2'd0),
     .shd_zret_valid     (),
     .shd_zret_tag       (),
+    .shd_zret_sample    (),
     .shd_zret_data      (),
     .l2_awvalid         (),
     .l2_awready         (1'b0),

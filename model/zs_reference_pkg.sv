@@ -132,10 +132,81 @@ package zs_reference_pkg;
     bit           arrived;
     int           tag;
     int           early_index;
-    bit           zread_pending;
-    logic [1:0]   zread_sample;
+    logic [3:0]   zread_pending;      // one flag per sample
     tile_config_t setup;
+    int           generation;         // prepare: the buffer's tile count at acceptance
+    int           wait_end;           // prepare: sequence number of the tile end whose store it must follow
+    int           end_seq;            // tile end: its sequence number
   } op_t;
+
+  typedef enum int {
+    SUMMARY_NONE,                     // no tile: near 0x0000, far 0xFFFF
+    SUMMARY_NOT_READY,                // load or clear surely not done: near 0x0000, far 0xFFFF
+    SUMMARY_MAYBE,                    // done or about to be: either the bounds or 0x0000 and 0xFFFF
+    SUMMARY_READY                     // done: the bounds
+  } summary_state_e;
+
+  // An accepted test that a lookup of its region allows for until its write-back is included.
+  typedef struct {
+    bit     buffer;
+    int     generation;
+    int     region;
+    bit     lower;
+    bit     raise;
+    bit     late;
+    int     early_index;
+    int     tag;
+    int     id;
+  } pending_test_t;
+
+  localparam int LOOKUP_PENDING = 32;
+
+  // One summary lookup: the bounds of every write-back accepted up to its edge, and the tests that were pending
+  // then. A pending test that turns out to have written back from one edge before the lookup on may already be
+  // included, so the lookup may show it either way.
+  typedef struct {
+    longint      lookup_edge;
+    int          region;
+    bit          buffer;
+    bit          fixed;                  // no tile or not ready: 0x0000 and 0xFFFF only
+    bit          either;                 // may still be finishing its load or clear: 0x0000 and 0xFFFF also right
+    bit          undefined;              // a tile whose load an L2 reset cut: not checked
+    logic [15:0] near_bound;
+    logic [15:0] far_bound;
+    int          pending_count;
+    int          pending_id [LOOKUP_PENDING];
+    bit          pending_lower [LOOKUP_PENDING];
+    bit          pending_raise [LOOKUP_PENDING];
+    string       why;
+  } lookup_t;
+
+  typedef struct {
+    bit buffer;
+    int generation;
+    int bursts;
+  } load_job_t;
+
+  // Byte ranges modulo 2^40 that share a byte.
+  function automatic bit ranges_overlap(logic [39:0] a, longint a_bytes, logic [39:0] b, longint b_bytes);
+    logic [39:0] a_to_b;
+    logic [39:0] b_to_a;
+    a_to_b = b - a;
+    b_to_a = a - b;
+    return longint'(a_to_b) < a_bytes || longint'(b_to_a) < b_bytes;
+  endfunction
+
+  // Test functions that can lower or raise a stored depth when depth test and depth write are on.
+  function automatic bit can_lower(state_entry_t entry);
+    return entry.depth_test && entry.depth_write
+        && (entry.depth_func == CMP_LESS || entry.depth_func == CMP_LESS_EQUAL || entry.depth_func == CMP_NOT_EQUAL
+            || entry.depth_func == CMP_ALWAYS);
+  endfunction
+
+  function automatic bit can_raise(state_entry_t entry);
+    return entry.depth_test && entry.depth_write
+        && (entry.depth_func == CMP_GREATER || entry.depth_func == CMP_GREATER_EQUAL
+            || entry.depth_func == CMP_NOT_EQUAL || entry.depth_func == CMP_ALWAYS);
+  endfunction
 
   class zs_reference;
 
@@ -154,7 +225,10 @@ package zs_reference_pkg;
     logic [31:0]  tile [2][256][16];
     tile_config_t buffer_config [2];
     tile_config_t pending_config [2];
+    tile_config_t api_config [2];       // the tile each buffer holds in API order, until its tile end
     bit           render_buffer;
+    int           ends_accepted;
+    bit           end_done [int];
 
     // API-ORDER QUEUE AND LATE SLOTS
     op_t ops [$];
@@ -167,23 +241,35 @@ package zs_reference_pkg;
     int           early_pushed;
     bit           late_known [LATE_SLOTS];
     logic [15:0]  late_mask [LATE_SLOTS];
-    bit           zret_expected [LATE_SLOTS];
-    bit           zret_known [LATE_SLOTS];
-    logic [127:0] zret_data [LATE_SLOTS];
+    bit           zret_expected [LATE_SLOTS][4];
+    bit           zret_known [LATE_SLOTS][4];
+    logic [127:0] zret_data [LATE_SLOTS][4];
     logic [3:0]   zret_pixels [LATE_SLOTS];
 
     // SUMMARY: EXTREMES OF EVERY DEPTH HELD SINCE THE PREPARE, PER BUFFER AND REGION
     logic [23:0]  region_min [2][REGIONS];
     logic [23:0]  region_max [2][REGIONS];
+    summary_state_e summary_state [2];
+    int            generation [2];
+    int            undefined_generation [2];  // a tile whose load an L2 reset cut holds undefined data
+    pending_test_t pending_tests [$];
+    int            pending_ids;
+    longint        written_back_edge [int];   // write-back edge of each pending test, once seen
+    load_job_t     loads [$];
 
     // L2 IMAGE AND TRAFFIC THAT THE ENGINE STILL OWES
     logic [127:0] l2 [logic [39:0]];
     logic [127:0] expected_write [logic [39:0]];
+    logic [127:0] expected_prior [logic [39:0]];  // L2 contents before the write that is owed
+    logic [127:0] uncertain_prior [logic [39:0]]; // beats of a store that a reset cut: L2 holds either value
+    logic [127:0] uncertain_new [logic [39:0]];
     int           expected_read [logic [39:0]];
     string        last_error;
     int           tiles_ended;
 
     function new();
+      undefined_generation[0] = -1;
+      undefined_generation[1] = -1;
       control_reset();
       core_reset();
       error_bits = 0;
@@ -212,15 +298,24 @@ package zs_reference_pkg;
       early_popped = 0;
       early_pushed = 0;
       render_buffer = 0;
+      ends_accepted = 0;
+      end_done.delete();
+      pending_tests.delete();
+      written_back_edge.delete();
+      loads.delete();
       for (int b = 0; b < 2; b++) begin
         buffer_config[b] = '0;
         pending_config[b] = '0;
+        api_config[b] = '0;
+        summary_state[b] = SUMMARY_NONE;
       end
       for (int t = 0; t < LATE_SLOTS; t++) begin
         late_open[t] = 0;
         late_known[t] = 0;
-        zret_expected[t] = 0;
-        zret_known[t] = 0;
+        for (int s = 0; s < 4; s++) begin
+          zret_expected[t][s] = 0;
+          zret_known[t][s] = 0;
+        end
       end
     endfunction
 
@@ -373,33 +468,233 @@ package zs_reference_pkg;
       op.tag = tag;
       op.early_index = -1;
       op.zread_pending = 0;
-      op.zread_sample = 0;
       op.setup = '0;
+      op.generation = 0;
+      op.wait_end = 0;
+      op.end_seq = 0;
       case (kind)
         KIND_EARLY: begin
           op.early_index = early_pushed;
           early_pushed++;
           early_mask.push_back(16'h0);
           early_known.push_back(0);
+          add_pending(op);
         end
         KIND_LATE: begin
           op.kind = OP_LATE;
           op.arrived = 0;
           late_open[tag]++;
+          add_pending(op);
         end
         KIND_PREPARE: begin
           op.kind = OP_PREPARE;
           op.buffer = !render_buffer;
           op.setup = snapshot(tile_index, load);
           pending_config[op.buffer] = op.setup;
+          api_config[op.buffer] = op.setup;
+          generation[op.buffer]++;
+          op.generation = generation[op.buffer];
+          summary_state[op.buffer] = SUMMARY_NOT_READY;
+          // A load that overlaps what the render buffer's tile end will store reads it after that store.
+          if (load && overlaps_store(load_base(op.setup), api_config[render_buffer]))
+            op.wait_end = ends_accepted + 1;
         end
         default: begin
           op.kind = OP_END;
+          ends_accepted++;
+          op.end_seq = ends_accepted;
+          op.setup = api_config[render_buffer];
+          api_config[render_buffer].holds_tile = 0;
+          summary_state[render_buffer] = SUMMARY_NONE;
           render_buffer = !render_buffer;
         end
       endcase
       ops.push_back(op);
       step();
+    endfunction
+
+    function logic [39:0] load_base(tile_config_t setup);
+      return setup.depth_base + 40'(setup.tile) * DEPTH_TILE_BYTES;
+    endfunction
+
+    // The image that a tile end of this tile writes overlaps the depth image at base.
+    function bit overlaps_store(logic [39:0] base, tile_config_t setup);
+      if (!setup.holds_tile)
+        return 0;
+      if (setup.end_op == END_FLUSH)
+        return ranges_overlap(base, DEPTH_TILE_BYTES, load_base(setup), DEPTH_TILE_BYTES);
+      if (setup.end_op == END_RESOLVE)
+        return ranges_overlap(base, DEPTH_TILE_BYTES, setup.resolve_base + 40'(setup.tile) * RESOLVE_TILE_BYTES,
+                              RESOLVE_TILE_BYTES);
+      return 0;
+    endfunction
+
+    // A load that may not read yet, because a store that it follows or its own buffer is not done; its tile, or -1.
+    function int load_held_at(logic [39:0] addr);
+      foreach (ops[i])
+        if (ops[i].kind == OP_PREPARE && ops[i].setup.load
+            && ranges_overlap(load_base(ops[i].setup), DEPTH_TILE_BYTES, addr, BURST_BYTES))
+          return ops[i].setup.tile;
+      return -1;
+    endfunction
+
+    // SUMMARY: PENDING TESTS AND BUFFER STATES
+    function void add_pending(op_t op);
+      pending_test_t entry;
+      entry.buffer = op.buffer;
+      entry.generation = generation[op.buffer];
+      entry.region = region_of(op.addr);
+      entry.lower = can_lower(op.state);
+      entry.raise = can_raise(op.state);
+      entry.late = op.kind == OP_LATE;
+      entry.early_index = op.early_index;
+      entry.tag = op.tag;
+      pending_ids++;
+      entry.id = pending_ids;
+      pending_tests.push_back(entry);
+    endfunction
+
+    // A test's write-back edge was seen. The buffer was ready when it issued.
+    function void written_back(bit late, int early_index, int tag, longint write_back_edge);
+      foreach (pending_tests[i])
+        if (!written_back_edge.exists(pending_tests[i].id) && pending_tests[i].late == late
+            && (late ? pending_tests[i].tag == tag : pending_tests[i].early_index == early_index)) begin
+          written_back_edge[pending_tests[i].id] = write_back_edge;
+          if (pending_tests[i].generation == generation[pending_tests[i].buffer])
+            mark_ready(pending_tests[i].buffer);
+          return;
+        end
+    endfunction
+
+    function void mark_ready(bit buffer);
+      if (summary_state[buffer] == SUMMARY_MAYBE)
+        summary_state[buffer] = SUMMARY_READY;
+    endfunction
+
+    // L2's reset cuts the load in flight, which the port completes with zero data.
+    function void l2_reset();
+      foreach (loads[i])
+        undefined_generation[loads[i].buffer] = loads[i].generation;
+      loads.delete();
+    endfunction
+
+    // The last R beat of a load burst was taken.
+    function void read_burst_done();
+      if (loads.size() == 0)
+        return;
+      loads[0].bursts--;
+      if (loads[0].bursts == 0) begin
+        if (loads[0].generation == generation[loads[0].buffer] && summary_state[loads[0].buffer] == SUMMARY_NOT_READY)
+          summary_state[loads[0].buffer] = SUMMARY_MAYBE;
+        void'(loads.pop_front());
+      end
+    endfunction
+
+    // The lookup of a region at an edge, after every transfer accepted at or before that edge. A write-back is
+    // included in every lookup at least four edges after it, so a test is surely pending until three edges after
+    // its write-back.
+    function lookup_t summary_lookup(int region, longint lookup_edge);
+      lookup_t lookup;
+      bit      buffer;
+      buffer = render_buffer;
+      lookup.lookup_edge = lookup_edge;
+      lookup.region = region;
+      lookup.buffer = buffer;
+      lookup.fixed = summary_state[buffer] == SUMMARY_NONE || summary_state[buffer] == SUMMARY_NOT_READY;
+      lookup.undefined = summary_state[buffer] != SUMMARY_NONE && generation[buffer] == undefined_generation[buffer];
+      lookup.either = summary_state[buffer] == SUMMARY_MAYBE;
+      lookup.near_bound = near_of(region_min[buffer][region]);
+      lookup.far_bound = far_of(region_max[buffer][region]);
+      lookup.pending_count = 0;
+      lookup.why = "";
+      if (summary_state[buffer] == SUMMARY_NONE)
+        lookup.why = "no tile";
+      if (summary_state[buffer] == SUMMARY_NOT_READY)
+        lookup.why = "load or clear not done";
+      for (int i = pending_tests.size() - 1; i >= 0; i--)
+        if (written_back_edge.exists(pending_tests[i].id) && written_back_edge[pending_tests[i].id] + 4 <= lookup_edge)
+          pending_tests.delete(i);
+      foreach (pending_tests[i])
+        if (pending_tests[i].buffer == buffer && pending_tests[i].generation == generation[buffer]
+            && pending_tests[i].region == region && (pending_tests[i].lower || pending_tests[i].raise)
+            && lookup.pending_count < LOOKUP_PENDING) begin
+          lookup.pending_id[lookup.pending_count] = pending_tests[i].id;
+          lookup.pending_lower[lookup.pending_count] = pending_tests[i].lower;
+          lookup.pending_raise[lookup.pending_count] = pending_tests[i].raise;
+          lookup.pending_count++;
+        end
+      return lookup;
+    endfunction
+
+    // Checks a lookup's output once every write-back up to one edge after the lookup is known. Returns what was
+    // wrong, or an empty string.
+    function string summary_check(lookup_t lookup, logic [15:0] near_value, logic [15:0] far_value);
+      bit    lower_surely;
+      bit    lower_maybe;
+      bit    raise_surely;
+      bit    raise_maybe;
+      bit    trivial;
+      bit    near_right;
+      bit    far_right;
+      string why;
+      trivial = near_value == 16'h0000 && far_value == 16'hFFFF;
+      if (lookup.undefined)
+        return "";
+      if (lookup.fixed)
+        if (trivial)
+          return "";
+        else
+          return $sformatf("expected 0000 ffff (%s)", lookup.why);
+      lower_surely = 0;
+      lower_maybe = 0;
+      raise_surely = 0;
+      raise_maybe = 0;
+      for (int i = 0; i < lookup.pending_count; i++) begin
+        bit surely;
+        int id;
+        id = lookup.pending_id[i];
+        surely = !written_back_edge.exists(id) || written_back_edge[id] > lookup.lookup_edge + 1
+                 || written_back_edge[id] + 4 <= lookup.lookup_edge;
+        if (written_back_edge.exists(id) && written_back_edge[id] + 4 <= lookup.lookup_edge)
+          continue;
+        lower_surely = lower_surely || surely && lookup.pending_lower[i];
+        raise_surely = raise_surely || surely && lookup.pending_raise[i];
+        lower_maybe = lower_maybe || !surely && lookup.pending_lower[i];
+        raise_maybe = raise_maybe || !surely && lookup.pending_raise[i];
+      end
+      near_right = lower_surely ? near_value == 16'h0000
+                 : near_value == lookup.near_bound || lower_maybe && near_value == 16'h0000;
+      far_right = raise_surely ? far_value == 16'hFFFF
+                : far_value == lookup.far_bound || raise_maybe && far_value == 16'hFFFF;
+      if (near_right && far_right) begin
+        if (lookup.either && !trivial && near_value == lookup.near_bound && far_value == lookup.far_bound)
+          mark_ready(lookup.buffer);
+        return "";
+      end
+      if (lookup.either && trivial)
+        return "";
+      why = "expected near ";
+      if (lower_surely)
+        why = {why, "0000"};
+      else if (lower_maybe)
+        why = {why, $sformatf("0000 or %h", lookup.near_bound)};
+      else
+        why = {why, $sformatf("%h", lookup.near_bound)};
+      why = {why, ", far "};
+      if (raise_surely)
+        why = {why, "ffff"};
+      else if (raise_maybe)
+        why = {why, $sformatf("ffff or %h", lookup.far_bound)};
+      else
+        why = {why, $sformatf("%h", lookup.far_bound)};
+      why = {why, $sformatf(" (buffer %0d", lookup.buffer)};
+      if (lower_surely)
+        why = {why, ", a pending test can lower"};
+      if (raise_surely)
+        why = {why, ", a pending test can raise"};
+      if (lookup.either)
+        why = {why, ", or 0000 ffff while its load or clear may be finishing"};
+      return {why, ")"};
     endfunction
 
     // The oldest reservation of a tag that still waits for its late test.
@@ -432,16 +727,22 @@ package zs_reference_pkg;
       i = slot_op(tag);
       if (i < 0 || late_open[tag] != 1)
         return $sformatf("depth read names slot %0d, which is not open", tag);
-      if (zret_expected[tag])
-        return $sformatf("second depth read of slot %0d while one is pending", tag);
-      zret_expected[tag] = 1;
-      zret_known[tag] = 0;
+      if (zret_expected[tag][sample])
+        return $sformatf("depth read of slot %0d sample %0d while its previous read has not returned", tag, sample);
+      zret_expected[tag][sample] = 1;
+      zret_known[tag][sample] = 0;
       op = ops[i];
-      op.zread_pending = 1;
-      op.zread_sample = sample;
+      op.zread_pending[sample] = 1;
       ops[i] = op;
       step();
       return "";
+    endfunction
+
+    function bit zread_outstanding(int tag);
+      for (int s = 0; s < 4; s++)
+        if (zret_expected[tag][s])
+          return 1;
+      return 0;
     endfunction
 
     // The slot closes when its pass mask has been seen at the port.
@@ -450,16 +751,24 @@ package zs_reference_pkg;
       late_known[tag] = 0;
     endfunction
 
-    // Runs every transfer that no older, unfinished transfer on the same pixel holds back.
+    // Runs every transfer that no older, unfinished transfer on the same pixel holds back, until nothing moves.
     function void step();
-      logic [3:0] blocked [logic [8:0]];
-      bit         buffer_busy [2];
-      bit         buffer_fenced [2];
-      int         i;
+      while (step_once())
+        ;
+    endfunction
+
+    function bit step_once();
+      logic [3:0]   blocked [logic [8:0]];
+      bit           buffer_busy [2];
+      bit           buffer_fenced [2];
+      bit           moved;
+      tile_config_t stores_waiting [$];   // tiles of older tile ends not yet done, whose stores a load follows
+      int           i;
       buffer_busy[0] = 0;
       buffer_busy[1] = 0;
       buffer_fenced[0] = 0;
       buffer_fenced[1] = 0;
+      moved = 0;
       i = 0;
       while (i < ops.size()) begin
         op_t        op;
@@ -468,18 +777,29 @@ package zs_reference_pkg;
         op = ops[i];
         key = {op.buffer, op.addr};
         if (op.kind == OP_PREPARE || op.kind == OP_END)
-          held = buffer_busy[op.buffer] || buffer_fenced[op.buffer];
-        else
+          held = buffer_busy[op.buffer] || buffer_fenced[op.buffer]
+              || (op.kind == OP_PREPARE && op.wait_end != 0 && !end_done.exists(op.wait_end));
+        if (op.kind == OP_PREPARE && op.setup.load)
+          foreach (stores_waiting[k])
+            if (overlaps_store(load_base(op.setup), stores_waiting[k]))
+              held = 1;
+        if (op.kind == OP_EARLY || op.kind == OP_LATE)
           held = buffer_fenced[op.buffer] || (blocked.exists(key) && (blocked[key] & op.pixels) != 0);
-        if (!held && op.kind == OP_LATE && op.zread_pending) begin
-          serve_read(op);
+        if (!held && op.kind == OP_LATE && op.zread_pending != 0) begin
+          for (int s = 0; s < 4; s++)
+            if (op.zread_pending[s])
+              serve_read(op, s);
           op.zread_pending = 0;
           ops[i] = op;
         end
         if (!held && op.arrived) begin
           execute(op);
           ops.delete(i);
+          if (op.kind == OP_END)
+            moved = 1;
         end else begin
+          if (op.kind == OP_END)
+            stores_waiting.push_back(op.setup);
           if (op.kind == OP_PREPARE || op.kind == OP_END)
             buffer_fenced[op.buffer] = 1;
           else if (blocked.exists(key))
@@ -490,15 +810,16 @@ package zs_reference_pkg;
           i++;
         end
       end
+      return moved;
     endfunction
 
-    function void serve_read(op_t op);
+    function void serve_read(op_t op, int sample);
       logic [127:0] data;
       for (int p = 0; p < 4; p++)
-        data[32*p +: 32] = tile[op.buffer][op.addr][4*p + op.zread_sample];
-      zret_data[op.tag] = data;
+        data[32*p +: 32] = tile[op.buffer][op.addr][4*p + sample];
+      zret_data[op.tag][sample] = data;
       zret_pixels[op.tag] = op.pixels;
-      zret_known[op.tag] = 1;
+      zret_known[op.tag][sample] = 1;
     endfunction
 
     function void execute(op_t op);
@@ -513,8 +834,11 @@ package zs_reference_pkg;
           late_mask[op.tag] = run_test(op);
           late_known[op.tag] = 1;
         end
-        OP_PREPARE: prepare_buffer(op.buffer, op.setup);
-        default: end_buffer(op.buffer);
+        OP_PREPARE: prepare_buffer(op.buffer, op.setup, op.generation);
+        default: begin
+          end_buffer(op.buffer);
+          end_done[op.end_seq] = 1;
+        end
       endcase
     endfunction
 
@@ -569,9 +893,18 @@ package zs_reference_pkg;
     endfunction
 
     // TILE ENGINE
-    function void prepare_buffer(bit buffer, tile_config_t setup);
+    function void prepare_buffer(bit buffer, tile_config_t setup, int prepared_generation);
       logic [39:0] base;
       buffer_config[buffer] = setup;
+      if (setup.load) begin
+        load_job_t job;
+        job.buffer = buffer;
+        job.generation = prepared_generation;
+        job.bursts = DEPTH_TILE_BYTES / BURST_BYTES;
+        loads.push_back(job);
+      end else if (prepared_generation == generation[buffer] && summary_state[buffer] == SUMMARY_NOT_READY) begin
+        summary_state[buffer] = SUMMARY_MAYBE;
+      end
       for (int r = 0; r < REGIONS; r++) begin
         region_min[buffer][r] = setup.load ? 24'hFFFFFF : setup.clear_value[23:0];
         region_max[buffer][r] = setup.load ? 24'h000000 : setup.clear_value[23:0];
@@ -649,6 +982,9 @@ package zs_reference_pkg;
     function void add_write(logic [39:0] addr, logic [127:0] data);
       if (expected_write.exists(addr))
         last_error = $sformatf("two tile ends owe a write to %h at once", addr);
+      expected_prior[addr] = l2_read(addr);
+      uncertain_prior.delete(addr);
+      uncertain_new.delete(addr);
       expected_write[addr] = data;
       l2[addr] = data;
     endfunction
@@ -661,7 +997,7 @@ package zs_reference_pkg;
       if (ops.size() != 0 || early_mask.size() != 0)
         return 0;
       for (int t = 0; t < LATE_SLOTS; t++)
-        if (late_open[t] != 0 || zret_expected[t])
+        if (late_open[t] != 0 || zread_outstanding(t))
           return 0;
       return 1;
     endfunction
@@ -693,16 +1029,6 @@ package zs_reference_pkg;
       return 1;
     endfunction
 
-    // The summary's own values: extremes of every depth held since the prepare; no tile culls nothing.
-    function void summary_exact(int region, output logic [15:0] near_value, output logic [15:0] far_value);
-      if (!buffer_config[render_buffer].holds_tile) begin
-        near_value = 16'h0000;
-        far_value = 16'hFFFF;
-        return;
-      end
-      near_value = near_of(region_min[render_buffer][region]);
-      far_value = far_of(region_max[render_buffer][region]);
-    endfunction
 
   endclass
 

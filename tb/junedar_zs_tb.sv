@@ -8,6 +8,7 @@ module junedar_zs_tb;
   logic ctrl_clk;
   logic rst_n;
   logic ctrl_rst_n;
+  logic l2_rst_n;
   real  period_ns;
 
   // RASTERIZER
@@ -46,6 +47,7 @@ module junedar_zs_tb;
   logic [1:0]   shd_zread_sample;
   logic         shd_zret_valid;
   logic [2:0]   shd_zret_tag;
+  logic [1:0]   shd_zret_sample;
   logic [127:0] shd_zret_data;
 
   // L2
@@ -111,6 +113,7 @@ module junedar_zs_tb;
     .ctrl_clk           (ctrl_clk),
     .rst_n              (rst_n),
     .ctrl_rst_n         (ctrl_rst_n),
+    .l2_rst_n           (l2_rst_n),
     .rast_quad_valid    (rast_quad_valid),
     .rast_quad_ready    (rast_quad_ready),
     .rast_quad_kind     (rast_quad_kind),
@@ -142,6 +145,7 @@ module junedar_zs_tb;
     .shd_zread_sample   (shd_zread_sample),
     .shd_zret_valid     (shd_zret_valid),
     .shd_zret_tag       (shd_zret_tag),
+    .shd_zret_sample    (shd_zret_sample),
     .shd_zret_data      (shd_zret_data),
     .l2_awvalid         (l2_awvalid),
     .l2_awready         (l2_awready),
@@ -225,31 +229,35 @@ module junedar_zs_tb;
     .zread_valid       (shd_zread_valid),
     .zread_ready       (shd_zread_ready),
     .zread_tag         (shd_zread_tag),
-    .zread_sample      (shd_zread_sample)
+    .zread_sample      (shd_zread_sample),
+    .zret_valid        (shd_zret_valid),
+    .zret_tag          (shd_zret_tag),
+    .zret_sample       (shd_zret_sample)
   );
 
   zs_l2_memory u_l2 (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .awvalid (l2_awvalid),
-    .awready (l2_awready),
-    .awaddr  (l2_awaddr),
-    .wvalid  (l2_wvalid),
-    .wready  (l2_wready),
-    .wdata   (l2_wdata),
-    .wstrb   (l2_wstrb),
-    .wlast   (l2_wlast),
-    .bvalid  (l2_bvalid),
-    .bready  (l2_bready),
-    .bresp   (l2_bresp),
-    .arvalid (l2_arvalid),
-    .arready (l2_arready),
-    .araddr  (l2_araddr),
-    .rvalid  (l2_rvalid),
-    .rready  (l2_rready),
-    .rdata   (l2_rdata),
-    .rresp   (l2_rresp),
-    .rlast   (l2_rlast)
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .l2_rst_n (l2_rst_n),
+    .awvalid  (l2_awvalid),
+    .awready  (l2_awready),
+    .awaddr   (l2_awaddr),
+    .wvalid   (l2_wvalid),
+    .wready   (l2_wready),
+    .wdata    (l2_wdata),
+    .wstrb    (l2_wstrb),
+    .wlast    (l2_wlast),
+    .bvalid   (l2_bvalid),
+    .bready   (l2_bready),
+    .bresp    (l2_bresp),
+    .arvalid  (l2_arvalid),
+    .arready  (l2_arready),
+    .araddr   (l2_araddr),
+    .rvalid   (l2_rvalid),
+    .rready   (l2_rready),
+    .rdata    (l2_rdata),
+    .rresp    (l2_rresp),
+    .rlast    (l2_rlast)
   );
 
   zs_control_master u_control (
@@ -279,6 +287,7 @@ module junedar_zs_tb;
     .ctrl_clk           (ctrl_clk),
     .rst_n              (rst_n),
     .ctrl_rst_n         (ctrl_rst_n),
+    .l2_rst_n           (l2_rst_n),
     .rast_quad_valid    (rast_quad_valid),
     .rast_quad_ready    (rast_quad_ready),
     .rast_quad_kind     (rast_quad_kind),
@@ -293,6 +302,7 @@ module junedar_zs_tb;
     .rast_quad_load     (rast_quad_load),
     .rast_pass_valid    (rast_pass_valid),
     .rast_pass_mask     (rast_pass_mask),
+    .rast_zsum_region   (rast_zsum_region),
     .rast_zsum_near     (rast_zsum_near),
     .rast_zsum_far      (rast_zsum_far),
     .shd_late_valid     (shd_late_valid),
@@ -309,6 +319,7 @@ module junedar_zs_tb;
     .shd_zread_sample   (shd_zread_sample),
     .shd_zret_valid     (shd_zret_valid),
     .shd_zret_tag       (shd_zret_tag),
+    .shd_zret_sample    (shd_zret_sample),
     .shd_zret_data      (shd_zret_data),
     .l2_awvalid         (l2_awvalid),
     .l2_awready         (l2_awready),
@@ -326,6 +337,7 @@ module junedar_zs_tb;
     .l2_araddr          (l2_araddr),
     .l2_rvalid          (l2_rvalid),
     .l2_rready          (l2_rready),
+    .l2_rlast           (l2_rlast),
     .l2_rresp           (l2_rresp),
     .ctl_awvalid        (ctl_awvalid),
     .ctl_awready        (ctl_awready),
@@ -522,7 +534,37 @@ module junedar_zs_tb;
       end
     end
     wait_cycles(8);
+    settle_cut_stores();
   endtask
+
+  // Once L2 is quiet, a store that a reset cut holds old or new data in each beat, and the model takes it.
+  function void settle_cut_stores();
+    foreach (u_scoreboard.model.uncertain_new[a])
+      u_scoreboard.settle_uncertain(a, u_l2.read_word(a));
+    u_scoreboard.model.uncertain_new.delete();
+    u_scoreboard.model.uncertain_prior.delete();
+    u_scoreboard.dropped_by_l2_reset.delete();
+  endfunction
+
+  // Everything that tile ends stored is in L2.
+  function void check_l2_contents();
+    int wrong;
+    wrong = 0;
+    foreach (u_scoreboard.model.l2[a])
+      if (u_l2.read_word(a) !== u_scoreboard.model.l2[a]) begin
+        wrong++;
+        if (wrong <= 4)
+          fail($sformatf("L2 at %h holds %h, expected %h", a, u_l2.read_word(a), u_scoreboard.model.l2[a]));
+      end
+    foreach (u_l2.memory[a])
+      if (!u_scoreboard.model.l2.exists(a) && u_l2.memory[a] !== l2_initial(a)) begin
+        wrong++;
+        if (wrong <= 4)
+          fail($sformatf("L2 at %h holds %h, which no tile end stored", a, u_l2.memory[a]));
+      end
+    if (wrong > 4)
+      fail($sformatf("%0d L2 beats differ from the model", wrong));
+  endfunction
 
   // STATUS once everything is quiet: engine idle, intake idle, render buffer and ready buffers as the model has them.
   task automatic check_status();
@@ -541,16 +583,31 @@ module junedar_zs_tb;
     expected[STATUS_BUFFER0_READY + 1] = u_scoreboard.model.buffer_config[1].holds_tile;
     if (status !== expected)
       fail($sformatf("STATUS %h, expected %h", status, expected));
+    for (int b = 0; b < 2; b++)
+      if (status[STATUS_BUFFER0_READY + b] === 1'b1)
+        u_scoreboard.model.mark_ready(b);
   endtask
 
   task automatic check_summary_all();
+    region_pinned = 1;
     for (int region = 0; region < REGIONS; region++) begin
       @(negedge clk);
       rast_zsum_region = 4'(region);
       wait_cycles(4);
       u_scoreboard.check_summary(region, rast_zsum_near, rast_zsum_far);
     end
+    region_pinned = 0;
   endtask
+
+  // SUMMARY LOOKUPS: a region in every cycle, compared with the model at every edge
+  bit          region_pinned;
+  logic [31:0] region_random;
+
+  always @(negedge clk) begin
+    region_random = next_random(region_random);
+    if (!region_pinned)
+      rast_zsum_region = 4'(region_random);
+  end
 
   task automatic check_error(logic [1:0] expected);
     logic [31:0] value;
@@ -568,6 +625,7 @@ module junedar_zs_tb;
   task automatic finish_run();
     int total;
     wait_cycles(20);
+    check_l2_contents();
     total = errors + u_scoreboard.errors + u_l2.errors;
     if (u_scoreboard.model.expected_write.size() != 0)
       $display("BENCH FAIL: %0d L2 beats owed by tile ends were never written", u_scoreboard.model.expected_write.size());
@@ -577,6 +635,8 @@ module junedar_zs_tb;
     $display("bench: %0d L2 beats written (%0d with WSTRB 0), %0d read, %0d register writes, %0d register reads, %0d tiles ended",
              u_l2.beats_written, u_scoreboard.zero_strobe_beats, u_l2.beats_read, u_scoreboard.register_writes,
              u_scoreboard.register_reads, u_scoreboard.model.tiles_ended);
+    $display("bench: %0d summary lookups compared, %0d wrong", u_scoreboard.summary_checks,
+             u_scoreboard.summary_mismatches);
     if (total == 0 && u_scoreboard.model.expected_write.size() == 0)
       $display("BENCH PASS");
     else
@@ -587,6 +647,20 @@ module junedar_zs_tb;
   // RESETS
   // Resets and other levels that a test procedure drives change at a falling edge of clk, away from every
   // edge at which the design or the bench samples them.
+  task automatic power_on_reset(int cycles);
+    @(negedge clk);
+    rst_n = 0;
+    ctrl_rst_n = 0;
+    l2_rst_n = 0;
+    wait_cycles(cycles);
+    @(negedge clk);
+    rst_n = 1;
+    ctrl_rst_n = 1;
+    l2_rst_n = 1;
+    wait_cycles(6);
+  endtask
+
+  // Core and control resets together; L2 and the L2 port stay out of them.
   task automatic reset_both(int cycles = 8);
     @(negedge clk);
     rst_n = 0;
@@ -639,7 +713,8 @@ module junedar_zs_tb;
 
   // LATENCY MONITOR: the edge that loads the result register, counted from the accepting edge
   longint early_accept_cycles [$];
-  longint zread_accept_cycles [8];
+  longint zread_accept_cycles [8][4];
+  int     last_pass_latency;
   int     pass_latency;
   int     zread_latency;
 
@@ -647,15 +722,17 @@ module junedar_zs_tb;
     if (rast_pass_valid === 1'b1 && early_accept_cycles.size() != 0) begin
       longint accepted_at;
       accepted_at = early_accept_cycles.pop_front();
-      if (int'(cycle - 1 - accepted_at) > pass_latency)
-        pass_latency = int'(cycle - 1 - accepted_at);
+      last_pass_latency = int'(cycle - 1 - accepted_at);
+      if (last_pass_latency > pass_latency)
+        pass_latency = last_pass_latency;
     end
-    if (shd_zret_valid === 1'b1 && int'(cycle - 1 - zread_accept_cycles[shd_zret_tag]) > zread_latency)
-      zread_latency = int'(cycle - 1 - zread_accept_cycles[shd_zret_tag]);
+    if (shd_zret_valid === 1'b1 && !$isunknown(shd_zret_sample)
+        && int'(cycle - 1 - zread_accept_cycles[shd_zret_tag][shd_zret_sample]) > zread_latency)
+      zread_latency = int'(cycle - 1 - zread_accept_cycles[shd_zret_tag][shd_zret_sample]);
     if (rast_quad_valid && rast_quad_ready && rast_quad_kind == KIND_EARLY && rst_n)
       early_accept_cycles.push_back(cycle);
     if (shd_zread_valid && shd_zread_ready && rst_n)
-      zread_accept_cycles[shd_zread_tag] = cycle;
+      zread_accept_cycles[shd_zread_tag][shd_zread_sample] = cycle;
     if (!rst_n)
       early_accept_cycles.delete();
   end
@@ -692,7 +769,7 @@ module junedar_zs_tb;
     prepare(new_tile(), 0);
     for (int k = 0; k < tiles; k++) begin
       for (int layer = 0; layer < layers; layer++) begin
-        // The reservation comes once its position has been written, so that no clear flag widens it.
+        // One reservation stays open for a long shader round trip beside the early stream
         if (k == 0 && layer == 1)
           late(15, 15, STATE_LESS, 1, 16'hF000, 0, 0, 0, 600, 16'hF000, flat_depths(24'h000100));
         for (int q = 0; q < 256; q++)
@@ -899,7 +976,12 @@ module junedar_zs_tb;
         depth = flat_depths(chance(50) ? 24'h400000 : 24'h800000);
       else
         depth = random_depths(24'h200000, 24'hD00000);
-      if (chance(late_percent))
+      if (chance(late_percent) && chance(25))
+        u_rasterizer.push(make_reading_late(x, y, random_range(0, 15), chance(50), coverage, random_range(1, 4),
+                                            8'(random32()), chance(50), random_range(0, 40), random_range(0, 80),
+                                            chance(50) ? 16'hFFFF : 16'(random32()), depth,
+                                            chance(20) ? random_range(1, 3) : 0));
+      else if (chance(late_percent))
         late(x, y, random_range(0, 15), chance(50), coverage, chance(50), random_range(0, 3), random_range(0, 40),
              random_range(0, 80), chance(50) ? 16'hFFFF : 16'(random32()), depth, chance(20) ? random_range(1, 3) : 0);
       else
@@ -1323,7 +1405,7 @@ module junedar_zs_tb;
     if (u_scoreboard.first_cycle_registers != registers_before + 1)
       fail("the register write waiting at the control port was not taken at edge B+4 of the control reset");
 
-    // Both resets, with L2 idle
+    // Core and control resets together, with L2 idle; the L2 port stays out of them
     reset_both(6);
     check_summary_all();
     standard_states();
@@ -1520,6 +1602,695 @@ module junedar_zs_tb;
     texture_on = 0;
   endtask
 
+  // PORT EVENTS THAT THE DIRECTED RUNS TIME
+  longint prepare_cycle;
+  longint first_read_cycle;
+  bit     record_passes;
+  longint pass_cycles [$];
+  bit     record_zreads;
+  longint zread_cycles [$];
+
+  always @(posedge clk) begin
+    if (rast_quad_valid && rast_quad_ready === 1'b1 && rast_quad_kind == KIND_PREPARE && rst_n) begin
+      prepare_cycle = cycle;
+      first_read_cycle = 0;
+    end
+    if (l2_arvalid && l2_arready && first_read_cycle == 0)
+      first_read_cycle = cycle;
+    if (record_passes && rast_pass_valid === 1'b1)
+      pass_cycles.push_back(cycle);
+    if (record_zreads && shd_zread_valid && shd_zread_ready === 1'b1)
+      zread_cycles.push_back(cycle);
+  end
+
+  // Waits until L2 has taken this many W beats (or R beats).
+  task automatic wait_for_beats(string what, bit read, longint target, int limit);
+    int waited;
+    waited = 0;
+    while ((read ? u_l2.beats_read : u_l2.beats_written) < target && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited == limit)
+      fail($sformatf("%s did not happen within %0d cycles", what, limit));
+  endtask
+
+  task automatic drain_rasterizer();
+    while (u_rasterizer.pending() != 0) @(posedge clk);
+  endtask
+
+  // +part=N runs only part N of a directed run that has parts, for a look at one case alone.
+  function bit run_part(int part);
+    int only;
+    if (!$value$plusargs("part=%d", only))
+      return 1;
+    return only == part;
+  endfunction
+
+  // PREFETCH: a load of the depth image that the render buffer's tile end stores reads what that store wrote
+  task automatic test_prefetch();
+    standard_states();
+    u_l2.response_delay = 40;
+    configure(SAMPLES_4, 0, END_FLUSH, RESOLVE_SAMPLE0, 32'h0080_0000, 40'h0E_0000_0000, 40'h0F_0000_0000);
+    if (run_part(1))
+      prefetch_while_rendering();
+    if (run_part(2))
+      prefetch_after_end();
+    if (run_part(3))
+      prefetch_into_free_buffer();
+    if (run_part(4))
+      prefetch_other_tile();
+    if (run_part(5))
+      prefetch_resolved_image();
+    if (run_part(6))
+      prefetch_image_edges();
+    check_status();
+    u_l2.response_delay = 0;
+  endtask
+
+  // Pass 1 clears and flushes the tile, pass 2 loads it; the prepare comes while pass 1 still renders, and the
+  // tests of pass 1 after it keep their rate
+  task automatic prefetch_while_rendering();
+    int     tile;
+    longint span;
+    $display("bench: prefetch, prepare of the same tile while it renders");
+    tile = new_tile();
+    start_pass(tile, 0);
+    for (int q = 0; q < 256; q++)
+      early(q % 16, q / 16, STATE_ALWAYS, 1, 16'hFFFF, random_depths(24'h200000, 24'h400000));
+    drain_rasterizer();
+    prepare(tile, 1);
+    window_quads = 0;
+    window_open = 1;
+    for (int q = 0; q < 100; q++)
+      early(q % 16, q / 16, STATE_LESS, 1, 16'hFFFF, random_depths(24'h100000, 24'h500000));
+    drain_rasterizer();
+    window_open = 0;
+    span = early_last_cycle - early_first_cycle;
+    if (span > 2 * (window_quads - 1) + 4)
+      fail($sformatf("%0d tests of the render buffer took %0d cycles behind a prepare that waits for its store",
+                     window_quads, span));
+    tile_end();
+    for (int q = 0; q < 256; q++)
+      early(q % 16, q / 16, STATE_LESS, 1, 16'hFFFF, random_depths(24'h0C0000, 24'h540000));
+    tile_end();
+    wait_quiet();
+  endtask
+
+  // The prepare right behind the tile end, with a late slot of pass 1 still open
+  task automatic prefetch_after_end();
+    int tile;
+    $display("bench: prefetch, prepare just after the tile end with a late slot open");
+    tile = new_tile();
+    start_pass(tile, 0);
+    for (int q = 0; q < 256; q++)
+      early(q % 16, q / 16, STATE_ALWAYS, 1, 16'hFFFF, random_depths(24'h200000, 24'h400000));
+    late(5, 5, STATE_ALWAYS, 1, 16'hFFFF, 0, 0, 0, 150, 16'hFFFF, flat_depths(24'h345678));
+    tile_end();
+    prepare(tile, 1);
+    tile_end();
+    for (int q = 0; q < 256; q++)
+      early(q % 16, q / 16, STATE_LESS, 1, 16'hFFFF, random_depths(24'h0C0000, 24'h540000));
+    tile_end();
+    wait_quiet();
+  endtask
+
+  // Pass 1 ends with a late slot open and a second tile end leaves no tile to render, so the prepare goes to the
+  // free buffer while the ended one still waits to be flushed
+  task automatic prefetch_into_free_buffer();
+    int tile;
+    $display("bench: prefetch, prepare into the free buffer while the ended one waits for a late slot");
+    tile = new_tile();
+    start_pass(tile, 0);
+    for (int q = 0; q < 256; q++)
+      early(q % 16, q / 16, STATE_ALWAYS, 1, 16'hFFFF, random_depths(24'h200000, 24'h400000));
+    late(6, 6, STATE_ALWAYS, 1, 16'hFFFF, 0, 0, 0, 150, 16'hFFFF, flat_depths(24'h345678));
+    tile_end();
+    tile_end();
+    prepare(tile, 1);
+    tile_end();
+    for (int q = 0; q < 256; q++)
+      early(q % 16, q / 16, STATE_LESS, 1, 16'hFFFF, random_depths(24'h0C0000, 24'h540000));
+    tile_end();
+    wait_quiet();
+  endtask
+
+  // A load that overlaps no store starts at once, while the render buffer renders a tile that it flushes
+  task automatic prefetch_other_tile();
+    int other;
+    $display("bench: prefetch, load of another tile");
+    other = new_tile();
+    start_pass(new_tile(), 0);
+    for (int q = 0; q < 60; q++)
+      early(q % 16, q / 16, STATE_ALWAYS, 1, 16'hFFFF, random_depths(24'h200000, 24'h400000));
+    wait_quiet();
+    prepare(other, 1);
+    drain_rasterizer();
+    wait_cycles(24);
+    if (first_read_cycle == 0 || first_read_cycle - prepare_cycle > 20)
+      fail($sformatf("the load of tile %0d, which overlaps no store, did not read L2 within 20 cycles of its prepare",
+                     other));
+    for (int q = 0; q < 40; q++)
+      early(q % 16, q / 16, STATE_LESS, 1, 16'hFFFF, random_depths(24'h100000, 24'h500000));
+    tile_end();
+    for (int q = 0; q < 60; q++)
+      early(q % 16, q / 16, STATE_LESS, 1, 16'hFFFF, random_depths(0, 24'hFFFFFF));
+    tile_end();
+    wait_quiet();
+  endtask
+
+  // A resolve whose image lies inside the depth image that the next prepare loads
+  task automatic prefetch_resolved_image();
+    int resolved;
+    int tile;
+    $display("bench: prefetch, load that overlaps the resolved image");
+    resolved = new_tile();
+    tile = new_tile();
+    configure(SAMPLES_4, 0, END_RESOLVE, RESOLVE_MAX, 32'h0080_0000, 40'h0E_0000_0000,
+              40'h0E_0000_0000 + 40'(tile) * DEPTH_TILE_BYTES + 40'h1000 - 40'(resolved) * RESOLVE_TILE_BYTES);
+    start_pass(resolved, 0);
+    for (int q = 0; q < 256; q++)
+      early(q % 16, q / 16, STATE_ALWAYS, 1, 16'hFFFF, random_depths(24'h200000, 24'h400000));
+    drain_rasterizer();
+    prepare(tile, 1);
+    for (int q = 0; q < 40; q++)
+      early(q % 16, q / 16, STATE_LESS, 1, 16'hFFFF, random_depths(24'h100000, 24'h500000));
+    tile_end();
+    for (int q = 64; q < 128; q++)
+      early(q % 16, q / 16, STATE_LESS, 1, 16'hFFFF, random_depths(24'h0C0000, 24'h540000));
+    tile_end();
+    wait_quiet();
+  endtask
+
+  // Load and store images that overlap by part, touch without overlap, or wrap at 2^40. The depth base changes
+  // between the two prepares, after the first has been taken.
+  task automatic prefetch_image_edges();
+    int          tile;
+    logic [39:0] store_base;
+    logic [39:0] load_base;
+    logic [39:0] load_image;
+    logic [39:0] resolve_base;
+    logic [1:0]  end_op;
+    bit          overlaps;
+    for (int k = 0; k < 7; k++) begin
+      tile = new_tile();
+      store_base = 40'h0E_2000_0000;
+      load_base = store_base;
+      resolve_base = 40'h0F_0000_0000;
+      end_op = END_FLUSH;
+      case (k)
+        0: begin load_base = store_base + 40'h2000; overlaps = 1; end
+        1: begin load_base = store_base - 40'h2000; overlaps = 1; end
+        2: begin load_base = store_base + 40'h4000; overlaps = 0; end
+        3: begin load_base = store_base - 40'h4000; overlaps = 0; end
+        4: begin end_op = END_RESOLVE; overlaps = 1; end
+        5: begin end_op = END_RESOLVE; overlaps = 0; end
+        default: begin
+          store_base = 40'hFF_FFFF_E000 - 40'(tile) * DEPTH_TILE_BYTES;
+          load_base = 40'h0 - 40'(tile) * DEPTH_TILE_BYTES;
+          overlaps = 1;
+        end
+      endcase
+      load_image = load_base + 40'(tile) * DEPTH_TILE_BYTES;
+      if (k == 4)
+        resolve_base = load_image - 40'h800 - 40'(tile) * RESOLVE_TILE_BYTES;
+      if (k == 5)
+        resolve_base = load_image - 40'h1000 - 40'(tile) * RESOLVE_TILE_BYTES;
+      if (end_op == END_FLUSH)
+        $display("bench: prefetch, flush to %h, load of %h", store_base + 40'(tile) * DEPTH_TILE_BYTES, load_image);
+      else
+        $display("bench: prefetch, resolve to %h, load of %h", resolve_base + 40'(tile) * RESOLVE_TILE_BYTES,
+                 load_image);
+      configure(SAMPLES_4, 0, end_op, RESOLVE_MAX, 32'h0080_0000, store_base, resolve_base);
+      start_pass(tile, 0);
+      for (int q = 0; q < 256; q++)
+        early(q % 16, q / 16, STATE_ALWAYS, 1, 16'hFFFF, random_depths(24'h200000, 24'h400000));
+      wait_cycles(100);
+      configure(SAMPLES_4, 0, END_DISCARD, RESOLVE_SAMPLE0, 32'h0080_0000, load_base, resolve_base);
+      prepare(tile, 1);
+      drain_rasterizer();
+      wait_cycles(24);
+      if (!overlaps && (first_read_cycle == 0 || first_read_cycle - prepare_cycle > 20))
+        fail($sformatf("the load of %h, which overlaps no store, did not read L2 within 20 cycles of its prepare",
+                       load_image));
+      tile_end();
+      for (int q = 0; q < 256; q++)
+        early(q % 16, q / 16, STATE_LESS, 1, 16'hFFFF, random_depths(24'h0C0000, 24'h540000));
+      tile_end();
+      wait_quiet();
+    end
+  endtask
+
+  // SUMMARY: pending tests and loading buffers at every lookup
+  task automatic test_summary();
+    standard_states();
+    configure(SAMPLES_4, 0, END_FLUSH, RESOLVE_SAMPLE0, {8'h00, 24'h4CCCCC}, 40'h10_0000_0000, 40'h11_0000_0000);
+    start_pass(new_tile(), 0);
+    wait_quiet();
+    if (run_part(1))
+      summary_pending_reservation();
+    if (run_part(2))
+      summary_every_function();
+    if (run_part(3))
+      summary_random_regions();
+    tile_end();
+    wait_quiet();
+    if (run_part(4))
+      summary_loading_buffer();
+    if (run_part(5))
+      summary_loaded_buffer();
+  endtask
+
+  // Stored depth 0.3 in region 0; quad A (ALWAYS, z 0.9) is reserved and shading, quad B (LESS, z 0.5) follows
+  // on its pixels. While A is pending, far must not cull B.
+  task automatic summary_pending_reservation();
+    $display("bench: summary, pending ALWAYS reservation");
+    @(negedge clk);
+    region_pinned = 1;
+    rast_zsum_region = 0;
+    late(1, 1, STATE_ALWAYS, 1, 16'hFFFF, 0, 0, 0, 80, 16'hFFFF, flat_depths(24'hE66666));
+    early(1, 1, STATE_LESS, 1, 16'hFFFF, flat_depths(24'h800000));
+    drain_rasterizer();
+    wait_cycles(30);
+    if (rast_zsum_near !== 16'h0000 || rast_zsum_far !== 16'hFFFF)
+      fail($sformatf("region 0 looks up near %h far %h while an ALWAYS reservation with depth write is pending, so B would be culled",
+                     rast_zsum_near, rast_zsum_far));
+    wait_quiet();
+    region_pinned = 0;
+  endtask
+
+  // Every compare function with depth test and write, without write, and without test, held open
+  task automatic summary_every_function();
+    $display("bench: summary, every compare function pending");
+    region_pinned = 1;
+    for (int f = 0; f < 8; f++)
+      for (int mode = 0; mode < 3; mode++) begin
+        set_state(6, state_a(mode != 2, mode != 1, 3'(f), 0, CMP_ALWAYS, 8'h00, 8'hFF), 32'h0);
+        @(negedge clk);
+        rast_zsum_region = 4'(f % 4);
+        late(4 * (f % 4) + random_range(0, 3), random_range(0, 3), 6, 1, 16'hFFFF, 0, 0, 0, 40, 16'hFFFF,
+             random_depths(24'h100000, 24'hF00000));
+        for (int i = 0; i < 6; i++)
+          early(4 * (f % 4) + random_range(0, 3), random_range(0, 3), 6, 1, 16'(random32()),
+                random_depths(24'h100000, 24'hF00000));
+        wait_quiet();
+      end
+    region_pinned = 0;
+  endtask
+
+  // Pending tests of every kind in every region, looked up in a random region each cycle
+  task automatic summary_random_regions();
+    $display("bench: summary, random regions");
+    for (int i = 6; i < STATES; i++)
+      randomize_state(i);
+    random_quads(400, 30, 0);
+    wait_quiet();
+  endtask
+
+  // A tile end onto a buffer that is still loading: 0000 FFFF until the load is done, then its bounds
+  task automatic summary_loading_buffer();
+    int flushed;
+    $display("bench: summary, tile end onto a loading buffer");
+    flushed = new_tile();
+    start_pass(flushed, 0);
+    random_quads(80, 0, 0);
+    tile_end();
+    start_pass(new_tile(), 0);
+    random_quads(80, 0, 0);
+    wait_quiet();
+    u_l2.stall_percent = 70;
+    prepare(flushed, 1);
+    tile_end();
+    drain_rasterizer();
+    wait_for_beats("half of the load", 1, u_l2.beats_read + 512, 20000);
+    region_pinned = 1;
+    for (int i = 0; i < 16; i++) begin
+      @(negedge clk);
+      rast_zsum_region = 4'(i);
+      wait_cycles(2);
+      if (rast_zsum_near !== 16'h0000 || rast_zsum_far !== 16'hFFFF)
+        fail($sformatf("region %0d looks up near %h far %h while the render buffer is loading, expected 0000 FFFF", i,
+                       rast_zsum_near, rast_zsum_far));
+    end
+    region_pinned = 0;
+    random_quads(80, 0, 0);
+    wait_quiet();
+    u_l2.stall_percent = 0;
+    tile_end();
+    wait_quiet();
+  endtask
+
+  // A tile end onto a buffer that has finished its load: its bounds from the end's own edge
+  task automatic summary_loaded_buffer();
+    int flushed;
+    $display("bench: summary, tile end onto a loaded buffer");
+    flushed = new_tile();
+    start_pass(flushed, 0);
+    random_quads(80, 0, 0);
+    tile_end();
+    start_pass(new_tile(), 0);
+    random_quads(80, 0, 0);
+    prepare(flushed, 1);
+    drain_rasterizer();
+    wait_cycles(1300);
+    check_status();
+    tile_end();
+    random_quads(60, 0, 0);
+    tile_end();
+    wait_quiet();
+  endtask
+
+  // ZREADS: several depth reads of one reservation on different samples
+  task automatic test_zreads();
+    longint reads_before;
+    longint returns_before;
+    standard_states();
+    configure(SAMPLES_4, 0, END_FLUSH, RESOLVE_SAMPLE0, {8'h3C, 24'h600000}, 40'h12_0000_0000, 40'h13_0000_0000);
+    start_pass(new_tile(), 0);
+    early(2, 2, STATE_ALWAYS, 1, 16'hFFFF, random_depths(24'h100000, 24'hF00000));
+    early(3, 2, STATE_ALWAYS, 1, 16'hFFFF, random_depths(24'h100000, 24'hF00000));
+    early(2, 3, STATE_ALWAYS, 1, 16'hFFFF, random_depths(24'h100000, 24'hF00000));
+    late(8, 8, STATE_LESS, 1, 16'hFFFF, 0, 0, 0, 5, 16'hFFFF, flat_depths(24'h100000));
+    late(9, 8, STATE_LESS, 1, 16'hFFFF, 0, 0, 0, 5, 16'hFFFF, flat_depths(24'h100000));
+    wait_quiet();
+
+    // Tag 2 is held open on the quad; tag 3 reads samples 0 and 2 in back-to-back cycles while tag 2 holds them,
+    // and its shader sends the late test only once both have returned
+    $display("bench: zreads, samples 0 and 2 of tag 3 behind an open tag 2");
+    reads_before = u_scoreboard.zreads;
+    returns_before = u_scoreboard.zread_results;
+    zread_cycles.delete();
+    record_zreads = 1;
+    late(2, 2, STATE_GREATER, 1, 16'hFFFF, 0, 0, 0, 120, 16'hFFFF, random_depths(24'h100000, 24'hF00000));
+    u_rasterizer.push(make_reading_late(2, 2, STATE_LESS, 1, 16'hFFFF, 2, {4'h0, 2'd2, 2'd0}, 1, 4, 5, 16'hFFFF,
+                                        random_depths(24'h100000, 24'hF00000), 0));
+    zread_check("tag 3", reads_before, returns_before, 2);
+    record_zreads = 0;
+    if (zread_cycles.size() != 2 || zread_cycles[1] != zread_cycles[0] + 1)
+      fail("the two depth reads of tag 3 were not taken in back-to-back cycles");
+
+    // All four samples in a scrambled order, held by an open reservation
+    $display("bench: zreads, four samples behind an open reservation");
+    reads_before = u_scoreboard.zreads;
+    returns_before = u_scoreboard.zread_results;
+    late(3, 2, STATE_ALWAYS, 1, 16'h0F0F, 0, 0, 0, 90, 16'hFFFF, random_depths(24'h100000, 24'hF00000));
+    u_rasterizer.push(make_reading_late(3, 2, STATE_GREATER, 0, 16'hFFFF, 4, {2'd2, 2'd0, 2'd1, 2'd3}, 1, 2, 3,
+                                        16'hFFFF, random_depths(24'h100000, 24'hF00000), 0));
+    zread_check("four samples", reads_before, returns_before, 4);
+
+    // Two reservations on one quad read at once: the younger one's reads wait for the older one's late test
+    $display("bench: zreads, reads of two reservations of one quad");
+    reads_before = u_scoreboard.zreads;
+    returns_before = u_scoreboard.zread_results;
+    u_rasterizer.push(make_reading_late(2, 3, STATE_LESS, 1, 16'hFFFF, 2, {4'h0, 2'd3, 2'd1}, 1, 0, 30, 16'hFFFF,
+                                        random_depths(24'h100000, 24'hF00000), 0));
+    u_rasterizer.push(make_reading_late(2, 3, STATE_STENCIL, 1, 16'hFFFF, 4, {2'd3, 2'd2, 2'd1, 2'd0}, 0, 0, 0,
+                                        16'hFFFF, random_depths(24'h100000, 24'hF00000), 0));
+    zread_check("two reservations", reads_before, returns_before, 6);
+
+    // A sample read again once its return has come back, and reads that nothing holds
+    $display("bench: zreads, a sample read twice and unheld reads");
+    reads_before = u_scoreboard.zreads;
+    returns_before = u_scoreboard.zread_results;
+    u_rasterizer.push(make_reading_late(2, 2, STATE_ALWAYS, 1, 16'hFFFF, 3, {2'd0, 2'd1, 2'd1, 2'd1}, 1, 0, 4,
+                                        16'hFFFF, random_depths(24'h100000, 24'hF00000), 0));
+    u_rasterizer.push(make_reading_late(6, 6, STATE_LESS, 1, 16'hFFFF, 4, {2'd0, 2'd1, 2'd2, 2'd3}, 0, 0, 0,
+                                        16'hFFFF, random_depths(24'h100000, 24'hF00000), 0));
+    zread_check("repeated sample", reads_before, returns_before, 7);
+
+    // Four reads in a stream of hazard-free early tests cost one issue slot each
+    $display("bench: zreads, four reads beside an early stream");
+    reads_before = u_scoreboard.zreads;
+    returns_before = u_scoreboard.zread_results;
+    u_rasterizer.push(make_reading_late(15, 15, STATE_LESS, 1, 16'hFFFF, 4, {2'd3, 2'd2, 2'd1, 2'd0}, 0, 12, 300,
+                                        16'hFFFF, random_depths(24'h100000, 24'hF00000), 0));
+    drain_rasterizer();
+    window_quads = 0;
+    window_open = 1;
+    for (int i = 0; i < 60; i++)
+      early(i % 16, 8 + i / 16, STATE_LESS, 1, 16'hFFFF, random_depths(24'h100000, 24'hF00000));
+    drain_rasterizer();
+    window_open = 0;
+    $display("bench: %0d early tests beside four depth reads took %0d cycles", window_quads,
+             early_last_cycle - early_first_cycle);
+    if (early_last_cycle - early_first_cycle > (2 * (window_quads - 1) + 2 * 4 + 4) * 32 / (2 * LANES))
+      fail($sformatf("%0d early tests beside four depth reads took %0d cycles, more than one issue slot per read",
+                     window_quads, early_last_cycle - early_first_cycle));
+    zread_check("reads beside early tests", reads_before, returns_before, 4);
+
+    tile_end();
+    wait_quiet();
+    check_status();
+  endtask
+
+  // Every read of the step is taken and returns exactly once, before its reservation's late test writes back.
+  task automatic zread_check(string step, longint reads_before, longint returns_before, int reads);
+    int waited;
+    drain_rasterizer();
+    waited = 0;
+    while (u_scoreboard.zread_results - returns_before < reads && waited < 600) begin
+      @(posedge clk);
+      waited++;
+    end
+    for (int t = 0; t < LATE_SLOTS; t++)
+      for (int s = 0; s < 4; s++)
+        if (u_scoreboard.model.zret_expected[t][s])
+          fail($sformatf("%s: the depth read of slot %0d sample %0d never returned, so its shader never sends the late test",
+                         step, t, s));
+    wait_quiet();
+    if (u_scoreboard.zreads - reads_before != reads || u_scoreboard.zread_results - returns_before != reads)
+      fail($sformatf("%s: %0d depth reads taken and %0d returns, expected %0d of each", step,
+                     u_scoreboard.zreads - reads_before, u_scoreboard.zread_results - returns_before, reads));
+  endtask
+
+  // L2RESET: overlapping core and control resets while a burst is open on L2, and L2's own reset
+  task automatic overlapped_resets(int order);
+    int core_low;
+    int core_high;
+    int control_low;
+    int control_high;
+    int l2_low;
+    int l2_high;
+    l2_low = -1;
+    l2_high = -1;
+    control_low = -1;
+    control_high = -1;
+    case (order)
+      0: begin core_low = 0; core_high = 12; control_low = 3; control_high = 16; end
+      1: begin core_low = 3; core_high = 16; control_low = 0; control_high = 12; end
+      2: begin core_low = 0; core_high = 18; control_low = 3; control_high = 13; end
+      3: begin core_low = 3; core_high = 12; control_low = 0; control_high = 16; end
+      4: begin core_low = 0; core_high = 16; l2_low = 2; l2_high = 12; end
+      default: begin core_low = 0; core_high = 12; control_low = 0; control_high = 12; l2_low = 0; l2_high = 12; end
+    endcase
+    for (int k = 0; k <= 20; k++) begin
+      @(negedge clk);
+      if (k == core_low) rst_n = 0;
+      if (k == core_high) rst_n = 1;
+      if (k == control_low) ctrl_rst_n = 0;
+      if (k == control_high) ctrl_rst_n = 1;
+      if (k == l2_low) l2_rst_n = 0;
+      if (k == l2_high) l2_rst_n = 1;
+    end
+  endtask
+
+  task automatic wait_engine_idle();
+    logic [31:0] status;
+    int          tries;
+    tries = 0;
+    do begin
+      register_read(REG_STATUS, status);
+      tries++;
+    end while (status[STATUS_ENGINE_BUSY] && tries < 400);
+    if (status[STATUS_ENGINE_BUSY])
+      fail("the engine stayed busy after an L2 reset");
+  endtask
+
+  // L2's own reset alone, while the engine has a store or a load open: the engine finishes with ERROR set.
+  task automatic l2_reset_alone(bit load, int loaded);
+    longint target;
+    if (load)
+      $display("bench: l2reset, L2 reset alone, R beats outstanding");
+    else
+      $display("bench: l2reset, L2 reset alone, write burst open at beat 5");
+    standard_states();
+    configure(SAMPLES_4, 0, load ? END_DISCARD : END_FLUSH, RESOLVE_SAMPLE0, 32'h2200_0000, 40'h14_0000_0000,
+              40'h15_0000_0000);
+    start_pass(new_tile(), 0);
+    random_quads(40, 0, 0);
+    drain_rasterizer();
+    if (load) begin
+      target = u_l2.beats_offered + 6;
+      u_l2.read_beat_limit = target;
+      prepare(loaded, 1);
+      wait_for_beats("a read burst with 10 beats outstanding", 1, target, 4000);
+    end else begin
+      target = u_l2.beats_written + 37;
+      u_l2.write_beat_limit = target;
+      tile_end();
+      wait_for_beats("a write burst open at beat 5", 0, target, 4000);
+    end
+    wait_cycles(3);
+    @(negedge clk);
+    l2_rst_n = 0;
+    wait_cycles(6);
+    @(negedge clk);
+    l2_rst_n = 1;
+    wait_cycles(100);
+    u_l2.read_beat_limit = -1;
+    u_l2.write_beat_limit = -1;
+
+    // The loaded tile is undefined, so it only renders nothing and is discarded
+    if (load) begin
+      tile_end();
+      tile_end();
+    end
+    wait_quiet();
+    wait_engine_idle();
+    check_error(load ? 2'b01 : 2'b10);
+    register_write(REG_ERROR, 32'h3);
+    check_error(2'b00);
+  endtask
+
+  task automatic test_l2reset();
+    int           loaded;
+    string        names [6];
+    longint       target;
+    longint       prepared_before;
+    names = '{"core then control, core released first", "control then core, control released first",
+              "control inside core", "core inside control", "L2 reset inside a core reset",
+              "core, control and L2 together"};
+    standard_states();
+    configure(SAMPLES_4, 0, END_FLUSH, RESOLVE_SAMPLE0, 32'h2200_0000, 40'h14_0000_0000, 40'h15_0000_0000);
+    loaded = new_tile();
+    start_pass(loaded, 0);
+    random_quads(80, 0, 0);
+    tile_end();
+    wait_quiet();
+    for (int order = 0; order < 6; order++)
+      for (int cut = 0; cut < 2; cut++) begin
+        if (!run_part(2 * order + cut + 1))
+          continue;
+        if (cut == 0)
+          $display("bench: l2reset, %s, write burst open at beat 5", names[order]);
+        else
+          $display("bench: l2reset, %s, R beats outstanding", names[order]);
+        start_pass(new_tile(), 0);
+        random_quads(40, 0, 0);
+        drain_rasterizer();
+        if (cut == 0) begin
+          target = u_l2.beats_written + 37;
+          u_l2.write_beat_limit = target;
+          tile_end();
+          wait_for_beats("a write burst open at beat 5", 0, target, 4000);
+        end else begin
+          target = u_l2.beats_offered + 6;
+          u_l2.read_beat_limit = target;
+          prepare(loaded, 1);
+          wait_for_beats("a read burst with 10 beats outstanding", 1, target, 4000);
+        end
+        wait_cycles(3);
+        overlapped_resets(order);
+
+        // L2 answers the open burst only once the next pass has started, so the port must hold its new requests
+        prepared_before = prepare_cycle;
+        fork
+          begin
+            while (prepare_cycle == prepared_before)
+              @(posedge clk);
+            wait_cycles(100);
+            u_l2.read_beat_limit = -1;
+            u_l2.write_beat_limit = -1;
+          end
+        join_none
+
+        // The next pass loads the tile that every round stores, renders and stores it again
+        standard_states();
+        configure(SAMPLES_4, 0, END_FLUSH, RESOLVE_SAMPLE0, 32'h2200_0000, 40'h14_0000_0000, 40'h15_0000_0000);
+        start_pass(loaded, 1);
+        random_quads(60, 0, 0);
+        tile_end();
+        wait_quiet();
+        check_status();
+        check_l2_contents();
+      end
+
+    // L2's reset alone, then a pass that loads and stores as usual
+    for (int load = 0; load < 2; load++) begin
+      if (!run_part(13 + load))
+        continue;
+      l2_reset_alone(load, loaded);
+      configure(SAMPLES_4, 0, END_FLUSH, RESOLVE_SAMPLE0, 32'h2200_0000, 40'h14_0000_0000, 40'h15_0000_0000);
+      start_pass(loaded, 1);
+      random_quads(60, 0, 0);
+      tile_end();
+      wait_quiet();
+      check_status();
+      check_l2_contents();
+    end
+  endtask
+
+  // CLEARFLAGS: per-pixel clear flags let disjoint pixels of a freshly cleared position go at the full rate
+  task automatic test_clearflags();
+    int results_before;
+    standard_states();
+    configure(SAMPLES_4, 0, END_FLUSH, RESOLVE_SAMPLE0, {8'h5A, 24'h654321}, 40'h16_0000_0000, 40'h17_0000_0000);
+    start_pass(new_tile(), 0);
+    early(3, 2, STATE_ALWAYS, 1, 16'hFFFF, random_depths(24'h100000, 24'hF00000));
+    wait_quiet();
+
+    // Four early tests on disjoint pixels of one position, back to back: each pass mask two edges after the last.
+    // Position (2,2) is freshly cleared and (3,2) was written, which must not matter. A fifth test on pixel 0
+    // waits for the first.
+    for (int x = 2; x < 4; x++) begin
+      if (x == 2)
+        $display("bench: clearflags, disjoint pixels of the freshly cleared position (2,2)");
+      else
+        $display("bench: clearflags, disjoint pixels of the written position (3,2)");
+      pass_cycles.delete();
+      record_passes = 1;
+      early(x, 2, STATE_LESS, 1, 16'h0003, flat_depths(24'h300000));
+      early(x, 2, STATE_LESS, 1, 16'h00F0, flat_depths(24'h300000));
+      early(x, 2, STATE_GREATER, 1, 16'h0F00, flat_depths(24'h700000));
+      early(x, 2, STATE_LESS, 1, 16'h8000, flat_depths(24'h500000));
+      early(x, 2, STATE_ALWAYS, 1, 16'h000C, flat_depths(24'h400000));
+      wait_quiet();
+      record_passes = 0;
+      if (pass_cycles.size() != 5)
+        fail($sformatf("%0d pass masks for five early tests", pass_cycles.size()));
+      else
+        for (int i = 1; i < 4; i++)
+          if (pass_cycles[i] - pass_cycles[i - 1] > 32 / LANES)
+            fail($sformatf("early test %0d on its own pixel of position (%0d,2) passed %0d edges after the one before, expected %0d",
+                           i, x, pass_cycles[i] - pass_cycles[i - 1], 32 / LANES));
+    end
+
+    // An early test on pixel 1 beside an open reservation on pixel 0 of a freshly cleared position
+    $display("bench: clearflags, early test beside an open reservation");
+    late(4, 2, STATE_LESS, 1, 16'h000F, 0, 0, 0, 150, 16'h000F, flat_depths(24'h200000));
+    early(4, 2, STATE_LESS, 1, 16'h00F0, flat_depths(24'h300000));
+    results_before = u_scoreboard.early_results;
+    drain_rasterizer();
+    wait_cycles(12);
+    if (u_scoreboard.early_results != results_before + 1)
+      fail("an early test on pixel 1 of a freshly cleared position waited for the open reservation on pixel 0");
+    else if (last_pass_latency > 8)
+      fail($sformatf("an early test on pixel 1 beside an open reservation took %0d edges, limit 8", last_pass_latency));
+    wait_quiet();
+
+    // A depth read of a position with one pixel written: the clear value in every slot not written
+    $display("bench: clearflags, depth reads of flagged pixels");
+    early(5, 2, STATE_ALWAYS, 1, 16'h0003, flat_depths(24'h111111));
+    u_rasterizer.push(make_reading_late(5, 2, STATE_LESS, 1, 16'hFFFF, 3, {2'd0, 2'd3, 2'd2, 2'd0}, 1, 0, 0,
+                                        16'h0000, flat_depths(24'h000000), 0));
+    wait_quiet();
+
+    // Stored results: untouched pixels and samples hold the clear value
+    tile_end();
+    wait_quiet();
+    check_status();
+  endtask
+
   // MAIN
   initial begin
     errors = 0;
@@ -1538,7 +2309,14 @@ module junedar_zs_tb;
     texture_percent = 50;
     rst_n = 0;
     ctrl_rst_n = 0;
+    l2_rst_n = 0;
     rast_zsum_region = 0;
+    region_pinned = 0;
+    last_pass_latency = 0;
+    record_passes = 0;
+    record_zreads = 0;
+    prepare_cycle = 0;
+    first_read_cycle = 0;
     tex_in_valid = 0;
     tex_in_data = 0;
     scan_en = 0;
@@ -1548,9 +2326,10 @@ module junedar_zs_tb;
     void'($value$plusargs("seed=%d", seed));
     random_state = next_random(32'(seed) * 32'h2545_F491 + 32'd7);
     texture_random = next_random(32'(seed) ^ 32'h7E57_0001);
+    region_random = next_random(32'(seed) ^ 32'h2E61_0003);
     u_l2.seed(seed);
     $display("bench: test %s, seed %0d, clock period %0.3f ns, %0d lanes", test_name, seed, period_ns, LANES);
-    reset_both(10);
+    power_on_reset(10);
     -> start;
   end
 
@@ -1558,7 +2337,8 @@ module junedar_zs_tb;
   initial begin
     @(start);
     case (test_name)
-      "workload", "latency", "ordering", "tiles", "axi", "resets", "registers", "passthrough", "random": ;
+      "workload", "latency", "ordering", "tiles", "axi", "resets", "registers", "passthrough", "random", "prefetch",
+      "summary", "zreads", "l2reset", "clearflags": ;
       default: begin
         fail($sformatf("no test named %s", test_name));
         finish_run();
@@ -1634,6 +2414,46 @@ module junedar_zs_tb;
     @(start);
     if (test_name == "random") begin
       test_random();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start);
+    if (test_name == "prefetch") begin
+      test_prefetch();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start);
+    if (test_name == "summary") begin
+      test_summary();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start);
+    if (test_name == "zreads") begin
+      test_zreads();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start);
+    if (test_name == "l2reset") begin
+      test_l2reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start);
+    if (test_name == "clearflags") begin
+      test_clearflags();
       finish_run();
     end
   end

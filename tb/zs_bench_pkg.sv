@@ -14,9 +14,11 @@ package zs_bench_pkg;
     logic [7:0]   gap;            // idle cycles before valid rises
     logic [2:0]   tag;            // filled in by the driver
     logic         zread;
-    logic [1:0]   zread_sample;
-    logic [15:0]  zread_delay;    // cycles from acceptance to the depth read
-    logic [15:0]  late_delay;     // cycles from acceptance (or the read) to the late test
+    logic [2:0]   zread_count;    // depth reads, 1 to 4, sent back to back
+    logic [7:0]   zread_samples;  // sample of read i in bits 2i+1:2i
+    logic         wait_returns;   // the late test waits for every depth read to return
+    logic [15:0]  zread_delay;    // cycles from acceptance to the first depth read
+    logic [15:0]  late_delay;     // cycles from acceptance (or the reads) to the late test
     logic [15:0]  late_coverage;
     logic [383:0] late_depth;
   } rast_transfer_t;
@@ -76,11 +78,26 @@ package zs_bench_pkg;
     rast_transfer_t t;
     t = make_transfer(2'd1, x, y, state, front, coverage, '0, gap);
     t.zread = zread;
-    t.zread_sample = 2'(sample);
+    t.zread_count = zread ? 3'd1 : 3'd0;
+    t.zread_samples = 8'(sample);
     t.zread_delay = 16'(zread_delay);
     t.late_delay = 16'(late_delay);
     t.late_coverage = late_coverage;
     t.late_depth = depth;
+    return t;
+  endfunction
+
+  // A reservation whose shader reads several samples, in the order given, before its late test.
+  function automatic rast_transfer_t make_reading_late(int x, int y, int state, bit front, logic [15:0] coverage,
+                                                       int count, logic [7:0] samples, bit wait_returns,
+                                                       int zread_delay, int late_delay, logic [15:0] late_coverage,
+                                                       logic [383:0] depth, int gap);
+    /*verilator no_inline_task*/
+    rast_transfer_t t;
+    t = make_late(x, y, state, front, coverage, count != 0, 0, zread_delay, late_delay, late_coverage, depth, gap);
+    t.zread_count = 3'(count);
+    t.zread_samples = samples;
+    t.wait_returns = wait_returns;
     return t;
   endfunction
 

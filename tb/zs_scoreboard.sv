@@ -7,6 +7,7 @@ module zs_scoreboard
   input logic         ctrl_clk,
   input logic         rst_n,
   input logic         ctrl_rst_n,
+  input logic         l2_rst_n,
   input logic         rast_quad_valid,
   input logic         rast_quad_ready,
   input logic [1:0]   rast_quad_kind,
@@ -21,6 +22,7 @@ module zs_scoreboard
   input logic         rast_quad_load,
   input logic         rast_pass_valid,
   input logic [15:0]  rast_pass_mask,
+  input logic [3:0]   rast_zsum_region,
   input logic [15:0]  rast_zsum_near,
   input logic [15:0]  rast_zsum_far,
   input logic         shd_late_valid,
@@ -37,6 +39,7 @@ module zs_scoreboard
   input logic [1:0]   shd_zread_sample,
   input logic         shd_zret_valid,
   input logic [2:0]   shd_zret_tag,
+  input logic [1:0]   shd_zret_sample,
   input logic [127:0] shd_zret_data,
   input logic         l2_awvalid,
   input logic         l2_awready,
@@ -54,6 +57,7 @@ module zs_scoreboard
   input logic [39:0]  l2_araddr,
   input logic         l2_rvalid,
   input logic         l2_rready,
+  input logic         l2_rlast,
   input logic [1:0]   l2_rresp,
   input logic         ctl_awvalid,
   input logic         ctl_awready,
@@ -95,7 +99,9 @@ module zs_scoreboard
   longint       control_a;
   longint       control_b;
   bit           control_was_low;
-  bit           port_reset_seen;     // both logic resets were active at the previous clk edge
+  longint       l2_a;
+  longint       l2_b;
+  bit           l2_was_low;
   longint       first_cycle_quads;       // transfers at the first edge that a reset allows
   longint       first_cycle_lates;
   longint       first_cycle_registers;
@@ -113,7 +119,17 @@ module zs_scoreboard
   int           beats_after_reset;
   longint       l2_beats_in_control_reset;
   int           stale_reads [logic [39:0]];   // loads cut by a core reset, whose address may still go out
+  logic [39:0]  unanswered_writes [$];      // write bursts whose B response has not been taken
+  bit           dropped_by_l2_reset [logic [39:0]];  // beats of a store in flight at an L2 reset, which may follow
+  int           read_bursts_open;            // read addresses taken whose last R beat has not been
+  int           stale_read_bursts;           // of those, bursts of loads cut by a core reset
   longint       zero_strobe_beats;
+  longint       read_before_store;
+
+  // SUMMARY LOOKUPS, COMPARED TWO EDGES AFTER THE EDGE THAT SAMPLES THE REGION
+  lookup_t      lookups [$];
+  longint       summary_checks;
+  longint       summary_mismatches;
 
   // CONTROL MONITOR
   logic [11:0]  control_write_addr;
@@ -150,7 +166,14 @@ module zs_scoreboard
     control_a = 0;
     control_b = 0;
     control_was_low = 0;
-    port_reset_seen = 0;
+    l2_a = 0;
+    l2_b = 0;
+    l2_was_low = 0;
+    read_bursts_open = 0;
+    stale_read_bursts = 0;
+    read_before_store = 0;
+    summary_checks = 0;
+    summary_mismatches = 0;
     first_cycle_quads = 0;
     first_cycle_lates = 0;
     first_cycle_registers = 0;
@@ -197,6 +220,11 @@ module zs_scoreboard
     return control_a != 0 && control_edge >= control_a + first && (control_b == 0 || control_edge <= control_b + last);
   endfunction
 
+  // The same for the latest L2 reset.
+  function bit l2_window(int first, int last);
+    return l2_a != 0 && cycle >= l2_a + first && (l2_b == 0 || cycle <= l2_b + last);
+  endfunction
+
   function bit idle();
     return model.idle() && model.expected_write.size() == 0 && write_addresses.size() == 0
         && write_data.size() == 0;
@@ -209,11 +237,10 @@ module zs_scoreboard
     return 1;
   endfunction
 
+  // The lookups are compared with the exact rule at every edge; this adds the plain bound of stored depths.
   function void check_summary(int region, logic [15:0] near, logic [15:0] far);
     logic [15:0] near_limit;
     logic [15:0] far_limit;
-    logic [15:0] near_expected;
-    logic [15:0] far_expected;
     if ($isunknown({near, far})) begin
       fail($sformatf("summary of region %0d is unknown", region));
       return;
@@ -221,10 +248,29 @@ module zs_scoreboard
     if (model.summary_bounds(region, near_limit, far_limit) && (near > near_limit || far < far_limit))
       fail($sformatf("summary of region %0d is near %h far %h; stored depths need near <= %h and far >= %h",
                      region, near, far, near_limit, far_limit));
-    model.summary_exact(region, near_expected, far_expected);
-    if (near !== near_expected || far !== far_expected)
-      fail($sformatf("summary of region %0d is near %h far %h, expected %h %h", region, near, far,
-                     near_expected, far_expected));
+  endfunction
+
+  function void compare_lookup(lookup_t lookup, logic [15:0] near, logic [15:0] far);
+    string problem;
+    summary_checks++;
+    problem = model.summary_check(lookup, near, far);
+    if (problem == "")
+      return;
+    summary_mismatches++;
+    if (summary_mismatches <= 10)
+      fail($sformatf("summary lookup of region %0d at edge %0d gave near %h far %h, %s", lookup.region,
+                     lookup.lookup_edge, near, far, problem));
+    else
+      errors++;
+  endfunction
+
+  // Once quiet, every beat of a store that a core reset cut holds its old or its new value, and the model
+  // takes what L2 holds.
+  function void settle_uncertain(logic [39:0] addr, logic [127:0] stored);
+    if (stored !== model.uncertain_prior[addr] && stored !== model.uncertain_new[addr])
+      fail($sformatf("L2 at %h holds %h after a reset cut its store, expected the old %h or the new %h", addr, stored,
+                     model.uncertain_prior[addr], model.uncertain_new[addr]));
+    model.l2[addr] = stored;
   endfunction
 
   // Settles what the engine owed L2 when a core reset cut it off: what reached the memory stands, and a beat
@@ -234,6 +280,8 @@ module zs_scoreboard
     beats_after_reset = 0;
     foreach (model.expected_write[a]) begin
       owed_at_reset[a] = model.expected_write[a];
+      model.uncertain_prior[a] = model.expected_prior[a];
+      model.uncertain_new[a] = model.expected_write[a];
       if (actual.exists(a))
         model.l2[a] = actual[a];
       else
@@ -264,6 +312,11 @@ module zs_scoreboard
       owed_at_reset.delete(addr);
       return;
     end
+    if (!model.expected_write.exists(addr) && dropped_by_l2_reset.exists(addr)) begin
+      if (data !== model.uncertain_new[addr])
+        fail($sformatf("L2 write at %h after an L2 reset: data %h, expected %h", addr, data, model.uncertain_new[addr]));
+      return;
+    end
     if (!model.expected_write.exists(addr)) begin
       fail($sformatf("L2 write at %h that no tile end owes", addr));
       return;
@@ -291,6 +344,13 @@ module zs_scoreboard
       core_started = 1;
     end
     core_was_low = !rst_n;
+    if (!l2_rst_n && !l2_was_low) begin
+      l2_a = cycle;
+      l2_b = 0;
+    end
+    if (l2_rst_n && l2_was_low)
+      l2_b = cycle;
+    l2_was_low = !l2_rst_n;
     control_tick = ctrl_clk === 1'b1;
     if (control_tick) begin
       control_edge++;
@@ -343,12 +403,11 @@ module zs_scoreboard
       fail($sformatf("ctl_bvalid or ctl_rvalid is %b%b at edge %0d of a control reset, expected low from A+4",
                      ctl_bvalid, ctl_rvalid, control_edge - control_a));
 
-    // BOTH RESETS: the L2 port resets at every clk edge at which both logic resets are active
-    if (port_reset_seen && (l2_awvalid !== 1'b0 || l2_wvalid !== 1'b0 || l2_arvalid !== 1'b0 || l2_rready !== 1'b0
+    // L2 RESET: the port's valids and readies are low from A+3 to B+3
+    if (l2_window(3, 3) && (l2_awvalid !== 1'b0 || l2_wvalid !== 1'b0 || l2_arvalid !== 1'b0 || l2_rready !== 1'b0
                             || l2_bready !== 1'b0))
-      fail($sformatf("L2 valid or ready %b%b%b%b%b after an edge of both resets, expected low", l2_awvalid, l2_wvalid,
-                     l2_arvalid, l2_rready, l2_bready));
-    port_reset_seen = core_logic_reset && control_logic_reset;
+      fail($sformatf("L2 valid or ready %b%b%b%b%b at edge %0d of an L2 reset, expected low from A+3 to B+3",
+                     l2_awvalid, l2_wvalid, l2_arvalid, l2_rready, l2_bready, cycle - l2_a));
 
     // No control output is unknown once the reset has acted
     if (core_started && !core_window(0, 3)
@@ -380,6 +439,7 @@ module zs_scoreboard
         else if (rast_pass_mask !== model.early_mask[0])
           fail($sformatf("early pass mask %h, expected %h (early test %0d)", rast_pass_mask, model.early_mask[0],
                          model.early_popped));
+        model.written_back(0, model.early_popped, 0, cycle - 1);
         void'(model.early_mask.pop_front());
         void'(model.early_known.pop_front());
         model.early_popped++;
@@ -388,21 +448,26 @@ module zs_scoreboard
       fail("rast_pass_valid is unknown");
     end
 
-    // DEPTH READ RETURNS
+    // DEPTH READ RETURNS, BY TAG AND SAMPLE
     if (shd_zret_valid === 1'b1 && results_live) begin
       int t;
+      int s;
       t = shd_zret_tag;
+      s = shd_zret_sample;
       zread_results++;
-      if (!model.zret_expected[t])
-        fail($sformatf("depth read return for slot %0d, which has no read outstanding", t));
-      else if (!model.zret_known[t])
-        fail($sformatf("depth read of slot %0d returned before an older test on its pixels had written back", t));
+      if ($isunknown(shd_zret_sample))
+        fail($sformatf("depth read return for slot %0d has sample %b", t, shd_zret_sample));
+      else if (!model.zret_expected[t][s])
+        fail($sformatf("depth read return for slot %0d sample %0d, which has no read of that sample outstanding", t, s));
+      else if (!model.zret_known[t][s])
+        fail($sformatf("depth read of slot %0d sample %0d returned before an older test on its pixels had written back",
+                       t, s));
       else begin
         for (int p = 0; p < 4; p++)
-          if (model.zret_pixels[t][p] && shd_zret_data[32*p +: 32] !== model.zret_data[t][32*p +: 32])
-            fail($sformatf("depth read of slot %0d pixel %0d: %h, expected %h", t, p, shd_zret_data[32*p +: 32],
-                           model.zret_data[t][32*p +: 32]));
-        model.zret_expected[t] = 0;
+          if (model.zret_pixels[t][p] && shd_zret_data[32*p +: 32] !== model.zret_data[t][s][32*p +: 32])
+            fail($sformatf("depth read of slot %0d sample %0d pixel %0d: %h, expected %h", t, s, p,
+                           shd_zret_data[32*p +: 32], model.zret_data[t][s][32*p +: 32]));
+        model.zret_expected[t][s] = 0;
       end
     end else if (shd_zret_valid !== 1'b0 && results_live) begin
       fail("shd_zret_valid is unknown");
@@ -420,8 +485,10 @@ module zs_scoreboard
       else begin
         if (shd_pass_mask !== model.late_mask[t])
           fail($sformatf("late pass mask of slot %0d is %h, expected %h", t, shd_pass_mask, model.late_mask[t]));
-        if (model.zret_expected[t])
-          fail($sformatf("late test of slot %0d wrote back before its depth read returned", t));
+        for (int s = 0; s < 4; s++)
+          if (model.zret_expected[t][s])
+            fail($sformatf("late test of slot %0d wrote back before its depth read of sample %0d returned", t, s));
+        model.written_back(1, 0, t, cycle - 1);
         model.late_closed(t);
       end
     end else if (shd_pass_valid !== 1'b0 && results_live) begin
@@ -430,12 +497,12 @@ module zs_scoreboard
 
     if (trace && (rast_quad_valid && rast_quad_ready || rast_pass_valid || shd_late_valid && shd_late_ready
                   || shd_pass_valid || shd_zread_valid && shd_zread_ready || shd_zret_valid))
-      $display("%0t rast %b%b k%0d t%0d (%0d,%0d) s%0d c%h tile %0d/%b | pass %b %h | late %b%b t%0d c%h | spass %b t%0d %h | zr %b t%0d s%0d | zret %b t%0d %h",
+      $display("%0t rast %b%b k%0d t%0d (%0d,%0d) s%0d c%h tile %0d/%b | pass %b %h | late %b%b t%0d c%h | spass %b t%0d %h | zr %b t%0d s%0d | zret %b t%0d s%0d %h",
                $time, rast_quad_valid, rast_quad_ready, rast_quad_kind, rast_quad_tag, rast_quad_x, rast_quad_y,
                rast_quad_state, rast_quad_coverage, rast_quad_tile, rast_quad_load, rast_pass_valid, rast_pass_mask,
                shd_late_valid, shd_late_ready, shd_late_tag, shd_late_coverage, shd_pass_valid, shd_pass_tag,
                shd_pass_mask, shd_zread_valid && shd_zread_ready, shd_zread_tag, shd_zread_sample, shd_zret_valid,
-               shd_zret_tag, shd_zret_data);
+               shd_zret_tag, shd_zret_sample, shd_zret_data);
     if (trace && (l2_awvalid && l2_awready || l2_arvalid && l2_arready))
       $display("%0t l2 aw %b %h ar %b %h", $time, l2_awvalid && l2_awready, l2_awaddr, l2_arvalid && l2_arready,
                l2_araddr);
@@ -492,9 +559,45 @@ module zs_scoreboard
       model.control_reset();
 
     // L2 TRAFFIC
-    if (l2_awvalid && l2_awready)
+    // L2's reset drops every burst on both sides, so the monitor forgets what is open. Each beat of a store in
+    // flight keeps its old value or takes the new one, and a load in flight leaves its tile undefined.
+    if (!l2_rst_n) begin
+      foreach (model.expected_write[a]) begin
+        model.uncertain_prior[a] = model.expected_prior[a];
+        model.uncertain_new[a] = model.expected_write[a];
+        dropped_by_l2_reset[a] = 1;
+      end
+      model.expected_write.delete();
+      model.l2_reset();
+      foreach (unanswered_writes[i])
+        for (int k = 0; k < 16; k++) begin
+          logic [39:0] addr;
+          addr = unanswered_writes[i] + 40'(16 * k);
+          if (!model.uncertain_new.exists(addr)) begin
+            model.uncertain_new[addr] = model.l2_read(addr);
+            model.uncertain_prior[addr] = model.expected_prior.exists(addr) ? model.expected_prior[addr]
+                                                                            : l2_initial(addr);
+          end
+        end
+      unanswered_writes.delete();
+      write_addresses.delete();
+      write_data.delete();
+      write_strobes.delete();
+      write_beat = 0;
+      owed_at_reset.delete();
+      foreach (model.expected_read[a])
+        stale_reads[a] = (stale_reads.exists(a) ? stale_reads[a] : 0) + model.expected_read[a];
+      model.expected_read.delete();
+      read_bursts_open = 0;
+      stale_read_bursts = 0;
+    end
+    if (l2_awvalid && l2_awready && l2_rst_n) begin
       write_addresses.push_back(l2_awaddr);
-    if (l2_wvalid && l2_wready) begin
+      unanswered_writes.push_back(l2_awaddr);
+    end
+    if (l2_bvalid && l2_bready && l2_rst_n && unanswered_writes.size() != 0)
+      void'(unanswered_writes.pop_front());
+    if (l2_wvalid && l2_wready && l2_rst_n) begin
       if (control_window(2, 2))
         l2_beats_in_control_reset++;
       write_data.push_back(l2_wdata);
@@ -515,19 +618,52 @@ module zs_scoreboard
       foreach (model.expected_read[a])
         stale_reads[a] = (stale_reads.exists(a) ? stale_reads[a] : 0) + model.expected_read[a];
       model.expected_read.delete();
+      stale_read_bursts = read_bursts_open;
     end
-    if (l2_arvalid && l2_arready) begin
-      if (model.expected_read.exists(l2_araddr) && model.expected_read[l2_araddr] != 0)
+    if (l2_arvalid && l2_arready && l2_rst_n) begin
+      int held_tile;
+      read_bursts_open++;
+      held_tile = model.load_held_at(l2_araddr);
+      if (model.expected_read.exists(l2_araddr) && model.expected_read[l2_araddr] != 0) begin
         model.expected_read[l2_araddr]--;
-      else if (stale_reads.exists(l2_araddr) && stale_reads[l2_araddr] != 0)
+      end else if (stale_reads.exists(l2_araddr) && stale_reads[l2_araddr] != 0) begin
         stale_reads[l2_araddr]--;
-      else
+        stale_read_bursts++;
+      end else if (held_tile >= 0) begin
+        read_before_store++;
+        if (read_before_store <= 4)
+          fail($sformatf("the load of tile %0d read L2 at %h before the tile end and store that it must follow",
+                         held_tile, l2_araddr));
+        else
+          errors++;
+      end else begin
         fail($sformatf("L2 read burst at %h that no tile load asked for", l2_araddr));
+      end
+    end
+    if (l2_rvalid && l2_rready && l2_rlast && l2_rst_n) begin
+      read_bursts_open--;
+      if (stale_read_bursts != 0)
+        stale_read_bursts--;
+      else
+        model.read_burst_done();
     end
     if (l2_rvalid && l2_rready && l2_rresp != RESP_OKAY)
       model.error_bits[0] = 1;
     if (l2_bvalid && l2_bready && l2_bresp != RESP_OKAY)
       model.error_bits[1] = 1;
+
+    // SUMMARY: the output seen now was loaded at the last edge from the region sampled the edge before
+    while (lookups.size() != 0 && lookups[0].lookup_edge < cycle - 2)
+      void'(lookups.pop_front());
+    if (lookups.size() != 0 && lookups[0].lookup_edge == cycle - 2) begin
+      if ($isunknown({rast_zsum_near, rast_zsum_far}))
+        fail($sformatf("summary lookup of region %0d at edge %0d is unknown", lookups[0].region, lookups[0].lookup_edge));
+      else
+        compare_lookup(lookups[0], rast_zsum_near, rast_zsum_far);
+      void'(lookups.pop_front());
+    end
+    if (core_started && !core_window(0, 3) && rst_n && !$isunknown(rast_zsum_region))
+      lookups.push_back(model.summary_lookup(rast_zsum_region, cycle));
 
     // TEXTURE PASS-THROUGH, TWO CYCLES
     // tex_in sampled up to A+1 and from B+3 on comes out two edges later; the reset window is checked above.
