@@ -26,7 +26,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 set_clock_gating -off
-set_reset_inputs {rst_n ctrl_rst_n}
+set_reset_inputs {rst_n ctrl_rst_n l2_rst_n}
 
 read_rtl -top $top -ignore_assertions {*}$rtl_files
 link_design $top
