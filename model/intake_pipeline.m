@@ -4,8 +4,8 @@ const
   QUEUE: 2;                -- early queue
   CLEAR_VALUE: 0;
   QUADS: 3;                -- rasterizer transfers in one run
-  YOUNGER_LOSSES: 1;       -- issue slots a passed early head may lose to younger late results
-  HEAD_LOSSES: 3;          -- issue slots a passed early head may lose in all
+  YOUNGER_LOSSES: 1;       -- issue slots a free early head may lose to younger late results
+  HEAD_LOSSES: 3;          -- issue slots a free early head may lose in all
   DRAIN_BOUND: 48;         -- cycles to drain while the rasterizer and shader core send nothing
 
   -- Issued tests in the check table: the issue register and the stage after it,
@@ -17,27 +17,33 @@ const
   -- when a late result waits for the issue slot.
   PAYLOAD_FROM_NEXT: false;
 
-  -- Set to true to clear the flag copies at the read edge of a test to the
-  -- quad, and not at its write-back edge.
-  FLAG_CLEAR_AT_READ: false;
+  -- Set to true to block a candidate on every entry of its position while no
+  -- pixel of the position has been written, as one clear flag per quad did.
+  QUAD_CLEAR_FLAG: false;
+
+  -- Set to true to keep one pending flag and one sample field per slot, so
+  -- that a second read of a reservation replaces the first.
+  ONE_READ_FIELD: false;
 
 type
   Tag: 0..SLOTS-1;
   Entry: 0..QUEUE+SLOTS-1;  -- early queue first, then one entry per late slot
   QueueIndex: 0..QUEUE-1;
   Pixel: 0..1;
+  Sample: 0..1;
   Value: 0..1;
   Serial: 0..QUADS;
   PixelMask: array [Pixel] of boolean;
+  SampleMask: array [Sample] of boolean;
   PixelValues: array [Pixel] of Value;
   EntryMask: array [Entry] of boolean;
 
-  ShaderState: enum { IDLE, RUNNING, READING, READ_SENT_TEST, TEST_SENT };
+  ShaderState: enum { IDLE, RUNNING, TEST_SENT };
 
   -- rasterizer transfer: 0 none, 1-6 early test, 7-38 late reservation
   RastChoice: 0..38;
-  -- shader-core transfer: 0 none, 1-2 depth read, 3-4 late test
-  ShaderChoice: 0..4;
+  -- shader-core transfer: 0 none, 1-4 depth read, 5-6 late test
+  ShaderChoice: 0..6;
   Kind: enum { NONE, EARLY, LATE };
 
   RastInput: record
@@ -49,6 +55,7 @@ type
   ShaderInput: record
     valid: boolean;
     tag: Tag;
+    sample: Sample;         -- depth read only
   end;
 
   EarlyEntry: record
@@ -57,17 +64,15 @@ type
     depth: Value;
     expect: PixelValues;
     serial: Serial;
-    flag: boolean;          -- clear flag copy
   end;
 
   LateSlot: record
     open: boolean;
     arrived: boolean;       -- late test stored
     issued: boolean;        -- late test issued
-    zread: boolean;         -- depth read pending
+    reads: SampleMask;      -- depth reads pending, by sample
     pixels: PixelMask;      -- reservation pixels, the overlap mask
     expect: PixelValues;
-    flag: boolean;          -- clear flag copy
     writes: PixelMask;      -- late test coverage
     depth: Value;
   end;
@@ -76,12 +81,14 @@ type
     valid: boolean;
     zread: boolean;
     tag: Tag;
+    sample: Sample;
     older: EntryMask;       -- age row taken with the choice
   end;
 
   Source: record
     zread: boolean;
     tag: Tag;
+    sample: Sample;
   end;
 
   -- issue register and the lane stages up to write-back
@@ -90,17 +97,18 @@ type
     zread: boolean;
     late: boolean;
     tag: Tag;
+    sample: Sample;         -- depth read only
     pixels: PixelMask;
     writes: PixelMask;
     depth: Value;
     expect: PixelValues;    -- issue register only
     serial: Serial;
-    flagged: boolean;       -- after the read edge
   end;
 
   ShaderQuad: record
     state: ShaderState;
-    must_read: boolean;
+    to_read: SampleMask;    -- depth reads still to send
+    waiting: SampleMask;    -- depth reads sent and not returned
     writes: PixelMask;
     depth: Value;
   end;
@@ -130,13 +138,13 @@ var
   stage1: Stage;
   stage2: Stage;
   writeback: Stage;
-  flag: boolean;
+  flag: PixelMask;                -- clear flag of each pixel
   store: PixelValues;
 
   -- ENVIRONMENT AND CHECKS
   shader: array [Tag] of ShaderQuad;
   sent: 0..QUADS;
-  marked: boolean;                -- a quad that writes 1 is in flight
+  marked: boolean;                -- a quad that writes 1 has been sent
   ref: PixelValues;
   early_sent: Serial;
   next_pass: Serial;
@@ -171,6 +179,11 @@ begin
   return exists p: Pixel do a[p] & b[p] end;
 end;
 
+function any_sample(m: SampleMask): boolean;
+begin
+  return exists s: Sample do m[s] end;
+end;
+
 -- One position and one buffer: every active entry matches the position.
 function position_match(active: EntryMask): boolean;
 begin
@@ -184,6 +197,26 @@ begin
   return (exists i: Entry do active[i] & share(entry_pixels(i), pixels) end) |
          issue.valid & !issue.zread & share(issue.pixels, pixels) |
          CHECK_STAGES > 1 & stage1.valid & share(stage1.pixels, pixels);
+end;
+
+-- The rule of one clear flag per quad: a position that no test has written
+-- yet counts as all four pixels.
+function blocked(active: EntryMask; pixels: PixelMask): boolean;
+begin
+  return pixel_match(active, pixels) |
+         QUAD_CLEAR_FLAG & (forall p: Pixel do flag[p] end) & position_match(active);
+end;
+
+-- A flagged pixel reads as the clear value. The words of a pixel whose flag
+-- has been cleared are undefined until written, so a word left from the
+-- previous tile cannot be seen without an error.
+function seen(p: Pixel): Value;
+begin
+  if flag[p] then
+    return CLEAR_VALUE;
+  end;
+  assert !isundefined(store[p]) "data: a word of the previous tile is visible";
+  return store[p];
 end;
 
 function queued_count(): 0..QUEUE;
@@ -206,6 +239,8 @@ begin
 end;
 
 -- TRANSFER CHOICES
+-- Data is one value per pixel. The shader core reads no sample or both, one
+-- at a time in either order.
 function rast_kind(c: RastChoice): Kind;
 begin
   if c = 0 then return NONE; end;
@@ -246,15 +281,29 @@ begin
   return ((c - 7) / 2) % 2;
 end;
 
-function rast_read(c: RastChoice): boolean;
+function rast_read(c: RastChoice; s: Sample): boolean;
 begin
   return c >= 7 & (c - 7) % 2 = 1;
+end;
+
+-- The two pixels are alike, so the first transfer of a run never covers or
+-- writes pixel 1 without pixel 0.
+function canonical(c: RastChoice): boolean;
+begin
+  return (rast_pixel(c, 1) -> rast_pixel(c, 0)) & (rast_write(c, 1) -> rast_write(c, 0));
 end;
 
 function shader_tag(c: ShaderChoice): Tag;
 begin
   if c = 0 then return 0; end;
-  return (c - 1) % 2;
+  if c <= 4 then return (c - 1) % 2; end;
+  return c - 5;
+end;
+
+function shader_sample(c: ShaderChoice): Sample;
+begin
+  if c = 0 | c > 4 then return 0; end;
+  return (c - 1) / 2;
 end;
 
 -- Tag of a reservation sent in this cycle: the one after the reservation in
@@ -268,24 +317,43 @@ begin
 end;
 
 -- The shader core may send for a tag whose reservation the rasterizer sends in
--- the same cycle, so both reach the slot at one edge.
+-- the same cycle, so both reach the slot at one edge. It sends its reads, one
+-- per sample, before the late test.
 function shader_may(rc: RastChoice; sc: ShaderChoice): boolean;
 var t: Tag;
+var s: Sample;
 begin
   if sc = 0 then return true; end;
   t := shader_tag(sc);
+  s := shader_sample(sc);
   if rast_kind(rc) = LATE & pin_tag() = t then
-    return (sc <= 2) = rast_read(rc);
+    if sc <= 4 then
+      return rast_read(rc, s);
+    end;
+    return !rast_read(rc, 0) & !rast_read(rc, 1);
   end;
-  if sc <= 2 then
-    return shader[t].state = RUNNING & shader[t].must_read;
+  if sc <= 4 then
+    return shader[t].state = RUNNING & shader[t].to_read[s];
   end;
-  return (shader[t].state = RUNNING | shader[t].state = READING) & !shader[t].must_read;
+  return shader[t].state = RUNNING & !any_sample(shader[t].to_read);
 end;
 
 function shader_has_work(): boolean;
 begin
-  return exists t: Tag do shader[t].state = RUNNING | shader[t].state = READING end;
+  return exists t: Tag do shader[t].state = RUNNING end;
+end;
+
+-- The sample is defined for a depth read only.
+function candidate_source(zread: boolean; t: Tag; s: Sample): Source;
+var r: Source;
+begin
+  undefine r;
+  r.zread := zread;
+  r.tag := t;
+  if zread then
+    r.sample := s;
+  end;
+  return r;
 end;
 
 procedure clear_stage(var s: Stage);
@@ -295,9 +363,7 @@ begin
 end;
 
 -- RESET
--- The quad starts either cleared (flag set, stale words undefined) or loaded
--- (flag clear, words equal to the reference).
-ruleset loaded: boolean do
+-- The quad starts cleared: every flag set and the words undefined.
 startstate "reset"
 begin
   slot_cycle := false;
@@ -320,7 +386,9 @@ begin
     slot[t].open := false;
     slot[t].arrived := false;
     slot[t].issued := false;
-    slot[t].zread := false;
+    for s: Sample do
+      slot[t].reads[s] := false;
+    end;
   end;
   for i: Entry do
     for j: Entry do
@@ -341,14 +409,10 @@ begin
   clear_stage(stage1);
   clear_stage(stage2);
   clear_stage(writeback);
-  flag := !loaded;
-  if loaded then
-    for p: Pixel do
-      store[p] := CLEAR_VALUE;
-    end;
-  else
-    undefine store;
+  for p: Pixel do
+    flag[p] := true;
   end;
+  undefine store;
   for t: Tag do
     undefine shader[t];
     shader[t].state := IDLE;
@@ -364,7 +428,6 @@ begin
   head_losses := 0;
   drain_wait := 0;
 end;
-end;
 
 -- ONE CLOCK EDGE
 -- The rule runs the logic of cycle c on the registers of cycle c, and takes the
@@ -372,13 +435,12 @@ end;
 -- cycle. They reach the input registers at the edge, and count in cycle c+1.
 ruleset rc: RastChoice; sc: ShaderChoice do
   rule "clock"
-    (rc != 0 -> rast_ready & sent < QUADS & (rast_depth(rc) = 1 -> !marked)) &
+    (rc != 0 -> rast_ready & sent < QUADS & (rast_depth(rc) = 1 -> !marked) & (sent = 0 -> canonical(rc))) &
+    (rast_kind(rc) = LATE & rast_depth(rc) = 1 -> rast_write(rc, 0) | rast_write(rc, 1)) &
     shader_may(rc, sc)
   ==>
   var take_early: boolean;
   var take_late: boolean;
-  var rast_flag: boolean;
-  var written_back: boolean;
   var valid_now: EntryMask;
   var active: EntryMask;
   var eligible: array [Tag] of boolean;
@@ -386,13 +448,13 @@ ruleset rc: RastChoice; sc: ShaderChoice do
   var select_valid: boolean;
   var select_tag: Tag;
   var select_zread: boolean;
+  var select_sample: Sample;
   var select_older: EntryMask;
   var pick_next: boolean;
   var use_input: boolean;
   var early_candidate: boolean;
   var early_pixels: PixelMask;
-  var early_flag: boolean;
-  var early_blocked: boolean;
+  var early_hazard: boolean;
   var early_pass: boolean;
   var cand_live: boolean;
   var cand_pass: boolean;
@@ -406,7 +468,6 @@ ruleset rc: RastChoice; sc: ShaderChoice do
   var next_pixels: PixelMask;
   var new_entry: Entry;
   var allocate: boolean;
-  var reserve_tag: Tag;
   var tail: QueueIndex;
   var close: array [Tag] of boolean;
   var open_next: array [Tag] of boolean;
@@ -414,13 +475,12 @@ ruleset rc: RastChoice; sc: ShaderChoice do
   var tag_next: Tag;
   var ready_next: boolean;
   var late_entry: Entry;
-  var j: Entry;
+  var v: Value;
   var t: Tag;
   var st: Tag;
   begin
     take_early := rast_kind(rast_in.choice) = EARLY;
     take_late := rast_kind(rast_in.choice) = LATE;
-    written_back := writeback.valid;
     for i: Entry do
       valid_now[i] := entry_valid(i);
     end;
@@ -428,13 +488,12 @@ ruleset rc: RastChoice; sc: ShaderChoice do
     pick_next := !early_known | !early[early_head].valid |
                  candidate.valid & older[early_head][slot_entry(candidate.tag)];
 
-    -- FLAG COPY OF THE QUAD IN THE INPUT REGISTER
-    rast_flag := flag & !written_back;
-
     -- LATE CANDIDATE FOR THE NEXT CYCLE
+    -- A slot offers its pending reads, lowest sample first, before its late
+    -- test. A read that has just arrived is offered at once with its sample.
     zread_fresh := zread_in.valid & slot[zread_in.tag].open;
     for s: Tag do
-      eligible[s] := slot[s].open & (slot[s].zread | slot[s].arrived & !slot[s].issued) &
+      eligible[s] := slot[s].open & (any_sample(slot[s].reads) | slot[s].arrived & !slot[s].issued) &
                      !(late_pass.valid & late_pass.tag = s);
     end;
     select_valid := true;
@@ -450,58 +509,62 @@ ruleset rc: RastChoice; sc: ShaderChoice do
       select_valid := false;
       undefine select_tag;
     end;
+    undefine select_sample;
     if select_valid then
-      select_zread := zread_fresh | slot[select_tag].zread;
+      select_zread := zread_fresh | any_sample(slot[select_tag].reads);
       select_older := older[slot_entry(select_tag)];
+      if zread_fresh then
+        select_sample := zread_in.sample;
+      elsif slot[select_tag].reads[0] then
+        select_sample := 0;
+      elsif slot[select_tag].reads[1] then
+        select_sample := 1;
+      end;
     else
       undefine select_zread;
       undefine select_older;
     end;
 
     -- EARLY CHECK
-    -- Every other entry is older than a candidate in the input register, which
-    -- has no flag copy yet and so counts as flagged.
+    -- Every other entry is older than a candidate in the input register.
     use_input := queued_count() = 0;
     if use_input then
       early_candidate := take_early;
       for p: Pixel do
         early_pixels[p] := rast_pixel(rast_in.choice, p);
       end;
-      early_flag := true;
       active := valid_now;
     else
       early_candidate := true;
       early_pixels := head_pixels;
-      early_flag := early[early_head].flag;
       for i: Entry do
         active[i] := valid_now[i] & older[early_head][i];
       end;
     end;
-    early_blocked := pixel_match(active, early_pixels) | early_flag & position_match(active);
-    early_pass := !slot_cycle & early_candidate & !early_blocked;
+    early_hazard := pixel_match(active, early_pixels);
+    early_pass := !slot_cycle & early_candidate & !blocked(active, early_pixels);
 
     -- LATE CHECK
     cand_pass := false;
     if candidate.valid then
       t := candidate.tag;
       if candidate.zread then
-        cand_live := slot[t].zread;
+        cand_live := slot[t].reads[candidate.sample];
       else
-        cand_live := slot[t].arrived & !slot[t].issued & !slot[t].zread &
+        cand_live := slot[t].arrived & !slot[t].issued & !any_sample(slot[t].reads) &
                      !(zread_in.valid & zread_in.tag = t);
       end;
       for i: Entry do
         active[i] := valid_now[i] & candidate.older[i];
       end;
-      cand_pass := cand_live &
-                   !(pixel_match(active, slot[t].pixels) | slot[t].flag & position_match(active));
+      cand_pass := cand_live & !blocked(active, slot[t].pixels);
     end;
 
     -- ISSUE
     -- A late result of the last cycle, else a late candidate of this cycle when
     -- there is no early candidate, else the early head.
     squash := late_pass.valid & !late_pass.zread &
-              (slot[late_pass.tag].zread | zread_in.valid & zread_in.tag = late_pass.tag);
+              (any_sample(slot[late_pass.tag].reads) | zread_in.valid & zread_in.tag = late_pass.tag);
     if late_pass.valid then
       choose_late := late_pick;
       late_go := !slot_cycle & !squash;
@@ -523,11 +586,12 @@ ruleset rc: RastChoice; sc: ShaderChoice do
       next_issue.pixels := slot[t].pixels;
       next_issue.expect := slot[t].expect;
       if source.zread then
-        if !slot[t].zread then
-          error "ownership: depth read issued for a slot without a pending read";
+        if !slot[t].reads[source.sample] then
+          error "ownership: depth read issued for a sample that is not pending";
         end;
+        next_issue.sample := source.sample;
       else
-        if !(slot[t].open & slot[t].arrived & !slot[t].issued & !slot[t].zread) then
+        if !(slot[t].open & slot[t].arrived & !slot[t].issued & !any_sample(slot[t].reads)) then
           error "ownership: late test issued for a slot that is not waiting";
         end;
         next_issue.writes := slot[t].writes;
@@ -554,47 +618,44 @@ ruleset rc: RastChoice; sc: ShaderChoice do
     end;
 
     -- EARLY HEAD WAIT
-    -- Counted in check cycles in which the head passed and another entry took
-    -- or wasted the slot.
+    -- Counted in check cycles in which the head has no older entry on its
+    -- pixels and does not issue, because another entry took or wasted the slot.
     if !slot_cycle & early_candidate then
-      if early_pass & choose_late then
-        if late_pass.valid then
-          late_entry := slot_entry(late_pass.tag);
-        else
-          late_entry := slot_entry(source.tag);
-        end;
-        if !use_input & !older[early_head][late_entry] then
-          assert younger_losses < YOUNGER_LOSSES "deadlock: early head loses a second slot to a younger late result";
-          younger_losses := younger_losses + 1;
-        end;
-        assert head_losses < HEAD_LOSSES "deadlock: early head loses too many slots";
-        head_losses := head_losses + 1;
-      elsif early_pass then
+      if early_pass & !choose_late then
         younger_losses := 0;
         head_losses := 0;
+      elsif early_pass | !early_hazard then
+        if early_pass then
+          if late_pass.valid then
+            late_entry := slot_entry(late_pass.tag);
+          else
+            late_entry := slot_entry(source.tag);
+          end;
+          if !use_input & !older[early_head][late_entry] then
+            assert younger_losses < YOUNGER_LOSSES "deadlock: early head loses a second slot to a younger late result";
+            younger_losses := younger_losses + 1;
+          end;
+        end;
+        assert head_losses < HEAD_LOSSES "deadlock: early head without an older entry on its pixels loses too many slots";
+        head_losses := head_losses + 1;
       end;
     end;
 
     -- WRITE-BACK AT THE EDGE
+    -- A covered pixel is written in both banks, and its flag is cleared.
     if writeback.valid then
       for p: Pixel do
         if writeback.writes[p] then
           store[p] := writeback.depth;
-        elsif writeback.flagged then
-          store[p] := CLEAR_VALUE;
+          flag[p] := false;
         end;
-      end;
-      if writeback.flagged then
-        flag := false;
-      end;
-      if writeback.depth = 1 then
-        marked := false;
       end;
       if writeback.late then
         t := writeback.tag;
         if shader[t].state != TEST_SENT then
           error "order: late pass mask that the shader core does not expect";
         end;
+        assert !any_sample(shader[t].waiting) "order: late pass mask before every depth read of its reservation returned";
         undefine shader[t];
         shader[t].state := IDLE;
       else
@@ -604,6 +665,8 @@ ruleset rc: RastChoice; sc: ShaderChoice do
     end;
 
     -- READ EDGE AND LANE STAGES
+    -- A depth read returns all pixels at its sample, with the sample number.
+    -- Only the reservation's pixels are ordered.
     for s: Tag do
       close[s] := stage2.valid & stage2.late & stage2.tag = s;
     end;
@@ -617,50 +680,27 @@ ruleset rc: RastChoice; sc: ShaderChoice do
     if issue.valid then
       if issue.zread then
         for p: Pixel do
+          v := seen(p);
           if issue.pixels[p] then
-            assert (flag ? CLEAR_VALUE : store[p]) = issue.expect[p]
-              "data: depth read differs from the API-order reference";
+            assert v = issue.expect[p] "data: depth read differs from the value before its late test";
           end;
         end;
         t := issue.tag;
-        if shader[t].state = READING then
-          shader[t].state := RUNNING;
-        elsif shader[t].state = READ_SENT_TEST then
-          shader[t].state := TEST_SENT;
-        else
+        if shader[t].state = IDLE | !shader[t].waiting[issue.sample] then
           error "order: depth-read return that the shader core does not expect";
         end;
+        shader[t].waiting[issue.sample] := false;
       else
-        for p: Pixel do
-          if issue.writes[p] then
-            assert (flag ? CLEAR_VALUE : store[p]) = issue.expect[p]
-              "data: test reads a value that differs from the API-order reference";
-          end;
-        end;
         stage1 := issue;
         undefine stage1.expect;
-        stage1.flagged := flag;
-        if FLAG_CLEAR_AT_READ then
-          for i: QueueIndex do
-            if early[i].valid then early[i].flag := false; end;
-          end;
-          for s: Tag do
-            if slot[s].open then slot[s].flag := false; end;
+        for p: Pixel do
+          if issue.writes[p] then
+            assert seen(p) = issue.expect[p] "data: test reads a value that differs from the API-order reference";
           end;
         end;
       end;
     end;
     issue := next_issue;
-
-    -- FLAG COPIES CLEARED BY THE WRITE-BACK
-    if written_back & !FLAG_CLEAR_AT_READ then
-      for i: QueueIndex do
-        if early[i].valid then early[i].flag := false; end;
-      end;
-      for s: Tag do
-        if slot[s].open then slot[s].flag := false; end;
-      end;
-    end;
 
     -- EARLY QUEUE
     next_valid := early[early_head].valid | take_early;
@@ -696,12 +736,12 @@ ruleset rc: RastChoice; sc: ShaderChoice do
         early[tail].depth := rast_depth(rast_in.choice);
         early[tail].expect := rast_in.expect;
         early[tail].serial := rast_in.serial;
-        early[tail].flag := rast_flag;
       end;
     end;
 
     -- LATE SLOTS
-    st := shader_tag(sc);
+    -- A read that arrives sets its sample's pending flag, which wins over the
+    -- issue of a read of the same slot in that cycle.
     for s: Tag do
       if late_in.valid & late_in.tag = s & (slot[s].open | take_late & late_tag = s) then
         slot[s].arrived := true;
@@ -712,20 +752,27 @@ ruleset rc: RastChoice; sc: ShaderChoice do
       end;
       if next_issue.valid & next_issue.late & next_issue.tag = s then
         if next_issue.zread then
-          slot[s].zread := false;
+          slot[s].reads[next_issue.sample] := false;
         else
           slot[s].issued := true;
         end;
       end;
       if zread_in.valid & zread_in.tag = s & (slot[s].open | take_late & late_tag = s) then
-        slot[s].zread := true;
+        if ONE_READ_FIELD then
+          for u: Sample do
+            slot[s].reads[u] := false;
+          end;
+        end;
+        slot[s].reads[zread_in.sample] := true;
       end;
       if close[s] then
         undefine slot[s];
         slot[s].open := false;
         slot[s].arrived := false;
         slot[s].issued := false;
-        slot[s].zread := false;
+        for u: Sample do
+          slot[s].reads[u] := false;
+        end;
       end;
     end;
     if take_late then
@@ -740,7 +787,6 @@ ruleset rc: RastChoice; sc: ShaderChoice do
         slot[t].pixels[p] := rast_pixel(rast_in.choice, p);
       end;
       slot[t].expect := rast_in.expect;
-      slot[t].flag := rast_flag;
       late_tag := (late_tag + 1) % SLOTS;
     end;
 
@@ -758,13 +804,11 @@ ruleset rc: RastChoice; sc: ShaderChoice do
     -- REGISTERED CHOICES FOR THE NEXT CYCLE
     late_pick := pick_next;
     if slot_cycle & cand_pass & !PAYLOAD_FROM_NEXT then
-      source.zread := candidate.zread;
-      source.tag := candidate.tag;
+      source := candidate_source(candidate.zread, candidate.tag, candidate.sample);
       late_pass := candidate;
     else
       if select_valid then
-        source.zread := select_zread;
-        source.tag := select_tag;
+        source := candidate_source(select_zread, select_tag, select_sample);
       else
         undefine source;
       end;
@@ -787,6 +831,9 @@ ruleset rc: RastChoice; sc: ShaderChoice do
     if select_valid then
       candidate.zread := select_zread;
       candidate.tag := select_tag;
+      if select_zread then
+        candidate.sample := select_sample;
+      end;
       candidate.older := select_older;
       if !slot_cycle & !zread_fresh then
         round_robin := select_tag = 0;
@@ -833,7 +880,10 @@ ruleset rc: RastChoice; sc: ShaderChoice do
         end;
       end;
       shader[t].state := RUNNING;
-      shader[t].must_read := rast_read(rc);
+      for s: Sample do
+        shader[t].to_read[s] := rast_read(rc, s);
+        shader[t].waiting[s] := false;
+      end;
       shader[t].depth := rast_depth(rc);
     end;
     rast_ready := ready_next;
@@ -842,19 +892,18 @@ ruleset rc: RastChoice; sc: ShaderChoice do
     late_in.valid := false;
     undefine zread_in;
     zread_in.valid := false;
-    if sc >= 1 & sc <= 2 then
+    st := shader_tag(sc);
+    if sc >= 1 & sc <= 4 then
       zread_in.valid := true;
       zread_in.tag := st;
-      shader[st].state := READING;
-      shader[st].must_read := false;
-    elsif sc >= 3 then
+      zread_in.sample := shader_sample(sc);
+      shader[st].to_read[shader_sample(sc)] := false;
+      shader[st].waiting[shader_sample(sc)] := true;
+    elsif sc >= 5 then
       late_in.valid := true;
       late_in.tag := st;
-      if shader[st].state = RUNNING then
-        shader[st].state := TEST_SENT;
-      else
-        shader[st].state := READ_SENT_TEST;
-      end;
+      undefine shader[st].to_read;
+      shader[st].state := TEST_SENT;
     end;
 
     -- DRAIN WATCHDOG
@@ -875,6 +924,11 @@ end;
 invariant "ownership: a late slot and its shader quad agree"
   forall t: Tag do
     slot[t].open -> shader[t].state != IDLE
+  end;
+
+invariant "ownership: a pending read is one the shader core waits for"
+  forall t: Tag do
+    slot[t].open -> forall s: Sample do slot[t].reads[s] -> shader[t].waiting[s] end
   end;
 
 invariant "ownership: issue in slot cycles, write-back in the others"
