@@ -206,7 +206,7 @@ set scan_faults {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
   lappend flops $inst
-  if {[source_port [[$inst findITerm D] getNet]] in {rst_n ctrl_rst_n}} { lappend first_stages $inst }
+  if {[source_port [[$inst findITerm D] getNet]] in {rst_n ctrl_rst_n l2_rst_n}} { lappend first_stages $inst }
   set enable [[$inst findITerm SE] getNet]
   if {$enable eq "NULL" || [source_port $enable] ne "scan_en"} { lappend scan_faults "[$inst getName] SE not on scan_en" }
 }

@@ -5,6 +5,14 @@ create_clock -name ctrl_clk -period 1904 -waveform {0 952} [get_ports ctrl_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 5 [all_clocks]
 
+# The chip may deliver the rising edge of ctrl_clk up to 25 ps early or late against that of clk at the pins, so
+# every path between the two clocks carries 25 ps more uncertainty, both ways. A clock pair's uncertainty takes
+# the place of each clock's own on those paths.
+set_clock_uncertainty -setup 55 -from [get_clocks clk] -to [get_clocks ctrl_clk]
+set_clock_uncertainty -setup 55 -from [get_clocks ctrl_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 30 -from [get_clocks clk] -to [get_clocks ctrl_clk]
+set_clock_uncertainty -hold 30 -from [get_clocks ctrl_clk] -to [get_clocks clk]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -59,6 +67,11 @@ set_false_path -hold -from [get_ports rst_n]
 # The control reset is treated alike in its own domain, bounded to one control period.
 set_max_delay 1904 -ignore_clock_latency -from [get_ports ctrl_rst_n]
 set_false_path -hold -from [get_ports ctrl_rst_n]
+
+# L2's reset feeds its own synchronizer in the core domain and is treated like the core reset. It also takes the
+# L2 budget as an input, which counts into the same bound.
+set_max_delay 952 -ignore_clock_latency -from [get_ports l2_rst_n]
+set_false_path -hold -from [get_ports l2_rst_n]
 
 # DESIGN RULES
 set_max_transition 140 [current_design]

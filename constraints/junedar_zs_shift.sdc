@@ -6,6 +6,13 @@ create_clock -name ctrl_clk -period 10000 [get_ports ctrl_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 5 [all_clocks]
 
+# The two clock pins may see their rising edges up to 25 ps apart in shift too, so every path between the
+# clocks carries 25 ps more uncertainty, both ways, in place of each clock's own.
+set_clock_uncertainty -setup 55 -from [get_clocks clk] -to [get_clocks ctrl_clk]
+set_clock_uncertainty -setup 55 -from [get_clocks ctrl_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 30 -from [get_clocks clk] -to [get_clocks ctrl_clk]
+set_clock_uncertainty -hold 30 -from [get_clocks ctrl_clk] -to [get_clocks clk]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -48,6 +55,10 @@ set_false_path -hold -from [get_ports rst_n]
 # The control reset is treated alike in its own domain.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports ctrl_rst_n]
 set_false_path -hold -from [get_ports ctrl_rst_n]
+
+# L2's reset is treated like the core reset.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports l2_rst_n]
+set_false_path -hold -from [get_ports l2_rst_n]
 
 # DESIGN RULES
 set_max_transition 140 [current_design]

@@ -88,7 +88,7 @@ proc stitch_scan_chains {block} {
     if {$clock ni {clk ctrl_clk}} { error "Flop [$inst getName] is clocked from '$clock'" }
     lassign [$inst getLocation] x y
     dict lappend flops $clock [list $inst $x $y]
-    if {[source_port [[$inst findITerm D] getNet]] in {rst_n ctrl_rst_n}} {
+    if {[source_port [[$inst findITerm D] getNet]] in {rst_n ctrl_rst_n l2_rst_n}} {
       lappend first_stages $inst
     }
   }

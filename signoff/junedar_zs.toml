@@ -34,13 +34,13 @@ reason = "Flops are swapped for scan flops after the floorplan and stitched into
 # RESETS
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "ctrl_rst_n"]
+from = ["rst_n", "ctrl_rst_n", "l2_rst_n"]
 modes = ["func"]
-reason = "Each reset port is asynchronous and feeds only a two-flop synchronizer in its own domain."
+reason = "Each reset port is asynchronous and feeds only a two-flop synchronizer in its own domain (l2_rst_n in the core domain)."
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "ctrl_rst_n"]
+from = ["rst_n", "ctrl_rst_n", "l2_rst_n"]
 modes = ["shift"]
 reason = "The synchronizer flops are links of the scan chains in shift, and the reset ports still reach only the first stages of their synchronizers."
 
