@@ -71,7 +71,7 @@ $(BUILD)/floorplan/stamp: $(BUILD)/floorplan.sha256
 	cp $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.def $(@D)/
 	sha256sum $(RESULTS)/2_floorplan.def | cut -d' ' -f1 > $@
 
-$(eval $(call content_hash,place,flow/config.mk flow/scan.tcl flow/report_place.tcl $(GATE_FILES) $(SHIFT_SDC),$(BUILD)/floorplan/stamp))
+$(eval $(call content_hash,place,flow/config.mk flow/scan.tcl flow/port_registers.tcl flow/post_global_place.tcl flow/report_place.tcl $(GATE_FILES) $(SHIFT_SDC),$(BUILD)/floorplan/stamp))
 
 place: $(BUILD)/place/stamp
 $(BUILD)/place/stamp: $(BUILD)/place.sha256

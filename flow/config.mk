@@ -44,7 +44,7 @@ export PLACE_DENSITY         = 0.48
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)post_global_place.tcl
 
 # CLOCK TREE
 # A tree of BUFx12-class cells. Every clock pin, upper buffers included, must stay under 50 ps at
