@@ -76,11 +76,8 @@
       "+test=resets",
       "+test=registers",
       "+test=passthrough",
-      "+test=prefetch",
-      "+test=summary",
-      "+test=zreads",
-      "+test=l2reset",
-      "+test=clearflags",
+      "+test=l2",
+      "+test=inflight",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

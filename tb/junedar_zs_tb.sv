@@ -2337,8 +2337,8 @@ module junedar_zs_tb;
   initial begin
     @(start);
     case (test_name)
-      "workload", "latency", "ordering", "tiles", "axi", "resets", "registers", "passthrough", "random", "prefetch",
-      "summary", "zreads", "l2reset", "clearflags": ;
+      "workload", "latency", "ordering", "tiles", "axi", "resets", "registers", "passthrough", "random", "l2",
+      "inflight": ;
       default: begin
         fail($sformatf("no test named %s", test_name));
         finish_run();
@@ -2418,41 +2418,28 @@ module junedar_zs_tb;
     end
   end
 
+  // The L2 side: loads ordered behind stores, then L2 and core resets in every overlap.
   initial begin
     @(start);
-    if (test_name == "prefetch") begin
+    if (test_name == "l2") begin
       test_prefetch();
-      finish_run();
-    end
-  end
-
-  initial begin
-    @(start);
-    if (test_name == "summary") begin
-      test_summary();
-      finish_run();
-    end
-  end
-
-  initial begin
-    @(start);
-    if (test_name == "zreads") begin
-      test_zreads();
-      finish_run();
-    end
-  end
-
-  initial begin
-    @(start);
-    if (test_name == "l2reset") begin
+      wait_quiet();
+      power_on_reset(10);
       test_l2reset();
       finish_run();
     end
   end
 
+  // Work in flight: summary bounds, several depth reads of one quad, disjoint quads on cleared pixels.
   initial begin
     @(start);
-    if (test_name == "clearflags") begin
+    if (test_name == "inflight") begin
+      test_summary();
+      wait_quiet();
+      power_on_reset(10);
+      test_zreads();
+      wait_quiet();
+      power_on_reset(10);
       test_clearflags();
       finish_run();
     end
