@@ -9,8 +9,7 @@ BENCH_PERIOD := 0.952
 BENCH_FILES  := sim/fakeram_256x64.v model/zs_reference_pkg.sv tb/zs_bench_pkg.sv tb/zs_rasterizer_driver.sv \
                 tb/zs_shader_model.sv tb/zs_l2_memory.sv tb/zs_control_master.sv tb/zs_scoreboard.sv \
                 tb/junedar_zs_tb.sv
-BENCH_TESTS  := workload latency ordering tiles axi resets registers passthrough prefetch summary zreads l2reset \
-                clearflags
+BENCH_TESTS  := workload latency ordering tiles axi resets registers passthrough l2 inflight
 BENCH_SEEDS  := 1 2
 BENCH_RUNS   := $(BENCH_TESTS) $(addprefix random-,$(BENCH_SEEDS))
 SIM_RTL      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
