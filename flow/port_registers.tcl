@@ -3,7 +3,8 @@
 # drew their registers up to 240 um towards the issue logic, so each of these registers is moved to the core
 # edge beside its pin. The path from there to the queue, the late slots and the issue register has a whole
 # cycle. The control inputs of these ports feed the one-cycle ordering check from their registers, so they
-# stay where the placer put them.
+# stay where the placer put them. The first stage of each reset synchronizer goes to its pin on the north
+# edge too, since its bound leaves the pin's budget less than 430 ps of wire.
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -77,10 +78,13 @@ foreach bterm [$block getBTerms] {
     set side west
   } elseif {[string match shd_late_depth* $name]} {
     set side east
+  } elseif {[string match *rst_n $name]} {
+    set side north
   } else {
     continue
   }
   set pin_box [$bterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set net [$bterm getNet]
   if {[$bterm getIoType] eq "INPUT"} {
@@ -93,13 +97,16 @@ foreach bterm [$block getBTerms] {
   }
   foreach cell $cells {
     set width [[$cell getMaster] getWidth]
+    set height [[$cell getMaster] getHeight]
+    set offset [expr {int($inset * [$block getDbUnitsPerMicron])}]
     if {$side eq "west"} {
-      set x [expr {[$core xMin] + int($inset * [$block getDbUnitsPerMicron])}]
+      $cell setLocation [expr {[$core xMin] + $offset}] $pin_y
+    } elseif {$side eq "east"} {
+      $cell setLocation [expr {[$core xMax] - $offset - $width}] $pin_y
     } else {
-      set x [expr {[$core xMax] - int($inset * [$block getDbUnitsPerMicron]) - $width}]
+      $cell setLocation $pin_x [expr {[$core yMax] - $offset - $height}]
     }
-    $cell setLocation $x $pin_y
     if {[[$cell getMaster] isSequential]} { incr moved }
   }
 }
-puts "Port registers: $moved of the depth buses moved with their buffers to the west and east core edges"
+puts "Port registers: $moved of the depth buses and reset synchronizers moved with their buffers to their pins"

@@ -202,6 +202,20 @@ estimate_parasitics -placement
 # REPAIR
 # Both corners, with the hold margin and the data transition margin of the flow's settings.
 repair_design_helper
+
+# PORT NETS
+# Every port meets its buffer or inverter alone. Timing repair rebuilds cones of logic and once hung
+# an OR2 on the net between tex_in_valid and its buffer, so each such net is kept as it is from here on.
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} { continue }
+  if {![regexp {^(BUF|INV|CKINV)} [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} { continue }
+  $net setDoNotTouch 1
+  incr kept
+}
+puts "Ports: $kept port nets kept to their buffers and inverters"
+
 repair_timing_helper
 
 # SCAN ENABLE TREE
