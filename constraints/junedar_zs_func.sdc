@@ -31,8 +31,10 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set control_clock [at_mean_arrival ctrl_clk]
 
+# Reset ports take no budget: they are asynchronous, and a budget after the tree would count the clock's latency
+# into their bound (see RESETS).
 proc set_port_budget {clock budget pattern} {
-  set inputs [get_ports -filter "direction == input" $pattern]
+  set inputs [get_ports -filter "direction == input && name !~ *rst_n" $pattern]
   set outputs [get_ports -filter "direction == output" $pattern]
   set_input_delay {*}$clock -max $budget $inputs
   set_input_delay {*}$clock -min 0 $inputs
@@ -68,8 +70,7 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 1904 -ignore_clock_latency -from [get_ports ctrl_rst_n]
 set_false_path -hold -from [get_ports ctrl_rst_n]
 
-# L2's reset feeds its own synchronizer in the core domain and is treated like the core reset. It also takes the
-# L2 budget as an input, which counts into the same bound.
+# L2's reset feeds its own synchronizer in the core domain and is treated like the core reset.
 set_max_delay 952 -ignore_clock_latency -from [get_ports l2_rst_n]
 set_false_path -hold -from [get_ports l2_rst_n]
 

@@ -27,8 +27,10 @@ set core_clock [at_mean_arrival clk]
 set control_clock [at_mean_arrival ctrl_clk]
 set budget [expr {0.4 * 10000}]
 
+# Reset ports take no budget: they are asynchronous, and a budget after the tree would count the clock's latency
+# into their bound (see RESETS).
 proc set_port_budget {clock budget pattern} {
-  set inputs [get_ports -filter "direction == input" $pattern]
+  set inputs [get_ports -filter "direction == input && name !~ *rst_n" $pattern]
   set outputs [get_ports -filter "direction == output" $pattern]
   set_input_delay {*}$clock -max $budget $inputs
   set_input_delay {*}$clock -min 0 $inputs

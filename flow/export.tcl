@@ -9,6 +9,9 @@ write_verilog -remove_cells [list $::env(TAP_CELL_NAME)] $results/$stage.v
 # The equivalence check compares without the scan outputs.
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
-  if {[string match scan_out* [$bterm getName]]} { odb::dbBTerm_destroy $bterm }
+  if {[string match scan_out* [$bterm getName]]} {
+    [$bterm getNet] setDoNotTouch 0
+    odb::dbBTerm_destroy $bterm
+  }
 }
 write_verilog -remove_cells [list $::env(TAP_CELL_NAME)] $results/${stage}_without_scan_outputs.v
