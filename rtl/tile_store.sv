@@ -251,6 +251,8 @@ module tile_store
   // FLAG UPDATE
   // A write-back clears the flags of the pixels that it writes, at the write
   // edge. The engine sets or clears a whole buffer that the lanes do not use.
+  // Each flag is cleared on its own rather than read back through the address,
+  // which keeps a 256-way read out of every flag's next state.
   always_ff @(posedge clk) begin
     if (rst) begin
       clear_flag <= '0;
@@ -261,7 +263,11 @@ module tile_store
         end else if (eng_flags_clear && eng_buffer == 1'(k)) begin
           clear_flag[k] <= '0;
         end else if (write_valid && write_buffer == 1'(k)) begin
-          clear_flag[k][write_addr] <= clear_flag[k][write_addr] & ~write_pixels;
+          for (int p = 0; p < 4; p++) begin
+            if (write_pixels[p]) begin
+              clear_flag[k][write_addr][p] <= 1'b0;
+            end
+          end
         end
       end
     end
