@@ -599,7 +599,7 @@ written back, and there is no bypass.
      - The younger test waits, because the read's reservation is older and open
    * - Depth read and its own reservation's late test
      - The read is served first. The late test waits until every read of its
-       reservation has returned, and the read returns the values before the
+       reservation has been served, and the read returns the values before the
        late test
    * - Depth reads of several samples of one reservation
      - Each is served once no older overlapping entry is open, in any order, and
@@ -741,6 +741,9 @@ Responses and stalls
        There is no retry
    * - ``l2_bresp`` other than OKAY
      - ``ERROR[1]`` is set, and there is no retry
+   * - L2 holds back R beats or B responses while taking addresses
+     - The port keeps at most 16 read bursts and 16 write bursts open on L2,
+       and offers no further AR or AW until one of them closes
    * - L2 holds any ready low, or delays R beats or B responses, for any time
      - The engine waits and no beat is lost. The render buffer's tests are not
        delayed. Quads after a tile end wait if their buffer's load is not done,
@@ -990,9 +993,14 @@ tile engine every burst that the engine has open: each missing R beat is given
 as zero data with the error of an RRESP other than OKAY, W beats are taken and
 dropped, and each missing B response counts as an error. The engine therefore
 finishes its operation with ``ERROR`` set, and the tile's data is undefined.
-Requests that the engine makes while the port is in reset are completed the
-same way. The port offers new bursts to L2 from edge *B+4*. At power-on
-``l2_rst_n`` is asserted with ``rst_n``.
+Beats and responses that the port took from L2 up to edge *A+2* still reach the
+engine, and the completion inside the port starts at edge *A+3*. ``ERROR`` is set
+only where a beat or response was missing, so an L2 reset with nothing open, or
+one inside a core reset, sets nothing. Requests that the engine makes while the
+port is in reset are completed the same way. After the reset, requests wait
+until the engine's old bursts are complete, and the first new burst is offered
+to L2 at edge *B+4* at the earliest. At power-on ``l2_rst_n`` is asserted with
+``rst_n``.
 
 Latency and throughput
 ======================

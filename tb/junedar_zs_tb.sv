@@ -2152,6 +2152,63 @@ module junedar_zs_tb;
     check_error(2'b00);
   endtask
 
+  // Prepares a load while L2 gives no R beat, and checks that the port opens 16 read bursts and stays there.
+  task automatic load_with_reads_held(string what, int tile);
+    int open_before;
+    int waited;
+    open_before = u_l2.reads_open;
+    u_l2.read_beat_limit = u_l2.beats_offered;
+    prepare(tile, 1);
+    waited = 0;
+    while (u_l2.reads_open - open_before < 16 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(20);
+    if (u_l2.reads_open - open_before != 16)
+      fail($sformatf("%s: L2 withholds every R beat and the port has %0d read bursts open, expected 16", what,
+                     u_l2.reads_open - open_before));
+  endtask
+
+  // L2 takes 16 read bursts of a load before it gives any R beat. Attached, the port must offer all 16 and the
+  // load then completes. Across a long L2 reset the engine keeps requesting, and the port answers it alone.
+  task automatic l2_reads_held(int loaded);
+    $display("bench: l2reset, 16 read bursts open before any R beat, then an L2 reset alone of 40 cycles");
+    standard_states();
+    configure(SAMPLES_4, 0, END_FLUSH, RESOLVE_SAMPLE0, 32'h2200_0000, 40'h14_0000_0000, 40'h15_0000_0000);
+    start_pass(new_tile(), 0);
+    random_quads(20, 0, 0);
+    wait_quiet();
+    load_with_reads_held("load attached", loaded);
+    u_l2.read_beat_limit = -1;
+    tile_end();
+    random_quads(60, 0, 0);
+    tile_end();
+    wait_quiet();
+    check_error(2'b00);
+
+    // The same load across an L2 reset of 40 cycles, long enough for the engine to ask for more bursts than a
+    // count of the port holds
+    configure(SAMPLES_4, 0, END_DISCARD, RESOLVE_SAMPLE0, 32'h2200_0000, 40'h14_0000_0000, 40'h15_0000_0000);
+    start_pass(new_tile(), 0);
+    random_quads(20, 0, 0);
+    wait_quiet();
+    load_with_reads_held("load before an L2 reset", loaded);
+    @(negedge clk);
+    l2_rst_n = 0;
+    wait_cycles(40);
+    @(negedge clk);
+    l2_rst_n = 1;
+    u_l2.read_beat_limit = -1;
+    tile_end();
+    tile_end();
+    wait_quiet();
+    wait_engine_idle();
+    check_error(2'b01);
+    register_write(REG_ERROR, 32'h3);
+    check_error(2'b00);
+  endtask
+
   task automatic test_l2reset();
     int           loaded;
     string        names [6];
@@ -2220,6 +2277,18 @@ module junedar_zs_tb;
       if (!run_part(13 + load))
         continue;
       l2_reset_alone(load, loaded);
+      configure(SAMPLES_4, 0, END_FLUSH, RESOLVE_SAMPLE0, 32'h2200_0000, 40'h14_0000_0000, 40'h15_0000_0000);
+      start_pass(loaded, 1);
+      random_quads(60, 0, 0);
+      tile_end();
+      wait_quiet();
+      check_status();
+      check_l2_contents();
+    end
+
+    // Read bursts held open on L2, attached and through an L2 reset alone, then a pass that loads and stores
+    if (run_part(15)) begin
+      l2_reads_held(loaded);
       configure(SAMPLES_4, 0, END_FLUSH, RESOLVE_SAMPLE0, 32'h2200_0000, 40'h14_0000_0000, 40'h15_0000_0000);
       start_pass(loaded, 1);
       random_quads(60, 0, 0);
