@@ -41,7 +41,7 @@ added here.
        quad 10. The read of quad 10 is refused, so its late test never comes.
      - high
      - A pending flag and sample in each late slot. ``shd_zread_ready`` never
-       drops outside reset.
+       drops outside reset. One flag per sample since R17.
      - model/ordering_messages.m, model/intake_pipeline.m, test=ordering
        (reads in reverse order)
    * - R4
@@ -69,7 +69,8 @@ added here.
      - high
      - Per-bank write enables from the pixel mask. The first write to a flagged
        quad writes all banks (clear value where not covered), and the check
-       treats a flagged position as covering all four pixels.
+       treats a flagged position as covering all four pixels. Replaced by
+       per-pixel flags in R20.
      - test=ordering (two disjoint-pixel quads on a fresh clear, then a third
        on an untouched pixel)
    * - R7
@@ -80,6 +81,7 @@ added here.
      - ``l2_port`` stays out of a core reset alone. It completes the open write
        burst with WSTRB 0, drops remaining R beats and B responses, holds new
        AR and AW until drained, and resets only when both resets are asserted.
+       Since R18 it resets only with L2's own reset.
      - test=resets (core reset in mid-burst against an L2 model that checks
        burst framing)
    * - R8
@@ -146,3 +148,111 @@ added here.
        would not prevent the deadlock. Every reservation has its own slot
        instead.
      - model/ordering_messages.m
+
+Second review
+=============
+
+A second review of the plan, by reading only, raised the cases below. Each was
+given a directed test or timing check, run on the RTL frozen at 9ce9575, and
+fixed at its cause. The changed rules were then reviewed once more, and the
+points it raised are settled in the specification (R21 to R24).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R15
+     - Pass 1 renders tile 5 in buffer A and flushes it at its end. Pass 2's
+       prepare loads tile 5 into the idle buffer B at once, so it reads L2
+       before pass 1's depth is written, and pass 2 tests against stale depth.
+     - high
+     - A load whose image overlaps the image that the render buffer's end
+       operation will write waits until that buffer has ended and its store
+       has had its last B response. Other loads start as before.
+     - test=l2 (ordered loads)
+   * - R16
+     - A late reservation (ALWAYS, depth write) is accepted over stored depth
+       0.3. The rasterizer reads far = 0.3 for the region and culls a LESS quad
+       at 0.5 that passes against the reservation's 0.9. A lookup during a load
+       read a partly loaded tile.
+     - high
+     - While a test accepted up to the lookup's edge has not reached the
+       summary, the lookup returns near 0x0000 if the test can lower a depth and
+       far 0xFFFF if it can raise one, judged from its compare function. The
+       lookup follows every accepted tile end, and returns 0x0000 and 0xFFFF
+       while the buffer is not ready.
+     - test=inflight (summary bounds)
+   * - R17
+     - The shader core reads samples 0 and 2 of tag 3 in consecutive cycles.
+       The slot's single pending flag keeps only the second, one return comes
+       without a sample number, and the shader waits for ever.
+     - high
+     - One pending flag per sample in each slot, and ``shd_zret_sample`` on
+       every return. A repeated read of an unanswered tag and sample is a
+       protocol error.
+     - test=inflight (reads of several samples)
+   * - R18
+     - A core reset with 10 R beats and a half-sent write burst open, then a
+       control reset before the drain ends. Both resets cleared ``l2_port``,
+       so L2 completed the old burst with the next burst's data and the old R
+       beats filled the next load.
+     - high
+     - ``l2_port`` resets only with the new port ``l2_rst_n``, L2's own reset.
+       Core and control resets in any overlap leave it draining.
+     - test=l2 (core, control and L2 resets in every overlap)
+   * - R19
+     - ``ctrl_clk`` reaches its pin 40 ps after ``clk``. A status path from
+       ``clk`` into ``ctrl_clk`` with 5 ps of hold slack fails by 30 ps, while
+       block sign-off sees ideal, aligned ports.
+     - high
+     - The pins may differ by up to 25 ps either way, which the integration
+       notes require of the chip. Every path between the two clocks carries
+       25 ps more setup and hold uncertainty, in both modes.
+     - sign-off timing in both modes
+   * - R20
+     - On a fresh clear a late reservation covers pixel 0 and a younger early
+       test pixel 1. The per-quad flag made the early test wait for the whole
+       shader round trip, and two early tests on disjoint pixels ran 6 cycles
+       apart instead of 2.
+     - medium
+     - One clear flag per pixel (2 x 1,024). A write-back writes both banks
+       of each covered pixel and clears only their flags, so the flags leave
+       the ordering check.
+     - test=inflight (disjoint quads on cleared pixels),
+       model/intake_pipeline.m
+   * - R21
+     - A load held behind a store is followed by a control reset. Had the
+       engine copied the pass configuration when the load started, it would
+       have read reset values and loaded from address 0.
+     - medium
+     - None needed in the RTL: the engine copies the configuration when it
+       takes the prepare, and the specification now says so.
+     - Not run: no bench run yet puts a control reset on a held load
+   * - R22
+     - An L2 reset alone during a load after 300 of 1,024 R beats. The port
+       dropped its counts and the engine waited for ever for the other beats.
+     - medium
+     - The port completes every burst that the engine has open, with zero data
+       and error responses, so the operation ends with ``ERROR`` set.
+     - test=l2 (L2 reset alone in a load and in a flush)
+   * - R23
+     - The L2 port's valids and readies stayed live for the first three edges
+       of an L2 reset, so a beat could be taken with the port's logic in reset.
+     - medium
+     - The five valid and ready outputs fall from the synchronizer's output,
+       like the core readies, and the integration notes give the three edges.
+     - test=l2 (the port is checked quiet from edge A+3)
+   * - R24
+     - A depth read for a new reservation of tag 3, sent while the previous
+       tag-3 slot is still open, is served against the previous quad.
+     - low
+     - The shader core sends nothing for a reservation before it has received
+       the previous ``shd_pass_*`` of that tag, as the integration notes and the
+       protocol errors state.
+     - The bench's shader model keeps the rule; its assertion flags a read of
+       a slot that is not open

@@ -83,7 +83,7 @@ It leaves out these cases:
 Pipeline model
 --------------
 
-``model/intake_pipeline.m`` follows ``quad_intake`` of the work tree after b94faf3, at 16 lanes, cycle by
+``model/intake_pipeline.m`` follows ``quad_intake`` of b679153, at 16 lanes, cycle by
 cycle, one rule per clock edge with the pin transfers of that cycle. A transfer reaches its input register at
 the edge and counts in the next cycle. The model holds these registers of the RTL:
 
@@ -136,7 +136,7 @@ late test or depth read may arrive in the cycle in which its reservation is take
 Results
 -------
 
-Both models pass. The figures come from the work tree after b94faf3, on four threads of a shared machine.
+Both models pass. The figures come from a run of these models, which follow the RTL of b679153, on four threads of a shared machine.
 
 .. list-table::
    :header-rows: 1

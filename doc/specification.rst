@@ -261,7 +261,8 @@ started, so a later prepare is taken only once that one starts.
 
 A tile end swaps the render buffer. Quads after it go to the other buffer and
 issue once its load or clear is done. The ended buffer goes to the engine once
-every entry of it has written back, late slots included.
+every entry of it has written back, late slots included, and once its own load
+or clear is done. The engine starts prepares in the order it took them.
 
 A load must see every store that comes before it in API order. The render
 buffer's own tile is stored only after its end, so a load whose 16 KiB image
@@ -400,18 +401,22 @@ Murphi at the smallest size at which requests collide. ``make model`` runs both
 models outside CI.
 
 - ``model/ordering_messages.m`` models the messages between rasterizer, shader
-  core and unit (reservation, late test, depth read, pass mask, depth return,
-  tile end). A message that a state does not expect is an error. It checks
-  order per pixel, the data a depth read returns, and deadlock.
+  core and unit (reservation, late test, depth read of a sample, pass mask,
+  depth return, tile prepare with load or clear, tile end, and the store with
+  its last B response). A message that a state does not expect is an error. It
+  checks order per pixel, the data each depth read returns, that no pixel shows
+  a word of the previous tile, that a load sees every earlier store, and
+  deadlock.
 - ``model/intake_pipeline.m`` models the intake cycle by cycle: early queue,
   late slots, age matrix, the one-cycle check with its even/odd candidate rule,
   issue and the write-back four edges later, with only the stalls of this
   specification and no bypass. It checks that the oldest entry progresses and
   that no candidate issues over an older open overlapping entry.
 
-Both leave out the L2 side and the engine beyond a buffer's ready flag, and carry
-depth and stencil only as far as order needs. Their results, and each
-counterexample, which becomes a bench case, are recorded in ``runs/``.
+Both carry depth and stencil only as far as order needs, and the pipeline model
+leaves out the L2 side. What each leaves out, their results, and the
+counterexamples of their deliberately broken variants are in
+``doc/ordering_models.rst``.
 
 Floorplan
 =========

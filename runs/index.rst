@@ -91,3 +91,23 @@ adjusted capacity. Area is the placed cell area with the
      - 0 (router and sign-off deck)
      - 23,464 (62%)
      - grid_and_scan_enable.rst
+   * - 8
+     - b679153
+     - GDS
+     - +37.4 (l2_rst_n bound -29.9)
+     - -29.9
+     - +6.8 (FF)
+     - 4 tracks
+     - 0 (router)
+     - 24,728 (62%)
+     - review_cases.rst
+   * - 9
+     - 28b1410
+     - GDS, whole sign-off run
+     - +14.4 (router's extraction)
+     - 0
+     - +12.0 (FF, router's extraction)
+     - 1 track
+     - 0 (router)
+     - 24,936 (62%)
+     - review_cases.rst
