@@ -122,7 +122,8 @@ $(BUILD)/route/stamp: $(BUILD)/route.sha256
 	mkdir -p $(@D)
 	rm -f $(REPORTS)/congestion*.rpt $(@D)/congestion*.rpt
 	$(call orfs,$(ORFS_WORK),$(SYNTH_NET),$(SDC)) do-5_1_grt
-	cp $(call ORFS_LOGS,$(ORFS_WORK))/5_1_grt.log $(REPORTS)/congestion*.rpt $(@D)/
+	cp $(call ORFS_LOGS,$(ORFS_WORK))/5_1_grt.log $(@D)/
+	find $(REPORTS) -maxdepth 1 -name 'congestion*.rpt' -exec cp {} $(@D)/ \;
 	@overflow=$(call route-overflow,$(@D)/5_1_grt.log); \
 	  echo "route: global routing overflow $$overflow tracks, limit $(ROUTE_OVERFLOW_LIMIT)"; \
 	  test $$overflow -le $(ROUTE_OVERFLOW_LIMIT)

@@ -35,7 +35,10 @@ if {$::env(CHECK_SPEF) ne ""} {
 
 # B0 LIMITS
 # Hold uncertainty rises from 5 to 10 ps and data nets are held to 100 ps; setup keeps its 30 ps.
+# Between the two clocks the 25 ps offset of their pins stays on top of the new 10 ps.
 set_clock_uncertainty -hold 10 [all_clocks]
+set_clock_uncertainty -hold 35 -from [get_clocks clk] -to [get_clocks ctrl_clk]
+set_clock_uncertainty -hold 35 -from [get_clocks ctrl_clk] -to [get_clocks clk]
 set_max_transition 100 [current_design]
 
 if {$corner eq "SS"} {

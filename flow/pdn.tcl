@@ -24,10 +24,12 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The vias through M7 need a wider cut pitch than the defaults, or V6 and V8 break spacing. Each
-# M5 to M8 stack keeps to four rows of cuts, so that its landings on M6 and M7 take about five
-# signal tracks and not the 25 under a whole M8 strap; at more than eight rows the M6 landing is
-# over M6's 0.64 um width limit and the last V7 cut loses its M7 enclosure.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
+# M5 to M8 stack of the core keeps to two rows of cuts, so that its landing on M6 takes about three
+# of the nine M6 tracks of a global routing cell. With four rows it took five, and the cells of the
+# lane band that hold a landing ended global routing a track over their capacity. At more than
+# eight rows the M6 landing is over M6's 0.64 um width limit and the last V7 cut loses its M7
+# enclosure.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID

@@ -54,7 +54,7 @@ proc move_tap {tap net location} {
 set core_latency [mean_latency clk]
 set control_latency [mean_latency ctrl_clk]
 puts [format "Clock tree: mean register latency clk %.1f ps, ctrl_clk %.1f ps" $core_latency $control_latency]
-for {set step 0} {$step < 12 && abs($core_latency - $control_latency) > 10.0} {incr step} {
+for {set step 0} {$step < 24 && abs($core_latency - $control_latency) > 10.0} {incr step} {
   set early [expr {$core_latency < $control_latency ? "clk" : "ctrl_clk"}]
   add_delay $::pin_buffer -net [get_nets -of_objects [get_ports $early]]
   set core_latency [mean_latency clk]
@@ -94,7 +94,8 @@ puts "Clock tree: [llength $tree_nets] nets of the clk tree can take a bank"
 # hold is met by skew and not by delay cells; the read path gains the same time. A bank clock pin
 # loads 25 fF, so each bank gets a buffer at its pin, fed by a tap buffer beside the driver of an
 # upper tree net within 120 um. The net is picked so that the bank lands near its aim with the wire
-# at 0.3 ps/um; skew buffers before the pin make up the rest.
+# at 0.3 ps/um; skew buffers before the pin make up the rest. A tap is kept only at or up to 10 ps
+# ahead of the aim, because repair and routing later take 5 to 15 ps off the lead.
 set lead 50.0
 set tolerance 10.0
 set tap_delay 50.0
@@ -165,7 +166,7 @@ foreach {name original} $::bank_clock_nets {
     if {$best eq "" || abs($miss) + ($miss > 0 ? 20.0 : 0.0) < [lindex $best 0]} {
       set best [list [expr {abs($miss) + ($miss > 0 ? 20.0 : 0.0)}] $net $location]
     }
-    if {abs($miss) <= $tolerance} { break }
+    if {$miss <= 0.0 && $miss >= -$tolerance} { break }
   }
   lassign $best - net location
   if {[[$tap findITerm A] getNet] ne $net} { move_tap $tap $net $location }
@@ -199,13 +200,109 @@ foreach inst [$block getInsts] {
 puts "Clock tree: $gate_count clock gates raised to x2"
 estimate_parasitics -placement
 
+# SCAN ORDER BY CLOCK LEAF
+# The chains were stitched by location before the tree existed, so most hops joined flops of two
+# leaves whose common clock path ends high in the tree. Hold at such a hop pays the derate on both
+# branches below that point, and most hold buffers of the design sat on these hops. Each chain now
+# visits the flops of one leaf net in a row, leaves in the order in which the chain first reached
+# them, and keeps its flops, its length and its last flop.
+
+# Follows a scan input back through buffers and inverter pairs to its flop or port.
+proc scan_source {net} {
+  set inverted 0
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT" && !$inverted} { return $bterm }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && !$inverted} { return $inst }
+    if {![regexp {^(BUF|INV)} $master]} { return "" }
+    set inverted [expr {$inverted ^ [string match INV* $master]}]
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Removes buffers and inverters that no longer drive anything, back along their inputs.
+proc remove_unloaded {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} { return }
+      set driver $iterm
+    }
+    if {$driver eq ""} { return }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { return }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+set next_flop [dict create]
+set chain_heads {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
+  set net [[$inst findITerm SI] getNet]
+  if {$net eq "NULL"} { continue }
+  set source [scan_source $net]
+  if {$source eq ""} { error "Scan input of [$inst getName] has no flop or port behind it" }
+  if {[string match *dbBTerm* $source]} {
+    lappend chain_heads $inst
+  } else {
+    dict set next_flop [$source getName] $inst
+  }
+}
+
+set hops_before 0
+set hops_after 0
+foreach head $chain_heads {
+  set chain [list $head]
+  while {[dict exists $next_flop [[lindex $chain end] getName]]} {
+    lappend chain [dict get $next_flop [[lindex $chain end] getName]]
+  }
+  set leaves [dict create]
+  set previous ""
+  foreach inst [lrange $chain 0 end-1] {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    dict lappend leaves $leaf $inst
+    if {$leaf ne $previous} { incr hops_before }
+    set previous $leaf
+  }
+  set order [concat {*}[dict values $leaves] [lindex $chain end]]
+  incr hops_after [dict size $leaves]
+
+  set net [[$head findITerm SI] getNet]
+  set old_nets {}
+  foreach inst $chain {
+    lappend old_nets [[$inst findITerm SI] getNet]
+    [$inst findITerm SI] disconnect
+  }
+  foreach inst $order {
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+  }
+  foreach old $old_nets { remove_unloaded $old }
+}
+puts "Scan: [llength $chain_heads] chains ordered by clock leaf, $hops_before leaf changes before, $hops_after after"
+estimate_parasitics -placement
+
 # REPAIR
 # Both corners, with the hold margin and the data transition margin of the flow's settings.
 repair_design_helper
 
 # PORT NETS
 # Every port meets its buffer or inverter alone. Timing repair rebuilds cones of logic and once hung
-# an OR2 on the net between tex_in_valid and its buffer, so each such net is kept as it is from here on.
+# an OR2 on the net between tex_in_valid and its inverter, so each such net is kept as it is from
+# here on.
 set kept 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
