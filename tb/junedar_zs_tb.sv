@@ -1102,6 +1102,27 @@ module junedar_zs_tb;
       wait_quiet();
     end
 
+    // A discarded tile whose last quad waited behind a late test on its pixels, with the prepare of its buffer
+    // already held by the engine: the clear of the next tile must come after that quad has written back
+    configure(SAMPLES_4, 0, END_DISCARD, RESOLVE_SAMPLE0, {8'h00, 24'h800000}, 40'h04_0000_0000, 40'h05_0000_0000);
+    for (int k = 0; k < 3; k++) begin
+      start_pass(new_tile(), 0);
+      wait_quiet();
+      prepare(new_tile(), 0);
+      wait_quiet();
+      late(k, 0, STATE_ALWAYS, 1, 16'hFFFF, 0, 0, 0, 40, 16'hFFFF, flat_depths(24'h111111));
+      early(k, 0, STATE_ALWAYS, 1, 16'hFFFF, flat_depths(24'h222222 + 24'(k)));
+      tile_end();
+      prepare(new_tile(), 0);
+      tile_end();
+      wait_quiet();
+      check_summary_all();
+      early(k, 0, STATE_LESS, 1, 16'hFFFF, flat_depths(24'h700000));
+      wait_quiet();
+      tile_end();
+      wait_quiet();
+    end
+
     // Discard writes nothing
     configure(SAMPLES_4, 0, END_DISCARD, RESOLVE_SAMPLE0, 32'h0000_0000, 40'h04_0000_0000, 40'h05_0000_0000);
     start_pass(new_tile(), 0);
