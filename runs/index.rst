@@ -8,6 +8,9 @@ router's extraction. Overflow is the global router's count of tracks over the
 adjusted capacity. Area is the placed cell area with the
 16 macros (11,236 um2).
 
+``runs/signoff.csv`` is written by the sign-off command's ``--record`` option,
+last by the whole run on run 9, and is not edited by hand.
+
 .. list-table::
    :header-rows: 1
 
@@ -104,10 +107,20 @@ adjusted capacity. Area is the placed cell area with the
    * - 9
      - 28b1410
      - GDS, whole sign-off run
-     - +14.4 (router's extraction)
+     - +14.7 (sign-off)
      - 0
-     - +12.0 (FF, router's extraction)
+     - +11.5 (FF, sign-off)
      - 1 track
-     - 0 (router)
+     - 0 (router and sign-off deck)
      - 24,936 (62%)
+     - review_cases.rst
+   * - 10
+     - 28b1410
+     - GDS, sign-off of timing, electrical, routing, DRC, IR, grid, power
+     - +24.1 (sign-off)
+     - 0
+     - +12.4 (FF, sign-off)
+     - 1 track
+     - 0 (router and sign-off deck)
+     - 24,273 (60%)
      - review_cases.rst

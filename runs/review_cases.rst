@@ -98,3 +98,93 @@ in 7 minutes.
      - 23,464 um2, 62%
      - 24,728 um2, 62%
      - 24,936 um2, 62%
+
+Whole sign-off of run 9
+-----------------------
+
+``signoff run signoff/junedar_zs.toml -j 8 --record`` ran on run 9 for 92
+minutes. Every check passed or had nothing to judge, and the timing audit
+finished for the first time (about 1.2 s a port in func, 0.9 s in shift). The
+verdict still read SIGNOFF FAIL, because six rows of ``signoff/pending`` named
+misses that run 9 no longer had::
+
+  FAIL  electrical   13 of 14 items passed
+          fail pending/*: nothing fails under the pending row junedar_zs:electrical: remove the row
+  FAIL  clocks       16 of 17 items passed
+  FAIL  sdc          23 of 24 items passed
+  FAIL  constrained  19 of 20 items passed
+  FAIL  exceptions   3 of 4 items passed
+  FAIL  record       0 of 1 items passed
+          note: 20 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL junedar_zs (not signed off): 23 passed; failed: clocks, electrical, sdc, constrained, exceptions, record
+
+The rows are removed, and ``runs/signoff.csv`` holds the figures that this run
+recorded. Its main figures: setup +14.7 ps (func, SS), hold +11.5 ps (FF), port
+skew 12.3 ps at SS against 47.6 ps, IR drop 1.46%, no DRC marker beyond a stock
+block's, power 141.8 mW at TT, mutants 28 of 30 and 20 of 20, coverage 100%.
+Two mutants survived. The first drops the reset term of the second
+pass-through stage's clock-gate enable. That stage holds data only, which is
+undefined at the ports while its valid is low, so no port can show it. The
+second drops the epoch term of ``stage_of_ended``, so a tile end can go to the
+engine before the tile's last issued quad has written back. A flush cannot show
+that at 16 lanes, since the engine's first read comes an edge after the last
+write-back; a new part of the tiles run (a discard followed by a held clear of
+the same buffer) fails on it, through the summary check. Sign-off's mutant
+check was not run again after that part.
+
+Run 10 (flow b3e2a99): room for the B0 hold buffers
+---------------------------------------------------
+
+Run 9 left hold buffers at 9.0% of cell area against the 10% that the B0 ECO
+must keep. On run 7's tree, scan hops between two clock leaves had a median FF
+hold slack of 8.8 ps and hops inside one leaf 28.6 ps, because a hop between
+leaves pays the derate on both branches below the point where they split. The
+chains, stitched by location before the tree existed, changed leaf at 11,583 of
+their hops. After the tree each chain now visits the flops of one leaf in a row,
+keeping its flops, length and last flop: 2,324 leaf changes remain. The core's
+M5-M8 via stacks land on two rows of cuts instead of four, which frees M6
+tracks in the lane band where every overflowing edge sat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 9
+     - Run 10
+   * - Setup, func SS (sign-off)
+     - +14.7 ps
+     - +24.1 ps
+   * - Hold, FF (sign-off)
+     - +11.5 ps
+     - +12.4 ps
+   * - Hold buffers (own check)
+     - 9.0% (14,995)
+     - 5.0% (7,906)
+   * - Global-route overflow
+     - 1 track
+     - 1 track
+   * - Bank clock lead at SS (own check)
+     - 18.0 to 44.3 ps
+     - 19.7 to 46.7 ps
+   * - ctrl_clk insertion against clk, SS (own check)
+     - -18.4 ps
+     - -4.1 ps
+   * - SLVT share
+     - 3.9%
+     - 4.6%
+   * - IR drop, VDD (sign-off)
+     - 1.46%
+     - 1.83%
+   * - Touches against the B0 limits (own check)
+     - 4 of 1,934
+     - 2 of 1,766
+   * - Area, utilization
+     - 24,936 um2, 62%
+     - 24,273 um2, 60%
+
+Run 10 was checked by sign-off on slack, electrical, routing, DRC, IR, grid and
+power, and passed all seven: IR drop 1.83% (VDD, 12.8 mV; 1.46% in run 9, since
+the thinner stacks feed the lane band less well), no DRC marker beyond a stock
+block's, power 142.0 mW at TT. The scan shift check passes on its netlist after the
+reorder (16 chains, 966 to 1,024 flops). No whole sign-off run has been made on
+run 10.
