@@ -96,3 +96,17 @@ max = 8
 [[goal]]
 figure = "bench_zread_latency_cycles"
 max = 7
+
+# OUTLINE
+# Core at 52% starting utilization of the frozen RTL's cells (flops as scan flops) and the 16 banks,
+# 40,173 um2; the die adds the core margins. The outline is 1.6:1 with its long sides north and south.
+[[goal]]
+figure = "die_area_um2"
+min = 41550
+max = 42390
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.59
+max = 1.61
