@@ -443,9 +443,31 @@ Area
    * - At 1.6:1, 243 x 152 um
      - 36,936 um2 (52.1%)
 
-The outline is a 1.6:1 rectangle with the long sides north and south, snapped to
-the 0.27 um row and 0.054 um site. It is fixed at RTL freeze from the synthesized
-area.
+The table above was the plan's estimate. At RTL freeze (28b1410) synthesis gave
+53,949 standard cells, 9,645.3 um2 with every flop counted as its scan flop, so
+the core at 52% starting utilization is (9,645.3 + 11,235.8) / 0.52 = 40,155.8
+um2.
+
+The die is the outline that chip integration receives, so the die, not the core,
+is 1.6:1 with the long sides north and south. The core is the die less a margin
+of 2.16 um (eight rows) on every side, so the die height *h* solves
+(1.6 *h* - 4.32)(*h* - 4.32) = 40,155.8, which gives *h* = 161.93 um. The core is
+then snapped to the 0.27 um row and the 0.054 um site, and the floorplan script
+computes the same from the synthesized netlist at every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Outline
+     - Width x height
+     - Area
+   * - Core
+     - 254.772 x 157.68 um
+     - 40,172.4 um2 (52.0%)
+   * - Die
+     - 259.092 x 162.00 um (1.599:1)
+     - 41,972.9 um2
 
 ::
 
@@ -467,10 +489,10 @@ The plan's bands were north 16 um, macro row 42 um, lane band 44 um, macro row
 42 um and south 8 um, which adds up to the 152 um height. The first routed runs
 left global-route overflow in the lane band, so we cut the north band to 13 um
 and the south band to 6 um, which gives the lane band 5 um more (run 5 in the
-run records). The core came out at 246.5 x 154.2 um from the synthesized area. Across, the west and east columns
-are 20 um each and each macro pair takes 16.72 + 12 + 16.72 = 45.44 um, so the
-four pairs leave about 7 um between neighbouring pairs (243 - 40 - 181.8 = 21.2
-um).
+run records). Across, the west and east columns are 20 um each and each macro
+pair takes 16.72 + 12 + 16.72 = 45.44 um. In the frozen outline (core 254.8 x
+157.7 um) the lane band is 157.7 - 13 - 6 - 2 x 42 = 54.7 um high, and the four
+pairs leave (254.8 - 40 - 181.8) / 3 = 11.0 um between neighbours.
 
 The lane band carries most of the logic, about 29k cells or 4,640 um2 (intake
 9k, lanes 16k, summary 3k and depth read 1k). Our first plan gave it 30 um.
@@ -576,11 +598,55 @@ Clocking
 --------
 
 ``clk`` enters at the north centre and is built as one tree. The 16 SRAM clock
-pins are tapped about 50 ps ahead of the bank registers that drive them, so the
-macros' 50 ps hold is met by skew rather than by delay cells, and the read path
-gains the same 50 ps. ``ctrl_clk`` is a small tree in the north band, balanced to
-``clk`` within 20 ps. Port registers are kept within 30 ps of the mean insertion
-delay.
+pins are tapped ahead of the bank registers that drive them, so the macros' 50
+ps hold is met by skew rather than by delay cells. ``ctrl_clk`` is a small tree
+in the north band, balanced to ``clk`` within 20 ps. Port registers are kept
+within 30 ps of the mean insertion delay.
+
+SRAM clock lead
+---------------
+
+The lead of a bank is the mean clock arrival at the registers that drive its
+address and data less the arrival at its clock pin. The plan took 50 ps. The
+routed run 11 gives the range that the bank paths need. Each figure below is the
+worst of the 16 banks, with parasitics extracted by the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Path
+     - Worst slack
+     - Bound on the lead
+   * - Bank output to register, setup at SS
+     - +491.6 ps at a lead of 44.1 ps
+     - none: the read path needs no lead
+   * - Register to bank input, setup at SS
+     - +75.8 ps at a lead of 44.4 ps
+     - at most 120 ps at SS
+   * - Bank output to register, hold at FF
+     - +154.4 ps at a lead of 26.6 ps
+     - at most 180 ps at FF
+   * - Register to bank input, hold at FF
+     - +25.4 ps at a lead of 24.0 ps
+     - at least 8 ps at FF, derived below
+
+The hold path with the least slack at FF runs from a tile engine register on a
+gated branch, clocked 17.0 ps before the mean of the bank's registers, through
+its clock-to-output (38.3 ps) and two gates (23.7 ps) to a data pin. Without the
+delay cell that repair put on it, the path takes 62.0 ps and needs 50 ps of hold
+plus 10 ps of B0 uncertainty less 7.1 ps of common clock path, 52.9 ps. It
+therefore passes without a delay cell while its register is at most 9.1 ps after
+the bank's clock, that is with a lead of at least 17.0 - 9.1 = 7.9 ps at FF. The
+leads at SS are about 1.7 times those at FF in run 11 (mean 43.4 against 25.3
+ps), so this is about 14 ps at SS.
+
+We keep the plan's aim of 50 ps in the clock script, which estimates arrivals
+with placement parasitics at SS; routing and repair then take 5 to 12 ps off it.
+The own clock check holds every bank to 35 to 120 ps at SS and 15 to 70 ps at FF,
+which leaves about 7 ps above the derived minimum at FF and 45 ps below the setup
+bound at SS, and the spread between the 16 banks to 15 ps at each corner. Run
+11 has 38.6 to 50.1 ps at SS (spread 11.5 ps) and 21.2 to 29.8 ps at FF (8.6 ps).
 
 Timing budgets
 ==============

@@ -20,9 +20,9 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # FLOORPLAN
-# DIE_AREA and CORE_AREA are set by floorplan.tcl from the synthesized area; the core is 1.6:1.
+# DIE_AREA and CORE_AREA are set by floorplan.tcl from the synthesized area; the die is 1.6:1.
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)floorplan.tcl
-export CORE_ASPECT_RATIO   = 0.625
+export DIE_ASPECT_RATIO    = 1.6
 export CORE_MARGIN         = 2.16
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)scan.tcl
 export IO_CONSTRAINTS      = $(FLOW_DIR)pins.tcl

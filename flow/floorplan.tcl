@@ -21,19 +21,26 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# 52% starting utilization over macros and cells, 1.6:1 with the long sides north and south.
+# 52% starting utilization of the core over macros and cells. The die, which chip integration
+# receives, is 1.6:1 with its long sides north and south, and the core is the die less its margins,
+# so the die height h solves (1.6 h - 2 margin) (h - 2 margin) = core area.
 set utilization 0.52
-set aspect $::env(CORE_ASPECT_RATIO)
+set aspect $::env(DIE_ASPECT_RATIO)
+set margin $::env(CORE_MARGIN)
 set site_width 0.054
 set row_height 0.270
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area / $aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_width * $aspect / $row_height)}]
-set margin $::env(CORE_MARGIN)
+set b [expr {2.0 * $margin * ($aspect + 1.0)}]
+set c [expr {4.0 * $margin * $margin - $core_area}]
+set die_height [expr {($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
+set core_width [expr {$site_width * round(($aspect * $die_height - 2.0 * $margin) / $site_width)}]
+set core_height [expr {$row_height * round(($die_height - 2.0 * $margin) / $row_height)}]
 
 set ::env(DIE_AREA) [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
 set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 
-puts [format "Floorplan: cells %.1f um2 (flops as scan flops), macros %.1f um2, core %.2f x %.2f um at %.1f%%" \
+puts [format "Floorplan: cells %.1f um2 (flops as scan flops), macros %.1f um2, core %.2f x %.2f um at %.1f%%, die %.2f x %.2f um (%.3f:1)" \
   $cell_area $macro_area $core_width $core_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+  [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}] \
+  [expr {($core_width + 2 * $margin) / ($core_height + 2 * $margin)}]]
