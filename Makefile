@@ -110,10 +110,8 @@ $(BUILD)/cts/stamp: $(BUILD)/cts.sha256
 	sha256sum $(@D)/4_cts.def | cut -d' ' -f1 > $@
 
 # ROUTING
-# Global routing fails the flow on overflow (tracks over the adjusted capacity after its repairs), and
-# any marker left by detailed routing fails it too. ROUTE_OVERFLOW_LIMIT is 0; a run that accepts
-# more has to say so on the command line.
-ROUTE_OVERFLOW_LIMIT ?= 0
+# Global routing fails the flow on any overflow (tracks over the adjusted capacity after its
+# repairs), and any marker left by detailed routing fails it too.
 ROUTE_FILES := flow/config.mk flow/global_route.tcl flow/scan_enable.tcl flow/report_stage.tcl flow/export.tcl
 $(eval $(call content_hash,route,$(ROUTE_FILES),$(BUILD)/cts/stamp))
 
@@ -125,8 +123,8 @@ $(BUILD)/route/stamp: $(BUILD)/route.sha256
 	cp $(call ORFS_LOGS,$(ORFS_WORK))/5_1_grt.log $(@D)/
 	find $(REPORTS) -maxdepth 1 -name 'congestion*.rpt' -exec cp {} $(@D)/ \;
 	@overflow=$(call route-overflow,$(@D)/5_1_grt.log); \
-	  echo "route: global routing overflow $$overflow tracks, limit $(ROUTE_OVERFLOW_LIMIT)"; \
-	  test $$overflow -le $(ROUTE_OVERFLOW_LIMIT)
+	  echo "route: global routing overflow $$overflow tracks"; \
+	  test $$overflow -eq 0
 	$(call orfs,$(ORFS_WORK),$(SYNTH_NET),$(SDC)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(call ORFS_LOGS,$(ORFS_WORK))/5_2_route.log $(REPORTS)/5_route_drc.rpt $(@D)/
 	@if grep -q 'violation type' $(@D)/5_route_drc.rpt; then \
