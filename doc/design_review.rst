@@ -232,7 +232,8 @@ points it raised are settled in the specification (R21 to R24).
      - medium
      - None needed in the RTL: the engine copies the configuration when it
        takes the prepare, and the specification now says so.
-     - Not run: no bench run yet puts a control reset on a held load
+     - test=l2 (a control reset on a load held behind its store, before the
+       tile end and with the store half written)
    * - R22
      - An L2 reset alone during a load after 300 of 1,024 R beats. The port
        dropped its counts and the engine waited for ever for the other beats.

@@ -8,7 +8,8 @@ both are high. The sender holds valid and payload stable until the transfer, as
 AXI4 requires, and ready never depends on valid. Outputs that have no ready
 (``rast_pass_*``, ``shd_pass_*``, ``shd_zret_*``, ``tex_out_*``) carry one result
 per cycle in which their valid is high, and the receiver always takes it. Payload
-outputs are undefined while their valid is low.
+outputs are undefined while their valid is low, except ``tex_out_data`` (see
+Pass-through).
 
 Edges are counted from the edge at which a transfer happens (edge 0). A result at
 edge *N* is driven from the output register loaded at edge *N*, so the receiver
@@ -395,6 +396,27 @@ Pass-through (north in, south out)
      - out
      - 512
      - ``tex_in_data`` two edges later
+
+Unlike the other payload outputs, ``tex_out_data`` is defined in every cycle.
+The pass-through is reset by the core reset ``rst_n`` alone, synchronized on
+``clk``, with edges *A* and *B* counted as in Resets.
+
+- At every edge outside *A+4* to *B+3* of a core reset, ``tex_out_data``
+  changes only if ``tex_out_valid`` is high, and then to that beat's data.
+  While ``tex_out_valid`` is low it holds the data of the last beat that came
+  out, or the value that the last core reset left if no beat has come out
+  since.
+- While the core logic is in reset (edges *A+3* to *B+2*), both register stages
+  load at every edge whatever ``tex_in_valid``. From edge *A+5* to edge *B+3*
+  ``tex_out_data`` is therefore the ``tex_in_data`` sampled two edges earlier,
+  and the reset leaves the ``tex_in_data`` sampled at edge *B+1*.
+- At edge *A+4* it is the last ``tex_in_data`` sampled up to edge *A+2* with
+  ``tex_in_valid`` high or while the core logic was in reset.
+
+The power-on reset behaves the same, so ``tex_out_data`` is known from edge
+*A+5* of that reset on, provided ``tex_in_data`` is known at edges *A+3* to
+*B+2* and with every beat. ``ctrl_rst_n`` and ``l2_rst_n`` do not act on the
+pass-through.
 
 Rasterizer transfers
 ====================
@@ -925,7 +947,9 @@ Edges are ``clk`` edges.
    * - ``tex_out_valid``, ``tex_out_data``
      - ``tex_out_valid`` is low at edges *A+4* to *B+4*. Beats sampled on
        ``tex_in_*`` up to edge *A+1* and from edge *B+3* on come out two edges
-       later as usual, and beats sampled at edges *A+2* to *B+2* are dropped
+       later as usual, and beats sampled at edges *A+2* to *B+2* are dropped.
+       ``tex_out_data`` follows ``tex_in_data`` through the reset as given in
+       Pass-through
    * - ``rast_zsum_near``, ``rast_zsum_far``
      - 0x0000 and 0xFFFF from edge *A+4*, which culls nothing, until a buffer
        prepared after the reset becomes the render buffer

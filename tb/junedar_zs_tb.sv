@@ -637,6 +637,8 @@ module junedar_zs_tb;
              u_scoreboard.register_reads, u_scoreboard.model.tiles_ended);
     $display("bench: %0d summary lookups compared, %0d wrong", u_scoreboard.summary_checks,
              u_scoreboard.summary_mismatches);
+    $display("bench: %0d cycles, tex_out compared in %0d, %0d wrong", cycle, u_scoreboard.tex_checks,
+             u_scoreboard.tex_mismatches);
     if (total == 0 && u_scoreboard.model.expected_write.size() == 0)
       $display("BENCH PASS");
     else
@@ -750,7 +752,7 @@ module junedar_zs_tb;
       tex_in_data <= {16{texture_random}} ^ {cycle, cycle, cycle, cycle, cycle, cycle, cycle, cycle};
     end else begin
       tex_in_valid <= 0;
-      tex_in_data <= {16{texture_random ^ 32'h5A5A_5A5A}};
+      tex_in_data <= {16{texture_random ^ 32'h5A5A_5A5A}} ^ {8{~cycle}};
     end
   end
 
@@ -1538,8 +1540,10 @@ module junedar_zs_tb;
     check_status();
   endtask
 
-  // PASS-THROUGH: two register stages, valid carried along, a core reset on the way
+  // PASS-THROUGH: two register stages, valid carried along, core resets on the way. tex_in_data changes in every
+  // cycle, valid or not, so each reset flushes a new value through to tex_out_data.
   task automatic test_passthrough();
+    logic [511:0] held;
     texture_on = 1;
     texture_percent = 50;
     wait_cycles(300);
@@ -1551,6 +1555,23 @@ module junedar_zs_tb;
     wait_cycles(100);
     core_reset(6);
     wait_cycles(200);
+
+    // A reset after a burst, with the bus idle before and after it, so the flushed value stays at the port
+    texture_percent = 100;
+    wait_cycles(20);
+    texture_percent = 0;
+    wait_cycles(10);
+    held = tex_out_data;
+    core_reset(6);
+    wait_cycles(40);
+    if (tex_out_data === held)
+      fail("tex_out_data kept the last beat's data through a core reset, so the reset's flush was not seen");
+
+    // A reset inside a burst at the full rate
+    texture_percent = 100;
+    wait_cycles(10);
+    core_reset(4);
+    wait_cycles(20);
     texture_on = 0;
     wait_cycles(10);
   endtask
@@ -1685,6 +1706,8 @@ module junedar_zs_tb;
       prefetch_resolved_image();
     if (run_part(6))
       prefetch_image_edges();
+    if (run_part(7))
+      prefetch_held_through_control_reset();
     check_status();
     u_l2.response_delay = 0;
   endtask
@@ -1859,6 +1882,51 @@ module junedar_zs_tb;
         early(q % 16, q / 16, STATE_LESS, 1, 16'hFFFF, random_depths(24'h0C0000, 24'h540000));
       tile_end();
       wait_quiet();
+    end
+  endtask
+
+  // A control reset while a load waits behind the render buffer's store, before the tile end (k = 0) and with the
+  // store half written (k = 1). The pass configuration stays at its reset value until the loaded tile has ended,
+  // so a load that took it would read the depth image at address 0 and its tile would be discarded at 1x, not
+  // resolved at 2x.
+  task automatic prefetch_held_through_control_reset();
+    int          tile;
+    logic [31:0] value;
+    for (int k = 0; k < 2; k++) begin
+      if (k == 0)
+        $display("bench: prefetch, control reset on a load held behind its store, before the tile end");
+      else
+        $display("bench: prefetch, control reset on a load held behind its store, with the store half written");
+      tile = new_tile();
+      configure(SAMPLES_4, 0, END_FLUSH, RESOLVE_SAMPLE0, 32'h0080_0000, 40'h0E_4000_0000, 40'h0F_0000_0000);
+      start_pass(tile, 0);
+      for (int q = 0; q < 256; q++)
+        early(q % 16, q / 16, STATE_ALWAYS, 1, 16'hFFFF, random_depths(24'h200000, 24'h400000));
+      drain_rasterizer();
+      configure(SAMPLES_2, 0, END_RESOLVE, RESOLVE_MAX, {8'h5C, 24'h9A0000}, 40'h0E_4000_0000, 40'h0F_4000_0000);
+      prepare(tile, 1);
+      drain_rasterizer();
+      wait_cycles(20);
+      if (k == 1) begin
+        tile_end();
+        drain_rasterizer();
+        wait_for_beats("half of the store", 0, u_l2.beats_written + 512, 4000);
+      end
+      control_reset(8);
+      register_read(REG_PASS_CONFIG, value);
+      register_read(REG_DEPTH_BASE_LO, value);
+      register_read(REG_RESOLVE_BASE_HI, value);
+      if (first_read_cycle != 0)
+        fail($sformatf("the load of tile %0d read L2 before the store that it follows had ended", tile));
+      standard_states();
+      if (k == 0)
+        tile_end();
+      for (int q = 0; q < 120; q++)
+        early(random_range(0, 15), random_range(0, 15), (q % 2) ? STATE_LESS : STATE_GREATER, 1, 16'(random32()),
+              random_depths(24'h100000, 24'h500000));
+      tile_end();
+      wait_quiet();
+      check_status();
     end
   endtask
 

@@ -139,9 +139,12 @@ module zs_scoreboard
   longint       register_writes;
   longint       register_reads;
 
-  // TEXTURE PIPE
-  logic         tex_valid_delay [2];
-  logic [511:0] tex_data_delay [2];
+  // TEXTURE PIPE, ONE ENTRY PER REGISTER STAGE
+  logic         tex_valid [2];
+  logic [511:0] tex_data [2];
+  bit           tex_known [2];     // the stage has taken a value since power-on
+  longint       tex_checks;
+  longint       tex_mismatches;
 
   bit           trace;          // +trace prints every transfer at the ports
 
@@ -186,8 +189,13 @@ module zs_scoreboard
     l2_beats_in_control_reset = 0;
     register_writes = 0;
     register_reads = 0;
-    tex_valid_delay[0] = 0;
-    tex_valid_delay[1] = 0;
+    tex_checks = 0;
+    tex_mismatches = 0;
+    for (int i = 0; i < 2; i++) begin
+      tex_valid[i] = 0;
+      tex_data[i] = '0;
+      tex_known[i] = 0;
+    end
     early_results = 0;
     late_results = 0;
     zread_results = 0;
@@ -665,18 +673,29 @@ module zs_scoreboard
     if (core_started && !core_window(0, 3) && rst_n && !$isunknown(rast_zsum_region))
       lookups.push_back(model.summary_lookup(rast_zsum_region, cycle));
 
-    // TEXTURE PASS-THROUGH, TWO CYCLES
-    // tex_in sampled up to A+1 and from B+3 on comes out two edges later; the reset window is checked above.
-    if (core_started && !core_window(4, 4)) begin
-      if (tex_out_valid !== tex_valid_delay[1])
-        fail($sformatf("tex_out_valid %b, expected %b", tex_out_valid, tex_valid_delay[1]));
-      else if (tex_out_valid && tex_out_data !== tex_data_delay[1])
-        fail("tex_out_data differs from tex_in_data two cycles earlier");
+    // TEXTURE PASS-THROUGH
+    // Both stages load at every edge of a core reset, whatever tex_in_valid. Outside it stage 1 takes only a
+    // valid beat and stage 2 only a beat that stage 1 holds, so tex_out_data is checked in every cycle.
+    if (tex_known[1])
+      tex_checks++;
+    if (tex_known[1] && (tex_out_valid !== tex_valid[1] || tex_out_data !== tex_data[1])) begin
+      tex_mismatches++;
+      if (tex_mismatches <= 4)
+        fail($sformatf("tex_out at edge %0d is valid %b data %h, expected valid %b data %h", cycle, tex_out_valid,
+                       tex_out_data, tex_valid[1], tex_data[1]));
+      else
+        errors++;
     end
-    tex_valid_delay[1] = tex_valid_delay[0];
-    tex_data_delay[1] = tex_data_delay[0];
-    tex_valid_delay[0] = tex_in_valid;
-    tex_data_delay[0] = tex_in_data;
+    if (tex_valid[0] || core_logic_reset) begin
+      tex_data[1] = tex_data[0];
+      tex_known[1] = tex_known[0];
+    end
+    tex_valid[1] = tex_valid[0] && !core_logic_reset;
+    if (tex_in_valid || core_logic_reset) begin
+      tex_data[0] = tex_in_data;
+      tex_known[0] = 1;
+    end
+    tex_valid[0] = tex_in_valid && !core_logic_reset;
   end
 
   // CONTROL DOMAIN
