@@ -96,8 +96,12 @@ set offset [expr {$insertion(ctrl_clk) - $insertion(clk)}]
 result [expr {abs($offset) <= 20.0}] balance [format "ctrl_clk mean insertion %+.1f ps from clk's (limit 20 ps)" $offset]
 
 # SRAM CLOCK PINS
-# Each bank is clocked about 50 ps ahead of the registers that drive its address and data, and
-# never after them.
+# Each bank is clocked ahead of the registers that drive its address and data. The specification
+# derives the lead's range at SS and FF and the largest spread between banks.
+set lead_range [dict create SS {35.0 120.0} FF {15.0 70.0} TT {0.0 120.0}]
+lassign [dict get $lead_range $corner] lead_min lead_max
+set lead_spread 15.0
+set leads {}
 foreach bank [get_cells -filter "ref_name == fakeram_256x64" *] {
   set inputs [concat [get_pins -of_objects $bank -filter "name =~ addr_in*"] [get_pins -of_objects $bank -filter "name =~ wd_in*"]]
   set drivers {}
@@ -110,7 +114,15 @@ foreach bank [get_cells -filter "ref_name == fakeram_256x64" *] {
     continue
   }
   set lead [expr {[mean $drivers] - [latency [get_pins -of_objects $bank -filter "name == clk"]]}]
-  result [expr {$lead >= 0.0}] bank_lead [format "%s: %.1f ps ahead of its %d registers (aim 50 ps)" $name $lead [llength $drivers]]
+  lappend leads $lead
+  result [expr {$lead >= $lead_min && $lead <= $lead_max}] bank_lead \
+    [format "%s: %.1f ps ahead of its %d registers (%.0f to %.0f ps)" $name $lead [llength $drivers] $lead_min $lead_max]
+}
+if {[llength $leads]} {
+  set spread [expr {[tcl::mathfunc::max {*}$leads] - [tcl::mathfunc::min {*}$leads]}]
+  result [expr {[llength $leads] == 16 && $spread <= $lead_spread}] bank_spread \
+    [format "%d banks, lead %.1f to %.1f ps, spread %.1f ps (limit %.0f ps)" [llength $leads] \
+      [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $spread $lead_spread]
 }
 
 # CLOCK TRANSITION

@@ -646,7 +646,8 @@ with placement parasitics at SS; routing and repair then take 5 to 12 ps off it.
 The own clock check holds every bank to 35 to 120 ps at SS and 15 to 70 ps at FF,
 which leaves about 7 ps above the derived minimum at FF and 45 ps below the setup
 bound at SS, and the spread between the 16 banks to 15 ps at each corner. Run
-11 has 38.6 to 50.1 ps at SS (spread 11.5 ps) and 21.2 to 29.8 ps at FF (8.6 ps).
+11 has 38.6 to 50.1 ps at SS (spread 11.4 ps) and 20.9 to 29.5 ps at FF (8.6 ps),
+by the own check.
 
 Timing budgets
 ==============

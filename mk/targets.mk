@@ -88,6 +88,10 @@ check-target-cases:
 	! $(MAKE) --no-print-directory check-clocks TARGET_DEF=$(TARGET_CASES)/clock_leaf_downsized.def CLOCK_CORNERS=SS \
 	  > $(TARGET_CASES)/clocks.log 2>&1
 	grep -m 1 '^FAIL clock_transition' $(TARGET_CASES)/clocks.log
+	tests/cases/bank_clock_delayed.sh $(TARGET_DEF) $(TARGET_CASES)/bank_clock_delayed.def
+	! $(MAKE) --no-print-directory check-clocks TARGET_DEF=$(TARGET_CASES)/bank_clock_delayed.def CLOCK_CORNERS=SS \
+	  > $(TARGET_CASES)/bank_lead.log 2>&1
+	grep -m 1 '^FAIL bank_lead' $(TARGET_CASES)/bank_lead.log
 	tests/cases/slvt_everywhere.sh $(TARGET_DEF) $(TARGET_CASES)/slvt_everywhere.def
 	! $(MAKE) --no-print-directory check-vt TARGET_DEF=$(TARGET_CASES)/slvt_everywhere.def > $(TARGET_CASES)/vt.log 2>&1
 	grep -m 1 '^vt-share: FAIL SLVT' $(TARGET_CASES)/vt.log
