@@ -17,10 +17,16 @@ signoff-ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT).ci
 
 signoff-full:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
 
 # The whole level from a clean checkout: the flow to GDS, the sign-off command and the own checks.
+# The chains are reordered after the clock tree, so the scan shift and the four-state reset of the
+# netlist run on the routed netlist here (CI runs them on the placed one).
+SIGNOFF_RECORD ?=
+FINAL_NETLIST := $(BUILD)/final/6_final.v
+
 .PHONY: signoff
 signoff:
 	$(MAKE) final
-	$(MAKE) -k signoff-full check-floorplan check-reset-x check-scan check-targets
+	$(MAKE) -k signoff-full check-floorplan check-reset-x check-targets check-scan check-reset-x-netlist \
+	  SIGNOFF_ARGS=$(SIGNOFF_RECORD) SCAN_NETLIST=$(FINAL_NETLIST)
