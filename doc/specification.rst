@@ -549,28 +549,31 @@ Pins
 
    * - Side
      - Ports
-     - Pins
-     - Edge used at two-track pitch
+     - Pins (run 11)
+     - Layer
    * - West
      - ``rast_*``
-     - about 490
-     - 27 um of the lane band
+     - 486
+     - M4
    * - East
      - ``shd_*``
-     - about 565
-     - 31 um of the lane band
+     - 566
+     - M4
    * - North
-     - ``clk``, ``ctrl_clk``, resets, ``l2_*``, ``ctl_*``, ``tex_in_*``
-     - about 1,000
-     - 55 um
+     - ``clk``, ``ctrl_clk``, ``rst_n``, ``ctrl_rst_n``, ``l2_*`` (with
+       ``l2_rst_n``), ``ctl_*``, ``tex_in_*``
+     - 992
+     - M5
    * - South
      - ``tex_out_*``, ``scan_*``
-     - about 550
-     - 30 um
+     - 546
+     - M5
 
-At two-track pitch a horizontal edge takes 10.4 pins per um on M4 and 7.8 on M6,
-18.2 in all, and a vertical edge the same on M5 and M7. West and east pins
-therefore fit within the lane band's 44 um, beside the intake and the late slots.
+The plan packed the west and east pins at two-track pitch into the middle of the
+lane band (10.4 pins per um on M4). The pin script instead spreads each edge's
+pins evenly over the whole core edge, 5 to 7 tracks apart, which leaves the
+router room between pins. The clocks and the core and control resets stand at the north centre, and
+``l2_rst_n`` among the ``l2_*`` pins.
 
 The pass-through pins stand at the same x north and south. The 513 wires run
 straight over the macro columns on M5 and M7, which the macros leave free. Stage
@@ -584,8 +587,8 @@ Power grid
 
 - M1 and M2 rails along the rows.
 - Sparse M5 and M6 straps. The M5 straps also cross the macros' M4 supply pins.
-- A mesh on M8 and M9 that carries only power. The block's supply pins are on
-  M9.
+- A mesh on M8 and M9 that carries only power. The block's supply pins are the
+  M8 and M9 straps.
 - No straps on M7, which is left to the pass-through and the state table wires.
 - Signals route on M2 to M7.
 
