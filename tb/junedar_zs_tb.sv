@@ -1093,6 +1093,8 @@ module junedar_zs_tb;
     tile_end();
     wait_quiet();
 
+    tiles_end_behind_last_quad();
+
     // A tile end right behind a quad on the first address that the engine flushes: the ended buffer goes to
     // the engine only once that quad has written back
     configure(SAMPLES_4, 0, END_FLUSH, RESOLVE_SAMPLE0, {8'h00, 24'h800000}, 40'h04_0000_0000, 40'h05_0000_0000);
@@ -1189,6 +1191,57 @@ module junedar_zs_tb;
     if (largest_tile_gap > 6)
       fail($sformatf("early tests waited %0d cycles across a tile end whose next buffer was loaded in time",
                      largest_tile_gap));
+    check_status();
+  endtask
+
+  // A tile end 0 to 4 idle cycles behind its tile's last quad, which lies on quad (0,0), the first address that a
+  // flush or resolve reads. The ended buffer is prepared again right behind the end, so the prepare waits in the
+  // engine and its clear or load follows the end operation. The next tile in that buffer then shows pixel (0,0)
+  // through four depth reads, a LESS test and the summary. The load reads back the image of the flush before it,
+  // whose depths at (0,0) lie above those of the discarded quad.
+  task automatic tiles_end_behind_last_quad();
+    int          tile;
+    int          flushed;
+    logic [1:0]  end_op;
+    logic [23:0] low;
+    for (int gap = 0; gap < 5; gap++) begin
+      for (int operation = 0; operation < 4; operation++) begin
+        end_op = (operation == 0) ? END_FLUSH : ((operation == 1) ? END_RESOLVE : END_DISCARD);
+        low = (operation == 0) ? 24'h200000 : 24'h080000;
+        if (operation == 3)
+          $display("bench: tiles, discard with a load behind it, %0d idle cycles after the last quad", gap);
+        else
+          $display("bench: tiles, end operation %0d with a clear behind it, %0d idle cycles after the last quad",
+                   end_op, gap);
+        configure(SAMPLES_4, 0, end_op, RESOLVE_MAX, {8'h3C, 24'h800000}, 40'h04_0000_0000, 40'h05_0000_0000);
+        tile = new_tile();
+        if (operation == 0)
+          flushed = tile;
+        start_pass(tile, 0);
+        wait_quiet();
+
+        // Settings of the tile that follows in the same buffer, since the ending tile has its own copy
+        configure(SAMPLES_4, 0, END_DISCARD, RESOLVE_SAMPLE0, {8'hC3, 24'h600000}, 40'h04_0000_0000,
+                  40'h05_0000_0000);
+        for (int q = 1; q < 6; q++)
+          early(q, 3 * q, STATE_ALWAYS, 1, 16'hFFFF, random_depths(24'h500000, 24'h700000));
+        early(0, 0, STATE_ALWAYS, 1, 16'hFFFF, random_depths(low, low + 24'h0F0000));
+        tile_end(gap);
+        if (operation == 3)
+          prepare(flushed, 1);
+        else
+          prepare(new_tile(), 0);
+        tile_end();
+
+        // Pixel (0,0) of the next tile: every sample read, a late test that covers nothing, then a LESS test at
+        // 0x400000, below the clear depth and above every depth of the last quads
+        u_rasterizer.push(make_reading_late(0, 0, STATE_LESS, 1, 16'hFFFF, 4, {2'd3, 2'd2, 2'd1, 2'd0}, 1, 0, 2,
+                                            16'h0000, flat_depths(24'h000000), 0));
+        early(0, 0, STATE_LESS, 1, 16'hFFFF, flat_depths(24'h400000));
+        wait_quiet();
+        check_summary_all();
+      end
+    end
     check_status();
   endtask
 
