@@ -9,8 +9,9 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] { read_lef $lef }
 read_lef $platform/lef/fakeram_256x64.lef
 
-# Only the 2021 and 2022 views are read, as in the flow and in sign-off, so a later copy of the RVT
-# fast view stays out.
+# The views are read under the 2021 and 2022 names that the flow reads, so no cell is read twice.
+# The platform's 2021 RVT fast view of the SIMPLE cells is a link to its 2025 file, so that file is
+# the one read.
 foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,RVT,SLVT}_${corner}_nldm_2\[12\]*] {
   read_liberty $lib
 }
