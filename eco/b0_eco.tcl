@@ -63,10 +63,15 @@ foreach inst $marked_cells { $inst setDoNotTouch 1 }
 foreach net $marked_nets { $net setDoNotTouch 1 }
 puts "ECO: [llength $clock_nets] clock nets; [llength $marked_cells] cells and [llength $marked_nets] nets kept from repair"
 
+# The resizer shifts neighbours by a site or two to make room for a larger cell, which once moved a
+# flop. The kept cells are locked in place as well until the new cells are legal.
+set pinned_cells [lmap inst [lsort -unique $kept_cells] { expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]} }]
+foreach inst $pinned_cells { $inst setPlacementStatus LOCKED }
+
 # REPAIR
 # Fill comes out to give the new cells room, A0's placement of the rest is noted, and global routing
-# follows the edits from here. Data nets are repaired to 95 ps, so that the new wires have room
-# under the 100 ps limit, and hold to a margin of 2 ps at the endpoints that miss it. Neither repair
+# follows the edits from here. Data nets are repaired to 90 ps, since the flow's extraction reads
+# some long nets up to 9 ps faster than sign-off's, and hold to a margin of 2 ps at the endpoints that miss it. Neither repair
 # moves a standing cell, and hold repair keeps setup at both corners.
 remove_fillers
 set before [dict create]
@@ -78,7 +83,7 @@ source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
-repair_design -slew_margin 5 -verbose
+repair_design -slew_margin 10 -verbose
 repair_timing -hold -hold_margin 2 -hold_missed_only -skip_cell_moves -skip_placing_again -verbose
 
 foreach inst $marked_cells { $inst setDoNotTouch 0 }
@@ -95,7 +100,7 @@ foreach inst [$block getInsts] {
   lappend locked $inst
 }
 detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach inst [concat $locked $pinned_cells] { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # CHANGES

@@ -26,17 +26,12 @@ $(B0_BUILD)/$(1).sha256: $(2) $(3) FORCE
 endef
 
 # ECO
-# A0's parasitics of a corner: sign-off's extraction when its run read this very DEF and is newer,
-# else the flow's, which serves both corners since ASAP7 has one set of rules. On run 11, repair on
-# sign-off's left the worst data transition at 97.6 ps by sign-off's count, and on the flow's at
-# 99.2 ps. $(1): corner.
-A0_SIGNOFF_PARASITICS := $(or $(SIGNOFF_OUT),build/signoff/$(DESIGN))/parasitics
-define a0-spef
-$(shell if [ "$(B0_FROM)" = "$(BUILD)" ] && [ $(A0_SIGNOFF_PARASITICS)/$(1).spef -nt $(A0_FINAL)/6_final.def ]; then \
-  echo $(A0_SIGNOFF_PARASITICS)/$(1).spef; else echo $(A0_FINAL)/6_final.spef; fi)
-endef
-B0_SPEF_SLOW ?= $(call a0-spef,SS)
-B0_SPEF_FAST ?= $(call a0-spef,FF)
+# A0's parasitics from the flow's extraction, which serves both corners since ASAP7 has one set of
+# rules. The ECO then does not wait for A0's sign-off run, and both levels are signed off side by
+# side. The flow's extraction reads some long nets up to 9 ps faster than sign-off's, so the repair
+# aims 10 ps under the limit.
+B0_SPEF_SLOW ?= $(A0_FINAL)/6_final.spef
+B0_SPEF_FAST ?= $(A0_FINAL)/6_final.spef
 
 # The repair and the routing run in the router. The script reads A0's database, which it leaves as it
 # is, and writes B0's as the fill stage of a flow folder of its own. The stock final stage then
@@ -104,7 +99,8 @@ $(B0_BUILD)/equivalence/stamp: $(B0_BUILD)/equivalence.sha256
 SIGNOFF_B0_CONFIG ?= signoff/$(DESIGN)_b0.toml
 SIGNOFF_B0_OUT    ?= build/signoff/$(DESIGN)_b0
 signoff-b0-full:
-	$(SIGNOFF) run $(SIGNOFF_B0_CONFIG) -j $(SIGNOFF_CORES) -D a0=$(B0_FROM) -D b0=$(B0_BUILD) --out $(SIGNOFF_B0_OUT)
+	$(SIGNOFF) run $(SIGNOFF_B0_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) -D a0=$(B0_FROM) -D b0=$(B0_BUILD) \
+	  --out $(SIGNOFF_B0_OUT)
 
 # B0 CHECKS
 # The targets that sign-off does not measure, on B0's DEF against A0's: flops and macros in place,
