@@ -19,14 +19,21 @@ signoff-ci:
 signoff-full:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
 
-# The whole level from a clean checkout: the flow to GDS, the sign-off command and the own checks.
-# The chains are reordered after the clock tree, so the scan shift and the four-state reset of the
-# netlist run on the routed netlist here (CI runs them on the placed one).
-SIGNOFF_RECORD ?=
+# Both levels from a clean checkout: the flow to GDS, then A0's sign-off and own checks beside the
+# B0 ECO with B0's sign-off, proof and own checks. The chains are reordered after the clock tree,
+# so the scan shift and the four-state reset of the netlist run on the routed netlist here (CI runs
+# them on the placed one). SIGNOFF_ARGS reaches both sign-off runs (--record, --release).
 FINAL_NETLIST := $(BUILD)/final/6_final.v
 
-.PHONY: signoff
+.PHONY: signoff signoff-a0 signoff-b0
 signoff:
 	$(MAKE) final
-	$(MAKE) -k signoff-full check-floorplan check-reset-x check-targets check-scan check-reset-x-netlist \
-	  SIGNOFF_ARGS=$(SIGNOFF_RECORD) SCAN_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) -k -j 2 signoff-a0 signoff-b0
+
+signoff-a0:
+	$(MAKE) -k -j 1 signoff-full check-floorplan check-reset-x check-targets check-scan check-reset-x-netlist \
+	  SCAN_NETLIST=$(FINAL_NETLIST)
+
+signoff-b0:
+	$(MAKE) -j 1 eco
+	$(MAKE) -k -j 1 signoff-b0-full check-b0 equivalence-b0
