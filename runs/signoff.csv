@@ -5,17 +5,18 @@ junedar_zs,bench_quad_cycles,6016
 junedar_zs,bench_quads,3004
 junedar_zs,bench_tile_gap_cycles,5
 junedar_zs,bench_zread_latency_cycles,6
-junedar_zs,cell_area_um2,13468.7
-junedar_zs,core_area_um2,40173.4
-junedar_zs,die_area_um2,41971.8
+junedar_zs,cell_area_um2,13083.8
+junedar_zs,core_area_um2,40172.4
+junedar_zs,die_area_um2,41972.9
+junedar_zs,die_aspect_ratio,1.59933
 junedar_zs,excepted_endpoints,12
 junedar_zs,exceptions,13
-junedar_zs,hold_slack_ns,0.011479
+junedar_zs,hold_slack_ns,0.013796
 junedar_zs,max_delays_ns,12.856
 junedar_zs,period_ns,0.952
-junedar_zs,power_mw,141.838
+junedar_zs,power_mw,141.901
 junedar_zs,quad_interval_ratio,1.00133
-junedar_zs,setup_slack_ns,0.014673
+junedar_zs,setup_slack_ns,0.02254
 junedar_zs,synth_cells,53949
 junedar_zs,timed_endpoints,82704
-junedar_zs,wire_length_um,949902
+junedar_zs,wire_length_um,965439
