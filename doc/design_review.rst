@@ -123,7 +123,9 @@ added here.
      - A0's repair targets about 100 ps on data nets with a hold margin, and A0
        is timed against the B0 limits before it is closed, counting the
        touches.
-     - B0-limits timing run on the routed A0 database, runs/
+     - B0-limits timing of run 11's routed A0 database and the B0 ECO on it
+       (the closure record in runs/): no hold miss, 19 transition misses, 192
+       touches (0.22%)
    * - R13
      - A 10 um macro pin channel less the row halos leaves 6 um rows, which the
        stock tap step skips, so bank registers there lie over 30 um from a tap.

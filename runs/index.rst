@@ -9,7 +9,7 @@ adjusted capacity. Area is the placed cell area with the
 16 macros (11,236 um2).
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option,
-last by the whole run on run 9, and is not edited by hand.
+last by the whole run on run 11, and is not edited by hand.
 
 .. list-table::
    :header-rows: 1
@@ -124,3 +124,23 @@ last by the whole run on run 9, and is not edited by hand.
      - 0 (router and sign-off deck)
      - 24,273 (60%)
      - review_cases.rst
+   * - 11
+     - 28b1410
+     - GDS at the 1.6:1 die, whole sign-off run
+     - +22.5 (sign-off)
+     - 0
+     - +13.8 (FF, sign-off)
+     - 0
+     - 0 (router and sign-off deck)
+     - 24,550 (61%)
+     - closure.rst
+   * - 11, B0
+     - 28b1410
+     - ECO on run 11, sign-off of frozen, electrical and slack
+     - +22.8 (sign-off)
+     - 0
+     - +8.8 (FF, sign-off, 10 ps uncertainty)
+     - 0 (incremental)
+     - 0 (router)
+     - 192 instances touched (0.22%)
+     - closure.rst

@@ -128,9 +128,11 @@ undefined at the ports while its valid is low, so no port can show it. The
 second drops the epoch term of ``stage_of_ended``, so a tile end can go to the
 engine before the tile's last issued quad has written back. A flush cannot show
 that at 16 lanes, since the engine's first read comes an edge after the last
-write-back; a new part of the tiles run (a discard followed by a held clear of
-the same buffer) fails on it, through the summary check. Sign-off's mutant
-check was not run again after that part.
+write-back. A new part of the tiles run (a discard followed by a held clear of
+the same buffer) fails, through the summary check, when the term is dropped for
+every intake stage. Sign-off's mutant drops it for the last stage only, and a
+later sign-off run showed that this part does not catch it (see the closure
+record).
 
 Run 10 (flow b3e2a99): room for the B0 hold buffers
 ---------------------------------------------------
