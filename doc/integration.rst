@@ -2,50 +2,143 @@
 Junedar-ZS integration notes
 ============================
 
-Junedar-ZS is delivered as a hardened block, one per shader core, with its
-rasterizer ports on the west edge, the shader core on the east, L2, control,
-clocks and resets on the north, and the texture return bus crossing from north to
-south. Every port and register is given in the interface specification.
+Junedar-ZS is delivered as a hardened block, one per shader core. The rasterizer
+ports are on the west edge, the shader core's on the east, and L2, control,
+clocks and resets on the north. The texture return bus enters north and leaves
+south, where the scan ports are too. Every port and its behaviour is given in
+*Junedar-ZS interface*, and the floorplan and clocking are derived in
+*Junedar-ZS specification*. Figures named "run 11" were read from run 11's routed
+database by our own checks and by OpenROAD queries on its DEF.
+
+Outline and pins
+================
+
+The die is 259.092 x 162.000 um (1.599:1), with its long sides north and south
+and its origin at the lower left corner. The core is 254.772 x 157.68 um, 2.16 um
+(eight 0.27 um rows) inside the die on every side, as *Junedar-ZS
+specification*, section Floorplan, derives it.
+
+=====  ================================================================  ====  =====  ====================
+Side   Ports                                                             Pins  Layer  Pin spacing (run 11)
+=====  ================================================================  ====  =====  ====================
+North  ``clk``, ``ctrl_clk``, resets, ``l2_*``, ``ctl_*``, ``tex_in_*``  992   M5     0.240 or 0.288 um
+South  ``tex_out_*``, ``scan_en``, ``scan_in``, ``scan_out``             546   M5     0.240 to 0.528 um
+West   ``rast_*``                                                        486   M4     0.288 or 0.336 um
+East   ``shd_*``                                                         566   M4     0.240 or 0.288 um
+=====  ================================================================  ====  =====  ====================
+
+Every pin is a 0.024 x 0.400 um rectangle on a track at the die edge, 5 to 7
+tracks from the next on the north, west and east. The pins of an edge are spread evenly over the core's
+length of it, each bus in bit order from the west or south end. The 513
+pass-through pins take about every second slot of the north edge, and ``ctl_*``
+(x = 2.8 to 58.5 um) and ``l2_*`` (59.1 to 256.8 um) fill the slots between,
+with ``clk``, ``ctrl_clk``, ``rst_n`` and ``ctrl_rst_n`` at the centre (128.65 to
+130.43 um) and ``l2_rst_n`` among the L2 read pins (178.19 um). On the south
+edge ``scan_en`` is at 129.95 um, and the 16 pairs of ``scan_in`` and
+``scan_out`` stand side by side from 10.24 to 250.14 um.
 
 Clocks
 ======
 
-- ``clk`` is the shader core clock, 1.05 GHz (0.952 ns). It enters the block at
-  the centre of the north edge.
-- ``ctrl_clk`` is ``clk`` divided by two (525 MHz) by the chip's clock divider,
-  with its rising edges aligned to ``clk``. The block times every path between
-  the two domains as an ordinary synchronous path and has no synchronizers, so
-  the divider must keep a fixed phase and the two clocks must be aligned at the
-  block's pins. The rising edge of ``ctrl_clk`` must reach its pin within 25 ps
-  of the coinciding ``clk`` edge at its pin, early or late, at every corner. The
-  block times every path between the two clocks with 25 ps added to its setup
-  and hold uncertainty for that offset, in both modes. It balances its own two
-  trees within 20 ps, which its sign-off sees.
-- The AXI4-Lite master that drives ``ctl_*`` runs on the same ``ctrl_clk``, or on
-  a clock in phase with it at the block's pins.
-- In scan shift both clock pins carry the 100 MHz shift clock.
+``clk`` is the shader core clock, 952 ps. ``ctrl_clk`` is ``clk`` divided by two
+(1,904 ps) in the chip's clock divider, with its rising edges aligned to ``clk``.
+The block times every path between the two domains as an ordinary synchronous
+path and has no synchronizer between them. The rising edge of ``ctrl_clk`` must
+therefore reach its pin within 25 ps of the coinciding ``clk`` edge at its pin,
+early or late, at every corner and in both modes. The block's constraints add
+25 ps of uncertainty for that offset to every path between the clocks, which
+gives 55 ps for setup and 30 ps for hold (35 ps in B0). Inside the block the two
+trees are balanced within 20 ps, which our own clock check holds. The AXI4-Lite
+master runs on ``ctrl_clk``, or on a clock in phase with it at the block's pins.
+In scan shift both clock pins carry the 100 MHz shift clock.
+
+Run 11's insertion delays below are the mean over the register clock pins
+(14,509 on ``clk``, 1,024 on ``ctrl_clk``), and the skew is the spread from the
+earliest to the latest, from our own clock check with the flow's extracted
+parasitics. The bank clock pins are left out, since each bank
+is clocked 38.6 to 50.1 ps (SS) ahead of its registers by design.
+
+======  =================  ============  ======================  =================  =========================
+Corner  ``clk`` insertion  ``clk`` skew  ``ctrl_clk`` insertion  ``ctrl_clk`` skew  ``ctrl_clk`` less ``clk``
+======  =================  ============  ======================  =================  =========================
+SS      395.4 ps           63.6 ps       396.4 ps                12.3 ps            +1.0 ps
+TT      292.3 ps           49.4 ps       290.4 ps                10.0 ps            -1.9 ps
+FF      234.1 ps           42.1 ps       230.1 ps                8.8 ps             -4.0 ps
+======  =================  ============  ======================  =================  =========================
+
+The port budgets count from the mean clock arrival at the block's registers, and
+the port registers are kept within 30 ps of that mean. The chip's clock tree must
+therefore treat the ``clk`` pin as a sink with the insertion delay above at each
+corner, and balance it against the neighbours' registers at the block's ports.
+``ctrl_clk`` is balanced the same way against the AXI4-Lite master. The skew lies
+inside the block and is in its own timing, so only the mean matters to the chip.
 
 Resets
 ======
 
-- ``rst_n`` is the shader core's reset, and it must also reset the rasterizer
-  and the shader core side of every ``rast_*`` and ``shd_*`` port. The block's
-  late tags and open late slots restart with it, and a neighbour that kept its
-  own count across a core reset would go out of step.
-- ``ctrl_rst_n`` resets the control registers. It must also reset the
-  AXI4-Lite master's port to the block, because an access in progress is
-  dropped.
-- ``l2_rst_n`` is L2's reset, and it resets only the block's L2 port. It must
-  be asserted at power-on and whenever L2 and the fabric drop their open
-  bursts. The port's valids fall three ``clk`` edges after ``l2_rst_n`` is
-  sampled low, so the fabric ignores them for those edges. An L2 reset outside
-  a core reset leaves the tile in flight undefined and sets ``ERROR``.
-- The resets may be asserted asynchronously and in any overlap, and each is
-  synchronized inside its own domain. Each must stay low for at least four
-  cycles of its clock.
-- L2 does not reset with ``rst_n`` or ``ctrl_rst_n``. After a core reset, with or
-  without a control reset, the block completes or drains every open burst by
-  itself, so the fabric sees only whole bursts.
+Each reset is asynchronous at its pin and feeds a two-flop synchronizer in its
+own domain, whose output is registered once more to reset the logic. The chip may
+assert and release each reset at any time, alone or in any overlap with the
+others, and must hold it low for at least four cycles of its clock. The
+constraints bound each reset pin's path to its synchronizer to one period of its
+clock (952, 1,904 and 952 ps, and 10 ns in shift) and take no port budget.
+Below, edge *A* is the first edge of the domain's clock that samples the reset
+low, and edge *B* the first that samples it high again. *Junedar-ZS interface*,
+section Resets, gives every port's level around each reset.
+
+=============================  ===============================================================
+Reset (domain)                 Alone, it
+=============================  ===============================================================
+``rst_n`` (``clk``)            clears the intake, lanes, tile engine, summary,
+                               pass-through stages and buffer states, and restarts the late
+                               tags at 0. The registers keep their values, and the L2 port
+                               drains its open bursts. The rasterizer and shader core readies
+                               are low at *A+3* to *B+3*, and the result valids from *A+4*.
+``ctrl_rst_n`` (``ctrl_clk``)  returns every register to its reset value, while accepted
+                               quads and the tile engine go on. The ``ctl_*`` readies are low
+                               at *A+3* to *B+3*, an access not answered by *A+3* gets no
+                               response, and ``rast_quad_ready`` and ``shd_late_ready`` are
+                               held low meanwhile.
+``l2_rst_n`` (``clk``)         returns the L2 port to idle and drops every open burst and
+                               count. The engine's open bursts complete inside the block, with
+                               ``ERROR`` set only where a beat or response was missing. The
+                               port's valids and readies are low at *A+3* to *B+3*, and a new
+                               burst starts at *B+4* at the earliest.
+=============================  ===============================================================
+
+``rst_n`` must also reset the rasterizer and the shader core side of their
+ports, and ``ctrl_rst_n`` the AXI4-Lite master, because late tags, open slots and
+an access in progress restart with the block's. ``l2_rst_n`` is L2's reset,
+asserted at power-on with ``rst_n``, and L2 and the fabric drop their side of
+every burst in it. L2 does not reset with the other two, and after a core reset
+the block completes or drains every open burst by itself.
+
+Port budgets
+============
+
+The block assumes these maximum delays outside it, for inputs and outputs
+alike, counted from the mean clock arrival at its registers. Every input is
+assumed to be driven by a ``BUFx2_ASAP7_75t_R`` and every output to see 5 fF, in
+both modes. The minimum delay is 0 for every budgeted port, so input hold is met
+inside the block. *Junedar-ZS specification*, section Timing budgets, derives
+the figures.
+
+=======================================  ============  ============  ==============  ==============
+Ports                                    Side          Clock         Functional      Shift
+=======================================  ============  ============  ==============  ==============
+``rast_*``                               West          ``clk``       380 ps          4,000 ps
+``shd_*``                                East          ``clk``       430 ps          4,000 ps
+``l2_*`` but ``l2_rst_n``                North         ``clk``       520 ps          4,000 ps
+``tex_in_*``, ``tex_out_*``              North, south  ``clk``       475 ps          4,000 ps
+``ctl_*``                                North         ``ctrl_clk``  950 ps          4,000 ps
+``scan_*``                               South         ``clk``       380.8 ps (40%)  4,000 ps (40%)
+``rst_n``, ``ctrl_rst_n``, ``l2_rst_n``  North         none          see Resets      see Resets
+=======================================  ============  ============  ==============  ==============
+
+Every functional port has only buffers between its pin and its register. The
+block's SDC refers each budget to the clock pin of the register nearest the mean
+arrival. ``l2_araddr[7:0]`` and ``l2_awaddr[7:0]`` are always 0, and
+``ctl_araddr[1:0]`` and ``ctl_awaddr[1:0]`` are not read.
 
 AXI4 to L2
 ==========
@@ -53,136 +146,201 @@ AXI4 to L2
 The block issues one burst shape only and has no ports for the fields that would
 describe it. The fabric ties them at its port:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 50
+==============================================  ===========  ==============================================
+Field                                           Value        Note
+==============================================  ===========  ==============================================
+``AWLEN``, ``ARLEN``                            15           16 beats
+``AWSIZE``, ``ARSIZE``                          4            16 bytes, the full 128-bit bus
+``AWBURST``, ``ARBURST``                        INCR         256 bytes, 256-byte aligned
+``AWID``, ``ARID``                              0            in-order responses, ``BID`` and ``RID`` unread
+``AxLOCK``, ``AxCACHE``, ``AxPROT``, ``AxQOS``  chip policy  no value needed
+==============================================  ===========  ==============================================
 
-   * - Field
-     - Value
-     - Note
-   * - ``AWLEN``, ``ARLEN``
-     - 15
-     - 16 beats
-   * - ``AWSIZE``, ``ARSIZE``
-     - 4
-     - 16 bytes per beat, the full 128-bit bus
-   * - ``AWBURST``, ``ARBURST``
-     - INCR
-     - Every burst is 256 bytes and 256-byte aligned
-   * - ``AWID``, ``ARID``
-     - 0
-     - Responses return in order, and ``BID`` and ``RID`` are not read
-   * - ``AxLOCK``, ``AxCACHE``, ``AxPROT``, ``AxQOS``
-     - chip policy
-     - The block needs no particular value
+Write beats with ``l2_wstrb`` 0 are sent only after a core reset, to finish a
+burst whose address was already offered, and the fabric must complete them as
+writes of no bytes. Errors in ``RRESP`` or ``BRESP`` are recorded in the block's
+``ERROR`` register and not retried.
 
-A burst with ``l2_wstrb`` 0 on every beat is written only after a core reset,
-with or without a control reset, and the fabric must complete it as a write of no bytes. Errors in
-``RRESP`` or ``BRESP`` are recorded in the block's ``ERROR`` register and not
-retried.
+What the block expects of its neighbours
+========================================
 
-Scan
-====
+The block does not check these rules (*Junedar-ZS interface*, section Protocol
+errors, gives what a breach does):
 
-- Full scan in 16 chains, ``scan_in[15:0]`` and ``scan_out[15:0]`` on the south
-  edge, with about 1,000 flops per chain. Each chain is clocked by one clock.
-- ``scan_en`` is held at 0 in functional operation. In shift it is a timed
-  input, and it forces every SRAM chip enable off, so shifting never disturbs
-  the tile buffers.
-- Scan ports have 40% of the 10 ns shift period outside the block.
+- The rasterizer sends in API order, tags late reservations modulo 8 from 0,
+  sends as a late reservation every quad whose shader reads or changes depth or
+  coverage, starts after reset with a tile prepare and a tile end, and always
+  takes ``rast_pass_*``.
+- The shader core sends each late test once, for an open reservation, after the
+  quad's depth reads, matches returns by tag and sample, and always takes
+  ``shd_pass_*`` and ``shd_zret_*``.
+- L2 returns ID 0 responses in order. The driver programs ``PASS_CONFIG``, ``CLEAR_VALUE``
+  and the bases between passes, and rewrites a state entry only while no quad
+  that uses it is being sent.
 
 Pass-through bus
 ================
 
 The texture unit's 512-bit return bus to the register file enters on the north
 edge (``tex_in_valid``, ``tex_in_data``) and leaves on the south edge
-(``tex_out_valid``, ``tex_out_data``), two ``clk`` edges later. Each north pin
-stands at the same x as its south pin, so the chip routes the bus straight
-through. The valid pins stand in the middle of the bus, beside the clock pins,
-because the valid enables the clock gate of the first stage, which sits near the
-root of the clock tree. There is no ready, and the register file takes every beat that
-``tex_out_valid`` marks. The stages reset with ``rst_n``, so beats in the block
-during a core reset are lost.
+(``tex_out_valid``, ``tex_out_data``) two ``clk`` edges later. Stage 1 sits in
+the north band and stage 2 in the south band, so the bus crosses the block as one
+register-to-register path of about 140 um. Each north pin stands at the same x
+as its south pin, so the chip routes the bus straight through. The valid pins
+stand mid-bus beside the clock pins, since the valid enables stage 1's clock
+gate near the clock root. There is no ready, and the register file takes every
+beat that ``tex_out_valid`` marks.
 
-Port budgets
-============
+Unlike the block's other payload outputs, ``tex_out_data`` is defined in every
+cycle (*Junedar-ZS interface*, section Pass-through):
 
-The block assumes these delays outside it, counted from the mean clock arrival
-at its port registers. The chip's clock tree must deliver ``clk`` so that the
-neighbours' registers and the block's agree on that arrival.
+- Outside a core reset it changes only when ``tex_out_valid`` is high, and then
+  to that beat's data, so it holds the last beat while the valid is low.
+- During a core reset both stages load at every edge, so ``tex_out_data``
+  follows ``tex_in_data`` two edges late from edge *A+5* to *B+3*, and the reset
+  leaves the ``tex_in_data`` sampled at edge *B+1*.
+- After the power-on reset it is known from edge *A+5* on, provided the texture
+  unit drives known data at edges *A+3* to *B+2* and with every beat.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 15 20 35
+The stages reset with ``rst_n`` alone, so beats sampled at edges *A+2* to *B+2*
+of a core reset are lost. ``ctrl_rst_n`` and ``l2_rst_n`` do not act on the bus.
 
-   * - Ports
-     - Clock
-     - Outside delay
-     - Side
-   * - ``rast_*``
-     - ``clk``
-     - 380 ps
-     - West
-   * - ``shd_*``
-     - ``clk``
-     - 430 ps
-     - East
-   * - ``l2_*``
-     - ``clk``
-     - 520 ps
-     - North
-   * - ``tex_in_*``, ``tex_out_*``
-     - ``clk``
-     - 475 ps
-     - North in, south out
-   * - ``ctl_*``
-     - ``ctrl_clk``
-     - 950 ps
-     - North
-   * - ``scan_*``
-     - shift
-     - 40% of the period
-     - South
+Scan
+====
 
-The figure is the maximum for inputs and outputs alike, and the minimum is 0 for
-both. Each input is assumed to be driven by a ``BUFx2_ASAP7_75t_R`` and each output
-to see 5 fF.
+Every flop is a scan flop (15,517 in run 11), in 16 chains from ``scan_in[i]``
+to ``scan_out[i]``. Each chain is clocked by one clock, so there is no lockup
+latch, and one load takes 1,024 shift cycles, about 10.2 us.
 
-Power and IR drop
-=================
+========================  ============  ==========  ================================
+Chains (run 11)           Clock         Flops each  ``scan_out`` against ``scan_in``
+========================  ============  ==========  ================================
+0 to 3, 5 to 8, 10 to 13  ``clk``       966         same polarity
+4, 9, 14                  ``clk``       967         inverted
+15                        ``ctrl_clk``  1,024       same polarity
+========================  ============  ==========  ================================
 
-The block's supply pins are on M9, from its M8 and M9 mesh. Its static IR drop
-limit is 3% per rail, counted from those pins, with each of the 16 SRAMs at 4 mW.
-This is the block's share of the chip's budget. The drops of the levels add, so
-the chip's grid from its supply to the block's pins must stay within the chip's
-limit less 3%. The block's power at its workload is recorded in ``runs/`` for the
-chip's grid analysis.
+- ``scan_en`` is held at 0 in functional operation.
+- In shift ``scan_en`` is 1 and both clock pins carry 100 MHz. ``scan_en``
+  drives the test enable of every clock gate, so every flop shifts, and forces
+  every SRAM chip enable off, so the banks keep their contents. Our shift
+  simulation holds the resets high and the functional inputs at 0.
+- The scan flop has only an inverting output, so the flops of a chain hold the
+  shifted bit and its complement in turn, and a chain of odd length inverts. The
+  chains are reordered after the clock tree, so patterns must be made from the
+  routed netlist.
 
-The block routes signals on M2 to M7 and power on M8 and M9 over its whole area,
-so the chip routes nothing over it.
+Supply mesh
+===========
 
-What the block expects of its neighbours
-========================================
+The mesh is built by ``flow/pdn.tcl``. M7 carries no supply, which leaves it to
+the pass-through bus and the state table wires.
 
-The interface specification lists the protocol errors, which the block does not
-check.
+======  ==============  ========  =================  ===============================
+Layer   Direction       Width     VDD to VSS space   Pitch of each net
+======  ==============  ========  =================  ===============================
+M1, M2  along the rows  0.018 um  0.27 um (one row)  0.54 um
+M5      north-south     0.12 um   0.072 um           10.8 um (2.7 um over the banks)
+M6      east-west       0.288 um  0.096 um           10.8 um
+M8      east-west       1.6 um    1.6 um             10.8 um, 15 pairs
+M9      north-south     1.6 um    1.6 um             21.6 um, 12 pairs
+======  ==============  ========  =================  ===============================
 
-- The rasterizer sends transfers in API order, numbers late reservations
-  modulo 8 from 0 after reset, and sends every quad whose shader reads depth, or
-  whose depth or coverage the shader changes, as a late reservation. After
-  reset it starts with a tile prepare and a tile end, and it sends at most one
-  prepare per tile end. It always takes ``rast_pass_*`` and may look up the
-  summary in any cycle. A lookup covers every transfer accepted up to its own
-  edge, so the rasterizer allows for the quads still in its own pipeline
-  between a lookup and their transfer.
-- The shader core sends a late test only for an open reservation and exactly
-  once, sends a quad's depth reads before its late test with at most one
-  pending for each sample, matches returns by tag and sample, and always takes
-  ``shd_pass_*`` and ``shd_zret_*``. It sends nothing for a reservation before
-  it has received the ``shd_pass_*`` of the previous reservation with the same
-  tag.
-- L2 follows AXI4, returns ID 0 responses in order, and resets only with
-  ``l2_rst_n``.
-- The driver programs ``PASS_CONFIG``, ``CLEAR_VALUE`` and the base registers
-  between passes, and rewrites a state entry only while no quad that uses it is
-  being sent.
+Every M8 and M9 strap is a supply pin and spans the core. The first pair of
+each layer starts with VSS at 3.36 um and VDD at 6.56 um from the die's west or
+south edge, and the last VDD straps start at x = 244.16 um (M9) and y = 157.76
+um (M8).
+The chip connects from above, with vias from its bump or pad layer onto the M9
+straps, or with its own M9 straps continued over them at the same x.
+
+The specification gives the block 3% of the supply per rail for static IR drop
+(21 mV at the typical 0.7 V), counted from its supply pins with each SRAM at
+4 mW (*Junedar-ZS specification*, section Power grid). The drops of the levels
+add, so the chip's grid from its supplies to those pins must stay within the
+chip's own limit less 3%. Sign-off gave 1.46% on VDD (10.2 mV) in run 9 and
+1.83% (12.8 mV) in run 10, and 1.77% (12.4 mV) in run 11. The
+block's power at TT on the workload run was 141.8 mW in run 9 and 142.0 mW in
+run 10, and 141.9 mW in run 11.
+
+Routing over the block
+======================
+
+The block routes signals on M2 to M7 and supply on M8 and M9, and its sign-off
+limits hold it to M7 for signals and M9 for supply. Run 11's DEF has 965 mm of
+signal wire, all on M2 to M7 (86.9 mm of it on M7). The abstract obstructs M1
+to M7 over the whole outline, so the chip routes nothing over the block on those
+layers. Above M7 the chip may route between the straps, where the
+mesh leaves room:
+
+- M8, east-west, in the 6.0 um between one pair and the next (about 75 tracks
+  of 80 nm every 10.8 um).
+- M9, north-south, in the 16.8 um between pairs (about 210 tracks every 21.6
+  um), and in the 13.3 um between the last pair and the east edge.
+
+The abstract keeps the straps and their cuts on M8 and M9 as drawn, so the
+chip's router sees them. Such wires pass over the block's M7 wiring, and no
+crosstalk between them has been analysed.
+
+A0 and B0
+=========
+
+B0 is a timing ECO on A0's routed database. It meets a hold uncertainty of 10 ps
+(35 ps between the clocks) and a maximum transition of 100 ps on data nets,
+against A0's 5 ps (30 ps) and 140 ps. The clock tree, macros, pins, logic and
+outline are frozen, at most 2% of the instances may be touched, and no flop
+moves. B0 therefore has A0's ports, pins, outline and function, and its sign-off
+proves its netlist equivalent to A0's. Its views replace A0's one for one. The
+B0 figures below are from B0's whole sign-off run on the ECO of run 11, and from
+our own clock check.
+
+============================  ===============  ================
+Figure                        A0 (run 11)      B0
+============================  ===============  ================
+Setup at SS, functional       +22.5 ps         +22.8 ps
+Hold at FF                    +13.8 ps         +8.8 ps
+``clk`` insertion at SS       395.4 ps         395.5 ps
+Static IR drop, VDD           1.77%            1.77%
+Instances touched by the ECO  no ECO           192 (0.22%)
+============================  ===============  ================
+
+Hand-off views
+==============
+
+``make views`` writes the views from the final routed database into
+``build/views/junedar_zs/`` and checks each against that database. B0's views
+are built the same way from B0's database.
+
+=======  ============================================================================
+View     Content
+=======  ============================================================================
+GDS      The routed, merged layout, with the banks as empty cells (the SRAM stand-in
+         has no layout).
+LEF      Abstract with the pins given above, and M1 to M7 obstructed over the
+         whole block.
+Liberty  Timing model of the functional mode at SS, TT and FF, with the clock tree as
+         built. The chip applies the port drivers and the 5% derate. Each arc
+         keeps one clock-to-output table, from the latest path, so an output's
+         earliest arrival reads up to 45.6 ps late at SS and 24.4 ps at FF (A0).
+         Hold across the block's edge must therefore be timed flat, with the
+         netlist and SPEF.
+Netlist  The routed Verilog netlist.
+SPEF     One per corner, all from one extraction (the kit has one rule set).
+SDC      The functional and the shift mode, as the block's constraints give them.
+=======  ============================================================================
+
+What was not checked
+====================
+
+- The SRAM has a typical-only Liberty view. Every corner uses it, with a 10%
+  derate in sign-off and in the Liberty models, so every bank path is an
+  estimate.
+- LVS is sign-off's only, which checks that every pin and port in the GDS is on
+  the net that the database gives it. No device-level LVS has been run.
+- Antennas are only what sign-off checks, and the kit's technology LEF has no
+  antenna rules, so nothing has judged them.
+- The block is timed alone against its budgets, driver and load, without
+  signal-integrity analysis. Flat timing with the chip has not been run.
+- Power is an estimate from the workload run's activity, with the typical-only
+  SRAM view. There is no dynamic IR drop or electromigration analysis.
+- Hold across the block's edge through the Liberty models is optimistic by up
+  to the figures given under Hand-off views, and has not been timed flat.
