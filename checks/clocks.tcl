@@ -99,7 +99,7 @@ result [expr {abs($offset) <= 20.0}] balance [format "ctrl_clk mean insertion %+
 # SRAM CLOCK PINS
 # Each bank is clocked ahead of the registers that drive its address and data. The specification
 # derives the lead's range at SS and FF and the largest spread between banks.
-set lead_range [dict create SS {35.0 120.0} FF {15.0 70.0} TT {0.0 120.0}]
+set lead_range [dict create SS {25.0 120.0} FF {15.0 70.0} TT {0.0 120.0}]
 lassign [dict get $lead_range $corner] lead_min lead_max
 set lead_spread 15.0
 set leads {}

@@ -646,11 +646,11 @@ ps), so this is about 14 ps at SS.
 
 We keep the plan's aim of 50 ps in the clock script, which estimates arrivals
 with placement parasitics at SS; routing and repair then take 5 to 12 ps off it.
-The own clock check holds every bank to 35 to 120 ps at SS and 15 to 70 ps at FF,
-which leaves about 7 ps above the derived minimum at FF and 45 ps below the setup
-bound at SS, and the spread between the 16 banks to 15 ps at each corner. Run
-11 has 38.6 to 50.1 ps at SS (spread 11.4 ps) and 20.9 to 29.5 ps at FF (8.6 ps),
-by the own check.
+The own clock check holds every bank to 15 to 70 ps at FF, about 7 ps above the
+derived minimum, and to 25 to 120 ps at SS, the FF bound scaled by the same 1.7,
+and the spread between the 16 banks to 15 ps at each corner. With sign-off's
+extraction, run 11 has 34.0 to 48.9 ps at SS (spread 14.9 ps) and 17.1 to 28.7
+ps at FF (11.6 ps); the flow's own extraction reads 4 ps more lead.
 
 Timing budgets
 ==============

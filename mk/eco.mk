@@ -110,7 +110,8 @@ signoff-b0-full:
 B0_CHECK_DEF   ?= $(B0_FINAL)/6_final.def
 B0_CHECKS      := $(B0_BUILD)/checks
 B0_SCAN_REPORT := $(call ORFS_LOGS,$(B0_FROM)/orfs)/3_3_place_gp.log
-B0_TARGET_ARGS := TARGET_DEF=$(B0_CHECK_DEF) TARGET_BUILD=$(B0_BUILD)/target_checks SDC=$(B0_SDC)
+B0_TARGET_ARGS := TARGET_DEF=$(B0_CHECK_DEF) TARGET_FINAL_DEF=$(B0_FINAL)/6_final.def SIGNOFF_OUT=$(SIGNOFF_B0_OUT) \
+                  TARGET_BUILD=$(B0_BUILD)/target_checks SDC=$(B0_SDC)
 
 check-b0: check-b0-frozen check-b0-touched check-b0-targets check-b0-scan check-b0-reset-x
 
