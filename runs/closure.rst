@@ -76,24 +76,28 @@ The plan aimed at 50 ps of lead at each bank, and run 10 had 19.7 to 46.7 ps at
 SS. The specification now derives the range from run 11's bank paths (section
 SRAM clock lead): at least 8 ps at FF for the worst hold path into a bank with
 the B0 uncertainty and no delay cell, and at most 120 ps at SS for setup into
-the banks. The read path needs none. The own clock check holds 35 to 120 ps at
-SS and 15 to 70 ps at FF, with at most 15 ps between banks.
+the banks. The read path needs none. The own clock check holds 25 to 120 ps at
+SS and 15 to 70 ps at FF, with at most 15 ps between banks. The check first held
+35 ps at SS, a figure taken from the flow's extraction rather than derived; on
+sign-off's extraction bank [0][2] had 34.0 ps, and ``make signoff`` failed that
+one item (see below). The SS bound is now the FF bound scaled by the SS/FF ratio
+of the leads, as the specification derives it.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Lead (run 11)
-     - Spread
+     - Lead, flow's extraction
+     - Lead, sign-off's extraction
    * - SS
-     - 38.6 to 50.1 ps
-     - 11.4 ps
+     - 38.6 to 50.1 ps (spread 11.4 ps)
+     - 34.0 to 48.9 ps (spread 14.9 ps)
    * - TT
-     - 26.9 to 36.6 ps
-     - 9.7 ps
+     - 26.9 to 36.6 ps (9.7 ps)
+     - 22.8 to 35.6 ps (12.8 ps)
    * - FF
-     - 20.9 to 29.5 ps
-     - 8.6 ps
+     - 20.9 to 29.5 ps (8.6 ps)
+     - 17.1 to 28.7 ps (11.6 ps)
 
 A case that puts a delay cell at each bank's clock pin fails the check
 (-172 to -190 ps of lead).
@@ -301,3 +305,47 @@ That is 192 of 88,209 instances without fill, decap and taps (0.22% against
 2%), with no flop, clock gate or macro changed (own check) and 406 nets routed
 again with no detailed-routing marker. One input port (``tex_in_data[215]``)
 stays over 90 ps behind its assumed BUFx2 driver but under 100 ps.
+
+Both levels from a clean checkout
+---------------------------------
+
+``make signoff SIGNOFF_ARGS=--record THREADS=8`` ran from a clean clone of
+bd503b8 into an empty build folder: the flow to GDS (16 minutes), then A0's
+sign-off and own checks beside the B0 ECO with B0's sign-off, own checks and
+proof, each sign-off at 8 cores (95 minutes side by side). Both databases equal
+those of run 11 and of its ECO (same DEF sha256), so the figures above stand.
+The sign-off command printed::
+
+    SIGNOFF PASS junedar_zs: 27 passed; not applicable: lock, frozen, antenna,
+                 rebuilt, levels, faults, record
+    SIGNOFF PASS junedar_zs_b0: 28 passed; not applicable: lock, antenna,
+                 rebuilt, levels, faults, record
+
+The record is not applicable in a run that writes it, and lock is not
+applicable in a clone without the locked limits beside it. B0's sign-off counted
+133 cells added, 56 resized and 3 moved (``eco_touched_share`` 0.0022 against
+0.02), IR drop 1.77%, power 141.9 mW, DRC 0 beyond a stock block's. The
+equivalence check proved B0's netlist equal to A0's (EQUIVALENT, strict,
+register by register).
+
+Every own check passed on both databases but one item. A0's clock check, which
+reads sign-off's extraction once the sign-off run has written it, failed at SS::
+
+    FAIL bank_lead    u_tile_store.g_buffer[0].g_bank[2].u_ram.u_ram: 34.0 ps ahead of its 157 registers (35 to 120 ps)
+    PASS bank_spread  16 banks, lead 34.0 to 48.9 ps, spread 14.9 ps (limit 15 ps)
+    clocks: FAIL at SS, 1 failed
+
+so ``make signoff`` ended with an error. B0's clock check had read the flow's
+extraction (38.8 to 50.1 ps at SS) and passed. The 35 ps bound was not derived:
+it came from run 11's leads on the flow's extraction, which reads about 4 ps
+more lead than sign-off's. The derived need is 8 ps at FF (section SRAM clock
+lead above), so the SS bound is now the 15 ps FF bound scaled by the 1.7 ratio
+of SS to FF leads, 25 ps, and B0's clock check now reads sign-off's extraction
+as A0's does. Both clock checks, run again with these changes on the same
+databases and sign-off's extraction, pass: A0 34.0 to 48.9 ps at SS and 17.1 to
+28.7 ps at FF, B0 34.1 to 48.9 ps and 17.1 to 28.7 ps. The other own checks
+passed in the run itself: SLVT share, hold-buffer area, the B0-limits count on
+A0 (11 touches), frozen cells and touched share on B0, scan shift through both
+routed netlists, floorplan, and the four-state reset of the RTL and of both
+netlists. A whole ``make signoff`` has not been repeated with the corrected
+check.
