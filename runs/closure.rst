@@ -349,3 +349,27 @@ A0 (11 touches), frozen cells and touched share on B0, scan shift through both
 routed netlists, floorplan, and the four-state reset of the RTL and of both
 netlists. A whole ``make signoff`` has not been repeated with the corrected
 check.
+
+Release runs
+------------
+
+``signoff run --release`` started on the databases of that ``make signoff``
+(A0 at 14:43, B0 at 14:55, 3 cores each, beside the two runs above). A release
+run compares its figures with ``runs/signoff.csv`` and cannot write it, so it
+needs both records first. When this record was written (16:25), neither run had
+ended: A0 had passed 22 checks (its DRC and mutants included) and B0 20, none
+had failed, and the timing audits (clocks, sdc, constrained, exceptions), which
+take about 85 minutes each on one core, were still running. With 3 cores a run
+starts its second audit only when a core frees, so neither could end before
+about 17:30. The release is therefore not declared.
+
+Hand-off views
+--------------
+
+``make views`` and ``make views-b0`` built and checked every view of run 11's
+A0 database and of its B0 ECO (589 s and 557 s, one OpenROAD or OpenSTA session
+a thread, four side by side). For A0 at SS, the timing model's latest output
+arrivals lie within 15.2 ps of the flat design's, and its earliest ones up to
+45.6 ps later (``tex_out_data[225]``), since the model keeps one clock-to-output
+table an arc; hold across the block's edge has to be timed flat. Each SPEF
+annotates every driver that has a load, and each LEF closes M1 to M7.
