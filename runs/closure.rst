@@ -353,15 +353,14 @@ check.
 Release runs
 ------------
 
-``signoff run --release`` started on the databases of that ``make signoff``
-(A0 at 14:43, B0 at 14:55, 3 cores each, beside the two runs above). A release
-run compares its figures with ``runs/signoff.csv`` and cannot write it, so it
-needs both records first. When this record was written (16:25), neither run had
-ended: A0 had passed 22 checks (its DRC and mutants included) and B0 20, none
-had failed, and the timing audits (clocks, sdc, constrained, exceptions), which
-take about 85 minutes each on one core, were still running. With 3 cores a run
-starts its second audit only when a core frees, so neither could end before
-about 17:30. The release is therefore not declared.
+``signoff run --release`` was first started on the databases of that ``make
+signoff`` at 3 cores each; the session's stop ended both runs before their
+timing audits did. ``make signoff SIGNOFF_ARGS=--release`` then ran from a clean
+clone of 0c26b2a (16:51 to 19:01 UTC on 2026-12-20) and printed SIGNOFF PASS
+for ``junedar_zs`` (28 passed) and ``junedar_zs_b0`` (29 passed), with every own
+check passing, the clock check with its derived SS bound included. Its
+databases are the same files as above. The record of that run, release 1.0, is
+``runs/release_1.0.rst``.
 
 Hand-off views
 --------------
@@ -373,3 +372,7 @@ arrivals lie within 15.2 ps of the flat design's, and its earliest ones up to
 45.6 ps later (``tex_out_data[225]``), since the model keeps one clock-to-output
 table an arc; hold across the block's edge has to be timed flat. Each SPEF
 annotates every driver that has a load, and each LEF closes M1 to M7.
+
+In the clean clone of the release run (0c26b2a), ``make views`` and ``make
+views-b0`` ran again on the same databases, side by side, and built and checked
+every view with the same figures (431 s and 429 s).

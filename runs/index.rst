@@ -144,3 +144,14 @@ last by the whole run on run 11, and is not edited by hand.
      - 0 (router)
      - 192 instances touched (0.22%)
      - closure.rst
+   * - 11, release
+     - 28b1410
+     - run 11 and its ECO rebuilt from a clean clone of 0c26b2a, sign-off's
+       release runs of A0 and B0 and every own check
+     - +22.5 (A0), +22.8 (B0), sign-off
+     - 0
+     - +13.8 (A0), +8.8 (B0), FF, sign-off
+     - 0
+     - 0 (sign-off deck)
+     - as run 11 (same DEF files)
+     - release_1.0.rst
