@@ -9,7 +9,7 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 
 # $(1): ORFS work folder, $(2): netlist, $(3): SDC, then the targets.
 define orfs
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
 	  WORK_HOME=$(abspath $(1)) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) \
 	  SYNTH_NETLIST_FILES=$(abspath $(2)) SDC_FILE=$(abspath $(3)) \
 	  DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
