@@ -1,11 +1,29 @@
 DESIGN  := junedar_zs
-BUILD   := build/$(DESIGN)
 THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= /opt/eda/bin/python
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC ?= constraints/$(DESIGN)_func.sdc
+# LEVELS
+# A level is one implementation of the design, with its own build folder, design file, constraints and
+# flow settings: junedar_zs (A0) and the speed grade junedar_zs_1150. B0 is an ECO on A0's routed
+# database (mk/eco.mk). Every level runs the same scripts.
+LEVEL ?= $(DESIGN)
+# BANK_LEAD_RANGE is the range of each bank's clock lead, in ps at each corner, that the
+# specification derives for the level.
+ifeq ($(LEVEL),$(DESIGN))
+DESIGN_FILE := design.json
+FLOW_CONFIG := flow/config.mk
+BANK_LEAD_RANGE := SS {25.0 120.0} TT {0.0 120.0} FF {15.0 70.0}
+else
+DESIGN_FILE := designs/$(LEVEL).json
+FLOW_CONFIG := flow/$(LEVEL).mk
+BANK_LEAD_RANGE := SS {14.0 37.0} TT {0.0 37.0} FF {8.0 21.0}
+endif
+FLOW_SETTINGS := $(sort flow/config.mk $(FLOW_CONFIG))
+BUILD := build/$(LEVEL)
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+SDC ?= constraints/$(LEVEL)_func.sdc
 
 include tools/synthesis.mk tools/layout.mk
 -include mk/*.mk
@@ -30,7 +48,7 @@ FORCE:
 # SYNTHESIS
 SYNTH_DIR   := $(BUILD)/synth
 SYNTH_NET   := $(SYNTH_DIR)/$(DESIGN).v
-SYNTH_INPUTS := design.json $(RTL_FILES) $(SDC) $(SYNTH_TOOL_FILES)
+SYNTH_INPUTS := $(DESIGN_FILE) $(RTL_FILES) $(SDC) $(SYNTH_TOOL_FILES)
 $(eval $(call content_hash,synth,$(SYNTH_INPUTS)))
 
 synth: $(SYNTH_DIR)/stamp
@@ -43,7 +61,7 @@ $(SYNTH_DIR)/stamp: $(BUILD)/synth.sha256
 # Each gate reads a stage's DEF in OpenROAD and fails the stage: on a constraint query that matches
 # nothing or an untimed endpoint (both modes), on an illegal macro, or on a supply pin off VDD and
 # VSS or a supply net that is not joined. $(1): DEF, $(2): gate, $(3): constraint files, $(4): work folder.
-SHIFT_SDC  := constraints/$(DESIGN)_shift.sdc
+SHIFT_SDC  := constraints/$(LEVEL)_shift.sdc
 GATE_FILES := flow/gate_load.tcl flow/gate_constraints.tcl flow/gate_macros.tcl flow/gate_supply.tcl
 define gate
 	GATE_DEF=$(abspath $(1)) GATE_SDC='$(abspath $(3))' \
@@ -56,7 +74,7 @@ endef
 ORFS_WORK  := $(BUILD)/orfs
 RESULTS    := $(call ORFS_RESULTS,$(ORFS_WORK))
 REPORTS    := $(ORFS_WORK)/reports/asap7/$(DESIGN)/base
-FLOW_FILES := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/pdn.tcl \
+FLOW_FILES := $(FLOW_SETTINGS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/pdn.tcl \
               flow/scan.tcl flow/export.tcl $(GATE_FILES) $(LAYOUT_TOOL_FILES)
 $(eval $(call content_hash,floorplan,$(FLOW_FILES) $(SDC),$(SYNTH_DIR)/stamp))
 
@@ -71,7 +89,7 @@ $(BUILD)/floorplan/stamp: $(BUILD)/floorplan.sha256
 	cp $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.def $(@D)/
 	sha256sum $(RESULTS)/2_floorplan.def | cut -d' ' -f1 > $@
 
-$(eval $(call content_hash,place,flow/config.mk flow/scan.tcl flow/port_registers.tcl flow/post_global_place.tcl flow/report_place.tcl $(GATE_FILES) $(SHIFT_SDC),$(BUILD)/floorplan/stamp))
+$(eval $(call content_hash,place,$(FLOW_SETTINGS) flow/scan.tcl flow/port_registers.tcl flow/post_global_place.tcl flow/report_place.tcl $(GATE_FILES) $(SHIFT_SDC),$(BUILD)/floorplan/stamp))
 
 place: $(BUILD)/place/stamp
 $(BUILD)/place/stamp: $(BUILD)/place.sha256
@@ -93,7 +111,7 @@ $(BUILD)/place/stamp: $(BUILD)/place.sha256
 # CLOCK TREE
 # The tree, the banks hung ahead of their registers, the SDC read again with propagated clocks, and
 # repair at both corners.
-CTS_FILES := flow/config.mk flow/cts.tcl flow/post_cts.tcl flow/report_stage.tcl flow/export.tcl
+CTS_FILES := $(FLOW_SETTINGS) flow/cts.tcl flow/post_cts.tcl flow/report_stage.tcl flow/export.tcl
 $(eval $(call content_hash,cts,$(CTS_FILES),$(BUILD)/place/stamp))
 
 cts: $(BUILD)/cts/stamp
@@ -112,7 +130,7 @@ $(BUILD)/cts/stamp: $(BUILD)/cts.sha256
 # ROUTING
 # Global routing fails the flow on any overflow (tracks over the adjusted capacity after its
 # repairs), and any marker left by detailed routing fails it too.
-ROUTE_FILES := flow/config.mk flow/global_route.tcl flow/scan_enable.tcl flow/report_stage.tcl flow/export.tcl
+ROUTE_FILES := $(FLOW_SETTINGS) flow/global_route.tcl flow/scan_enable.tcl flow/report_stage.tcl flow/export.tcl
 $(eval $(call content_hash,route,$(ROUTE_FILES),$(BUILD)/cts/stamp))
 
 route: $(BUILD)/route/stamp
@@ -140,7 +158,7 @@ $(BUILD)/route/stamp: $(BUILD)/route.sha256
 # FINAL
 # Filler cells go in at the end of routing, and the platform has no metal fill rules. The final
 # report runs the grid analysis, and the GDS is merged with the cell layouts. Sign-off takes the DEF.
-FINAL_FILES := flow/config.mk flow/final.tcl
+FINAL_FILES := $(FLOW_SETTINGS) flow/final.tcl
 $(eval $(call content_hash,final,$(FINAL_FILES),$(BUILD)/route/stamp))
 
 final: $(BUILD)/final/stamp
@@ -192,8 +210,28 @@ $(BUILD)/equivalence/stamp: $(BUILD)/equivalence.sha256
 # CHECK_CONFIG names a flow setting to hold the layout to; tests/cases holds settings that must fail.
 CHECK_DEF ?= $(BUILD)/place/3_place.def
 CHECK_FLOORPLAN_DEF ?= $(BUILD)/floorplan/2_floorplan.def
-CHECK_CONFIG ?= flow/config.mk
+CHECK_CONFIG ?= $(FLOW_CONFIG)
 check-floorplan: $(BUILD)/place/stamp
 	CHECK_DEF=$(abspath $(CHECK_DEF)) CHECK_FLOORPLAN_DEF=$(abspath $(CHECK_FLOORPLAN_DEF)) \
 	  $(call orfs-run,$(ORFS_WORK),$(SYNTH_NET),$(SDC),openroad,checks/floorplan_check.tcl) \
 	  DESIGN_CONFIG=$(abspath $(CHECK_CONFIG))
+
+# FLOORPLAN CHECK CASES
+# Passes only when the check fails on each bad input from tests/cases, for the expected reason: signal
+# routing allowed up to M9, and for a level that keeps its west and east pins in the lane band, a pin
+# moved level with a macro row.
+FLOORPLAN_CASES := $(BUILD)/floorplan_cases
+LANE_BAND_PINS  := $(shell sed -n 's/^export SIDE_PINS_IN_LANE_BAND *= *//p' $(FLOW_CONFIG))
+.PHONY: check-floorplan-cases
+check-floorplan-cases: $(BUILD)/place/stamp
+	rm -rf $(FLOORPLAN_CASES)
+	mkdir -p $(FLOORPLAN_CASES)
+	! $(MAKE) --no-print-directory check-floorplan CHECK_CONFIG=tests/cases/routing_layer_m9.mk \
+	  > $(FLOORPLAN_CASES)/routing_layers.log 2>&1
+	grep -m 1 '^FAIL  routing_settings' $(FLOORPLAN_CASES)/routing_layers.log
+ifeq ($(LANE_BAND_PINS),1)
+	tests/cases/side_pin_in_macro_row.sh $(CHECK_DEF) $(FLOORPLAN_CASES)/side_pin.def
+	! $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FLOORPLAN_CASES)/side_pin.def \
+	  > $(FLOORPLAN_CASES)/side_pin.log 2>&1
+	grep -m 1 '^FAIL  pin_sides .*rast_quad_valid at y .* outside the lane band' $(FLOORPLAN_CASES)/side_pin.log
+endif

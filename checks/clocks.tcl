@@ -98,9 +98,8 @@ result [expr {abs($offset) <= 20.0}] balance [format "ctrl_clk mean insertion %+
 
 # SRAM CLOCK PINS
 # Each bank is clocked ahead of the registers that drive its address and data. The specification
-# derives the lead's range at SS and FF and the largest spread between banks.
-set lead_range [dict create SS {25.0 120.0} FF {15.0 70.0} TT {0.0 120.0}]
-lassign [dict get $lead_range $corner] lead_min lead_max
+# derives the lead's range of each level at SS and FF and the largest spread between banks.
+lassign [dict get $::env(CHECK_LEAD_RANGE) $corner] lead_min lead_max
 set lead_spread 15.0
 set leads {}
 foreach bank [get_cells -filter "ref_name == fakeram_256x64" *] {

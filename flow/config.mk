@@ -27,6 +27,8 @@ export CORE_MARGIN         = 2.16
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)scan.tcl
 export IO_CONSTRAINTS      = $(FLOW_DIR)pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)macros.tcl
+export MACRO_NORTH_BAND    = 13.0
+export MACRO_SOUTH_BAND    = 6.0
 export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
@@ -57,6 +59,7 @@ export CTS_ARGS               = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_
                                 -max_slew 45 -max_skew 30 -distance_between_buffers 40 \
                                 -sink_clustering_size 12 -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
+export BANK_CLOCK_LEAD        = 50.0
 export FLOW_SDC              := $(SDC_FILE)
 
 # REPAIR

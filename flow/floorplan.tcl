@@ -36,6 +36,18 @@ set die_height [expr {($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect
 set core_width [expr {$site_width * round(($aspect * $die_height - 2.0 * $margin) / $site_width)}]
 set core_height [expr {$row_height * round(($die_height - 2.0 * $margin) / $row_height)}]
 
+# FIXED DIE
+# A level that drops into another level's slot keeps that die, whatever its netlist needs. The
+# core is the die less its margins, and must fall on whole sites and rows.
+if {[info exists ::env(FLOORPLAN_DIE)]} {
+  lassign $::env(FLOORPLAN_DIE) die_width die_height
+  set core_width [expr {$site_width * round(($die_width - 2.0 * $margin) / $site_width)}]
+  set core_height [expr {$row_height * round(($die_height - 2.0 * $margin) / $row_height)}]
+  if {abs($core_width + 2.0 * $margin - $die_width) > 1e-6 || abs($core_height + 2.0 * $margin - $die_height) > 1e-6} {
+    error "Die $die_width x $die_height um less margins of $margin um is not a whole number of sites and rows"
+  }
+}
+
 set ::env(DIE_AREA) [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
 set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 

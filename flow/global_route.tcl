@@ -4,3 +4,8 @@
 # detailed router can fill.
 set_global_routing_layer_adjustment M4-M7 0.15
 set_global_routing_layer_adjustment M6 0.10
+
+# A level whose lane band carries more repair buffers may free one more M4 track there as well.
+if {[info exists ::env(ROUTE_M4_ADJUSTMENT)]} {
+  set_global_routing_layer_adjustment M4 $::env(ROUTE_M4_ADJUSTMENT)
+}

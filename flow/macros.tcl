@@ -24,8 +24,8 @@ if {[dict size $banks] != 16} {
 set macro_master [[dict get $banks 0,0] getMaster]
 set macro_width [ord::dbu_to_microns [$macro_master getWidth]]
 set macro_height [ord::dbu_to_microns [$macro_master getHeight]]
-set north_band 13.0
-set south_band 6.0
+set north_band $::env(MACRO_NORTH_BAND)
+set south_band $::env(MACRO_SOUTH_BAND)
 set side_column 20.0
 set channel 12.0
 set north_row_y [expr {$core_y1 - $north_band - $macro_height}]

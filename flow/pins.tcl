@@ -61,8 +61,30 @@ set north_tracks [tracks_of $block $tech $vertical_layer [$core xMin] [$core xMa
 set side_tracks [tracks_of $block $tech $horizontal_layer [$core yMin] [$core yMax]]
 
 # WEST AND EAST
-place_edge [ports_of $block rast_*] $side_tracks west $horizontal_layer $die
-place_edge [ports_of $block shd_*] $side_tracks east $horizontal_layer $die
+# A level may hold these pins to the lane band, between the keep-outs of the two macro rows, so that
+# no port net has to cross a row. There they alternate between M4 and M6, so that each layer takes
+# every third or fourth track.
+if {[info exists ::env(SIDE_PINS_IN_LANE_BAND)] && $::env(SIDE_PINS_IN_LANE_BAND)} {
+  set bank_height [[[ord::get_db] findMaster fakeram_256x64] getHeight]
+  set keep_out [ord::microns_to_dbu [lindex $::env(MACRO_PLACE_HALO) 1]]
+  set band_low [expr {[$core yMin] + [ord::microns_to_dbu $::env(MACRO_SOUTH_BAND)] + $bank_height + $keep_out}]
+  set band_high [expr {[$core yMax] - [ord::microns_to_dbu $::env(MACRO_NORTH_BAND)] - $bank_height - $keep_out}]
+  set band_layers [list $horizontal_layer M6]
+  foreach {pattern edge} {rast_* west shd_* east} {
+    set names [ports_of $block $pattern]
+    foreach layer_name $band_layers offset {0 1} {
+      set layer_names {}
+      for {set index $offset} {$index < [llength $names]} {incr index 2} {
+        lappend layer_names [lindex $names $index]
+      }
+      place_edge $layer_names [tracks_of $block $tech $layer_name $band_low $band_high] $edge $layer_name $die
+    }
+  }
+  puts [format "Pins: west and east in the lane band, %.2f to %.2f um" [ord::dbu_to_microns $band_low] [ord::dbu_to_microns $band_high]]
+} else {
+  place_edge [ports_of $block rast_*] $side_tracks west $horizontal_layer $die
+  place_edge [ports_of $block shd_*] $side_tracks east $horizontal_layer $die
+}
 
 # PASS-THROUGH
 # Every second track of the north edge carries the bus, and each bit leaves south at the x where it entered.

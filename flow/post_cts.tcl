@@ -90,13 +90,14 @@ while {[llength $queue]} {
 puts "Clock tree: [llength $tree_nets] nets of the clk tree can take a bank"
 
 # BANKS AHEAD OF THEIR REGISTERS
-# Each bank is clocked about 50 ps before the registers that drive its inputs, so that its 50 ps
-# hold is met by skew and not by delay cells; the read path gains the same time. A bank clock pin
+# Each bank is clocked ahead of the registers that drive its inputs, by the lead of the flow's
+# settings (50 ps in A0), so that its 50 ps hold is met by skew and not by delay cells; the read
+# path gains the same time. A bank clock pin
 # loads 25 fF, so each bank gets a buffer at its pin, fed by a tap buffer beside the driver of an
 # upper tree net within 120 um. The net is picked so that the bank lands near its aim with the wire
 # at 0.3 ps/um; skew buffers before the pin make up the rest. A tap is kept only at or up to 10 ps
 # ahead of the aim, because repair and routing later take 5 to 15 ps off the lead.
-set lead 50.0
+set lead $::env(BANK_CLOCK_LEAD)
 set tolerance 10.0
 set tap_delay 50.0
 foreach {name original} $::bank_clock_nets {

@@ -3,7 +3,7 @@
 # Each check has a case in tests/cases on which it must fail; check-cases shows both failures.
 include tools/checks.mk
 
-CHECKS_BUILD := build/checks
+CHECKS_BUILD := $(BUILD)/checks
 
 .PHONY: check-reset-x check-reset-x-netlist check-scan check-cases
 

@@ -2,7 +2,7 @@
 # The targets that sign-off does not measure: the clock tree, the SLVT share, the hold-buffer area
 # and the B0 margins of the A0 database. Each is an OpenROAD script on the newest DEF of the flow,
 # since OpenROAD cannot read the router's own database.
-TARGET_BUILD   := build/target_checks
+TARGET_BUILD   := $(BUILD)/target_checks
 TARGET_THREADS := 4
 TARGET_FINAL_DEF := $(BUILD)/final/6_final.def
 TARGET_DEF ?= $(firstword $(wildcard $(TARGET_FINAL_DEF) $(BUILD)/route/5_route.def $(BUILD)/cts/4_cts.def) \
@@ -24,11 +24,13 @@ endef
 # $(1): script, $(2): corner, $(3): threads.
 define target-run
 CHECK_DEF=$(abspath $(TARGET_DEF)) CHECK_SDC=$(abspath $(SDC)) CHECK_CORNER=$(2) CHECK_SPEF="$(call target-spef,$(2))" \
+  CHECK_LEAD_RANGE='$(BANK_LEAD_RANGE)' \
   FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit -threads $(or $(3),$(TARGET_THREADS)) $(abspath $(1))
 endef
 
 .PHONY: check-targets check-clocks check-vt check-hold-buffers check-b0-margins check-target-cases
-check-targets: check-clocks check-vt check-hold-buffers check-b0-margins
+# A0 is also timed against the B0 limits; the speed grade has them from its start.
+check-targets: check-clocks check-vt check-hold-buffers $(if $(filter $(DESIGN),$(LEVEL)),check-b0-margins)
 
 # CLOCK TREE
 # Skew, insertion delay, balance of the two clocks, SRAM lead and clock transition. The corners run
