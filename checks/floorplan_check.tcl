@@ -22,6 +22,14 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 result routing_settings [expr {$::env(MIN_ROUTING_LAYER) eq "M2" && $::env(MAX_ROUTING_LAYER) eq "M7"}] \
   "signal layers $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
 
+# DIE
+# A level that takes another level's slot keeps its die exactly.
+if {[info exists ::env(FLOORPLAN_DIE)]} {
+  lassign $::env(FLOORPLAN_DIE) die_width die_height
+  result die [expr {abs([um [$die dx]] - $die_width) < 0.001 && abs([um [$die dy]] - $die_height) < 0.001}] \
+    [format "%.3f x %.3f um (slot %.3f x %.3f um)" [um [$die dx]] [um [$die dy]] $die_width $die_height]
+}
+
 # STARTING UTILIZATION
 # Cells of the floorplan (the synthesized netlist with scan flops) and macros over the core.
 set in [open $::env(CHECK_FLOORPLAN_DEF)]
@@ -137,6 +145,38 @@ foreach bterm [$block getBTerms] {
 foreach name [array names position tex_in_*] {
   set twin [string map {tex_in_ tex_out_} $name]
   if {![info exists position($twin)] || $position($twin) != $position($name)} { lappend pin_faults "$twin not under $name" }
+}
+# A level that keeps its west and east pins in the lane band has each of them between the keep-outs
+# of the south row's banks and those of the north row's, on M4 or M6.
+if {[info exists ::env(SIDE_PINS_IN_LANE_BAND)] && $::env(SIDE_PINS_IN_LANE_BAND)} {
+  set band_low [$core yMin]
+  set band_high [$core yMax]
+  dict for {key inst} $banks {
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    set keep [expr {$halo eq "NULL" ? 0 : [$halo yMax]}]
+    if {[string match 1,* $key]} {
+      set band_low [expr {max($band_low, [$box yMax] + $keep)}]
+    } else {
+      set band_high [expr {min($band_high, [$box yMin] - $keep)}]
+    }
+  }
+  set in_band 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match rast_* $name] && ![string match shd_* $name]} { continue }
+    set bpins [$bterm getBPins]
+    if {[llength $bpins] == 0} { continue }
+    set box [lindex [[lindex $bpins 0] getBoxes] 0]
+    if {[$box yMin] < $band_low || [$box yMax] > $band_high} {
+      lappend pin_faults [format "%s at y %.2f um, outside the lane band" $name [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    } elseif {[[$box getTechLayer] getName] ni {M4 M6}} {
+      lappend pin_faults "$name on [[$box getTechLayer] getName], not M4 or M6"
+    } else {
+      incr in_band
+    }
+  }
+  puts [format "      %d west and east pins in the lane band, %.2f to %.2f um" $in_band [um $band_low] [um $band_high]]
 }
 set centre [expr {([$die xMin] + [$die xMax]) / 2}]
 foreach name {clk ctrl_clk} {
