@@ -1,7 +1,7 @@
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, so that one landing shows every miss; the last line
 # counts them, and any failure fails the target.
-CI_STEPS := signoff-ci place equivalence signoff-early check-floorplan check-reset-x check-scan check-cases
+CI_STEPS := signoff-ci place equivalence signoff-early-levels check-floorplan check-reset-x check-scan check-cases
 CI_LOG   := build/ci
 
 .PHONY: ci
@@ -18,3 +18,17 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# EARLY SIGN-OFF OF EVERY LEVEL
+# A0 and B0 on A0's placed DEF, each with its own constraints, and the speed grade, which CI does not place,
+# on its synthesized netlist. The three runs go side by side.
+.PHONY: signoff-early-levels signoff-early-b0 signoff-early-1150
+signoff-early-levels:
+	$(MAKE) --no-print-directory -k -j 3 signoff-early signoff-early-b0 signoff-early-1150 SIGNOFF_CORES=5
+
+signoff-early-b0:
+	$(MAKE) --no-print-directory signoff-early SIGNOFF_CONFIG=$(SIGNOFF_B0_CONFIG) SIGNOFF_OUT=$(SIGNOFF_B0_OUT)
+
+signoff-early-1150:
+	$(MAKE) --no-print-directory synth LEVEL=junedar_zs_1150
+	$(MAKE) --no-print-directory signoff-early LEVEL=junedar_zs_1150 SIGNOFF_PLACED_DEF=

@@ -1,6 +1,6 @@
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG ?= signoff/junedar_zs.toml
-SIGNOFF_OUT ?= build/signoff/junedar_zs
+SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
+SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 SIGNOFF_CORES ?= 8
 
 # The early run takes the placed DEF once the flow has one, and the synthesized netlist before that.
@@ -19,16 +19,25 @@ signoff-ci:
 signoff-full:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
 
-# Both levels from a clean checkout: the flow to GDS, then A0's sign-off and own checks beside the
-# B0 ECO with B0's sign-off, proof and own checks. The chains are reordered after the clock tree,
-# so the scan shift and the four-state reset of the netlist run on the routed netlist here (CI runs
-# them on the placed one). SIGNOFF_ARGS reaches both sign-off runs (--record, --release).
+# Every level from a clean checkout: the flows of A0 and of the speed grade to GDS side by side, then the
+# sign-off run and own checks of each level, with B0's ECO, proof and own checks, all three levels side by
+# side at SIGNOFF_LEVEL_CORES each. The chains are reordered after the clock tree, so the scan shift and
+# the four-state reset of the netlist run on the routed netlist here (CI runs them on the placed one).
+# SIGNOFF_ARGS reaches every sign-off run (--record, --release).
 FINAL_NETLIST := $(BUILD)/final/6_final.v
+SPEED_GRADE   := junedar_zs_1150
+SIGNOFF_LEVEL_CORES ?= 5
 
-.PHONY: signoff signoff-a0 signoff-b0
+.PHONY: signoff signoff-flows signoff-a0 signoff-b0 signoff-1150 final-1150
 signoff:
-	$(MAKE) final
-	$(MAKE) -k -j 2 signoff-a0 signoff-b0
+	$(MAKE) -j 2 signoff-flows
+	$(MAKE) -k -j 3 signoff-a0 signoff-b0 signoff-1150 SIGNOFF_CORES=$(SIGNOFF_LEVEL_CORES)
+	$(MAKE) check-release-1.0 check-release-1.0-case
+
+signoff-flows: final final-1150
+
+final-1150:
+	$(MAKE) final LEVEL=$(SPEED_GRADE)
 
 signoff-a0:
 	$(MAKE) -k -j 1 signoff-full check-floorplan check-reset-x check-targets check-scan check-reset-x-netlist \
@@ -37,3 +46,21 @@ signoff-a0:
 signoff-b0:
 	$(MAKE) -j 1 eco
 	$(MAKE) -k -j 1 signoff-b0-full check-b0 equivalence-b0
+
+signoff-1150:
+	$(MAKE) -k -j 1 signoff-full check-floorplan check-reset-x check-targets check-scan check-reset-x-netlist \
+	  LEVEL=$(SPEED_GRADE) SCAN_NETLIST=build/$(SPEED_GRADE)/final/6_final.v
+
+# RELEASE 1.0
+# A0's synthesized netlist, which B0 shares, and the final DEFs of A0 and B0 must keep the sha256 sums
+# of release 1.0 when every level is rebuilt. The case changes one sum, and the check must fail on it.
+RELEASE_1_0_SUMS := runs/release_1.0.sha256
+.PHONY: check-release-1.0 check-release-1.0-case
+check-release-1.0:
+	sha256sum --check $(RELEASE_1_0_SUMS)
+
+check-release-1.0-case:
+	mkdir -p build/release_case
+	tests/cases/release_hash_changed.sh $(RELEASE_1_0_SUMS) build/release_case/changed.sha256
+	! sha256sum --check build/release_case/changed.sha256 > build/release_case/check.log 2>&1
+	grep -m 1 'build/junedar_zs/final/6_final.def: FAILED' build/release_case/check.log
