@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
-# GDS, abstract LEF, netlist, SPEF and Liberty at SS, FF and TT, and the SDC of each mode, written
-# from a routed database and checked. VIEWS_DB holds the final stage's files; a database of another
-# stepping names its own folder, output and SDCs (views-b0).
+# GDS, abstract LEF, netlist, SPEF, late and early Liberty at SS, FF and TT, and the SDC of each mode,
+# written from a routed database and checked. VIEWS_DB holds the final stage's files; a database of
+# another stepping or level names its own folder, output and SDCs (views-b0, views-1150).
 VIEWS_DB        ?= $(BUILD)/final
 VIEWS_STAMP     ?= $(VIEWS_DB)/stamp
 VIEWS_OUT       ?= build/views/$(DESIGN)
@@ -12,18 +12,22 @@ VIEWS_CORNERS   := SS FF TT
 VIEWS_OBS_LAYERS := M1 M2 M3 M4 M5 M6 M7
 
 # CHECK LIMITS
-# Drivers with loads that a SPEF may leave unannotated, and how far an output's latest arrival through
-# a timing model may lie from the flat design's. The A0 models read 0.2 to 15 ps late at SS; one that
-# counted the SDC's output loads in read up to 33 ps late, and the SS model taken for FF 348 ps.
+# Drivers with loads that a SPEF may leave unannotated, and how far an output's arrival through the
+# timing models may lie from the flat design's, the latest never earlier and the earliest never later.
+# The writer's own A0 model read its latest arrivals up to 2.3 ps early at SS and its earliest up to
+# 41 ps late; one that counted the SDC's output loads in read up to 33 ps late, and the SS model taken
+# for FF over 300 ps.
 VIEWS_UNANNOTATED     ?= 0
 VIEWS_MODEL_TOLERANCE ?= 20
 
 VIEWS_BASE := $(VIEWS_OUT)/$(DESIGN)
 VIEWS_WORK := $(VIEWS_OUT)/work
 VIEWS_SCRIPTS := $(wildcard views/*.tcl views/*.py)
-# The SDC sessions load every corner and take longest, so they are listed ahead of the models.
-VIEWS_FILES := $(VIEWS_BASE).gds $(VIEWS_BASE).lef $(VIEWS_BASE).v $(VIEWS_BASE)_func.sdc $(VIEWS_BASE)_shift.sdc \
-               $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BASE)_$(corner).lib $(VIEWS_BASE)_$(corner).spef)
+# The model sessions take longest, and the SDC sessions, which load every corner, come next, so they
+# are listed first.
+VIEWS_MODELS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BASE)_$(corner).lib $(VIEWS_BASE)_$(corner)_early.lib)
+VIEWS_FILES := $(VIEWS_MODELS) $(VIEWS_BASE)_func.sdc $(VIEWS_BASE)_shift.sdc $(VIEWS_BASE).gds $(VIEWS_BASE).lef \
+               $(VIEWS_BASE).v $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BASE)_$(corner).spef)
 VIEWS_CHECKS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/spef_$(corner).ok) \
                 $(VIEWS_WORK)/lef.ok $(VIEWS_WORK)/liberty.ok $(VIEWS_WORK)/sdc_func.ok $(VIEWS_WORK)/sdc_shift.ok \
                 $(VIEWS_WORK)/gds.ok
@@ -38,7 +42,7 @@ define views-run
 	  status=$$?; grep '^views-' $(3) || test $$status -eq 0 || tail -n 20 $(3); exit $$status
 endef
 
-.PHONY: views views-b0 views-files views-cases
+.PHONY: views views-b0 views-1150 views-files views-cases
 
 views: $(VIEWS_OUT)/stamp
 $(VIEWS_OUT)/stamp: $(VIEWS_STAMP) $(VIEWS_SCRIPTS) $(VIEWS_FUNC_SDC) $(VIEWS_SHIFT_SDC) mk/views.mk
@@ -52,6 +56,12 @@ $(VIEWS_OUT)/stamp: $(VIEWS_STAMP) $(VIEWS_SCRIPTS) $(VIEWS_FUNC_SDC) $(VIEWS_SH
 views-b0:
 	$(MAKE) --no-print-directory views VIEWS_DB=build/$(DESIGN)_b0/final VIEWS_OUT=build/views/$(DESIGN)_b0 \
 	  VIEWS_FUNC_SDC=constraints/$(DESIGN)_b0_func.sdc VIEWS_SHIFT_SDC=constraints/$(DESIGN)_b0_shift.sdc
+
+# The speed grade is a level of its own, which builds its database in its own folder.
+views-1150:
+	$(MAKE) --no-print-directory views LEVEL=$(DESIGN)_1150 VIEWS_DB=build/$(DESIGN)_1150/final \
+	  VIEWS_OUT=build/views/$(DESIGN)_1150 VIEWS_FUNC_SDC=constraints/$(DESIGN)_1150_func.sdc \
+	  VIEWS_SHIFT_SDC=constraints/$(DESIGN)_1150_shift.sdc
 
 views-files: $(VIEWS_FILES) $(VIEWS_CHECKS)
 
@@ -71,8 +81,9 @@ $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BASE)_$(corner).spef) &: $(VIEWS_DB)/6
 	$(call views-run,openroad,views/parasitics.tcl,$(VIEWS_WORK)/parasitics.log)
 
 # TIMING MODELS
-# Functional mode, one corner a session.
-$(VIEWS_BASE)_%.lib: $(VIEWS_BASE).v $(VIEWS_BASE)_%.spef
+# Functional mode, one corner a session, which writes the late and the early model together. The chip
+# reads the early one with read_liberty -min.
+$(VIEWS_BASE)_%.lib $(VIEWS_BASE)_%_early.lib: $(VIEWS_BASE).v $(VIEWS_BASE)_%.spef
 	$(call views-run,sta,views/timing_model.tcl,$(VIEWS_WORK)/timing_model_$*.log,VIEWS_CORNER=$* VIEWS_SDC=$(abspath $(VIEWS_FUNC_SDC)))
 
 # CONSTRAINTS
@@ -99,11 +110,12 @@ $(VIEWS_WORK)/lef.ok: $(VIEWS_BASE).lef $(VIEWS_PORTS)
 # The corners run one after another, since the last compares them. $(1): corner.
 define views-check-liberty
 $(call views-run,sta,views/check_liberty.tcl,$(VIEWS_WORK)/check_liberty_$(1).log,VIEWS_CORNER=$(1) \
-  VIEWS_CHECK_LIB=$(abspath $(VIEWS_BASE)_$(1).lib) VIEWS_MODEL_TOLERANCE=$(VIEWS_MODEL_TOLERANCE))
+  VIEWS_CHECK_LIB=$(abspath $(VIEWS_BASE)_$(1).lib) VIEWS_CHECK_EARLY_LIB=$(abspath $(VIEWS_BASE)_$(1)_early.lib) \
+  VIEWS_MODEL_TOLERANCE=$(VIEWS_MODEL_TOLERANCE))
 
 endef
 
-$(VIEWS_WORK)/liberty.ok: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BASE)_$(corner).lib) $(VIEWS_PORTS)
+$(VIEWS_WORK)/liberty.ok: $(VIEWS_MODELS) $(VIEWS_PORTS)
 	$(foreach corner,$(VIEWS_CORNERS),$(call views-check-liberty,$(corner)))
 	touch $@
 
@@ -133,6 +145,17 @@ views-cases: $(VIEWS_OUT)/stamp
 	tests/cases/liberty_fast_from_slow.sh $(VIEWS_BASE)_SS.lib $(VIEWS_CASES)/fast_from_slow.lib
 	! $(MAKE) --no-print-directory views-case-liberty VIEWS_CASE_LIB=$(VIEWS_CASES)/fast_from_slow.lib > $(VIEWS_CASES)/liberty.log 2>&1
 	grep -m 1 '^views-liberty: FAIL .* at FF differs from the flat design' $(VIEWS_CASES)/liberty.log
+	tests/cases/liberty_early_from_late.sh $(VIEWS_BASE)_SS.lib $(VIEWS_CASES)/early_from_late.lib
+	! $(MAKE) --no-print-directory views-case-liberty VIEWS_CASE_CORNER=SS VIEWS_CASE_EARLY_LIB=$(VIEWS_CASES)/early_from_late.lib \
+	  > $(VIEWS_CASES)/liberty_early.log 2>&1
+	grep -m 1 '^views-liberty: FAIL .* at SS gives an earliest arrival later than the flat design' $(VIEWS_CASES)/liberty_early.log
+	! $(MAKE) --no-print-directory views-case-liberty VIEWS_CASE_CORNER=SS VIEWS_CASE_LIB=$(VIEWS_WORK)/model_SS.lib \
+	  > $(VIEWS_CASES)/liberty_writer.log 2>&1
+	grep -m 1 '^views-liberty: FAIL .* at SS gives a latest arrival earlier than the flat design' $(VIEWS_CASES)/liberty_writer.log
+	tests/cases/liberty_hold_lowered.sh $(VIEWS_BASE)_SS_early.lib $(VIEWS_CASES)/hold_lowered.lib
+	! $(MAKE) --no-print-directory views-case-liberty VIEWS_CASE_CORNER=SS VIEWS_CASE_EARLY_LIB=$(VIEWS_CASES)/hold_lowered.lib \
+	  > $(VIEWS_CASES)/liberty_hold.log 2>&1
+	grep -m 1 '^views-liberty: FAIL .* ps more hold slack at .* than the flat design' $(VIEWS_CASES)/liberty_hold.log
 	tests/cases/sdc_port_renamed.sh $(VIEWS_BASE)_func.sdc $(VIEWS_CASES)/port_renamed.sdc
 	! $(MAKE) --no-print-directory views-case-sdc VIEWS_CASE_SDC=$(VIEWS_CASES)/port_renamed.sdc > $(VIEWS_CASES)/sdc.log 2>&1
 	grep -m 1 '^views-sdc: FAIL .* match nothing' $(VIEWS_CASES)/sdc.log
@@ -149,9 +172,14 @@ views-case-spef:
 	$(call views-run,sta,views/check_spef.tcl,$(VIEWS_CASES)/check_spef.log,VIEWS_CHECK_OUT=$(abspath $(VIEWS_CASES)) VIEWS_CORNER=SS \
 	  VIEWS_CHECK_NETLIST=$(abspath $(VIEWS_BASE).v) VIEWS_CHECK_SPEF=$(abspath $(VIEWS_CASE_SPEF)) VIEWS_UNANNOTATED=$(VIEWS_UNANNOTATED))
 
+# The late and the early model of the corner, unless the case gives its own.
+VIEWS_CASE_CORNER    ?= FF
+VIEWS_CASE_LIB       ?= $(VIEWS_BASE)_$(VIEWS_CASE_CORNER).lib
+VIEWS_CASE_EARLY_LIB ?= $(VIEWS_BASE)_$(VIEWS_CASE_CORNER)_early.lib
 views-case-liberty:
-	$(call views-run,sta,views/check_liberty.tcl,$(VIEWS_CASES)/check_liberty.log,VIEWS_CHECK_OUT=$(abspath $(VIEWS_CASES)) VIEWS_CORNER=FF \
-	  VIEWS_CHECK_LIB=$(abspath $(VIEWS_CASE_LIB)) VIEWS_MODEL_TOLERANCE=$(VIEWS_MODEL_TOLERANCE))
+	$(call views-run,sta,views/check_liberty.tcl,$(VIEWS_CASES)/check_liberty.log,VIEWS_CHECK_OUT=$(abspath $(VIEWS_CASES)) \
+	  VIEWS_CORNER=$(VIEWS_CASE_CORNER) VIEWS_CHECK_LIB=$(abspath $(VIEWS_CASE_LIB)) \
+	  VIEWS_CHECK_EARLY_LIB=$(abspath $(VIEWS_CASE_EARLY_LIB)) VIEWS_MODEL_TOLERANCE=$(VIEWS_MODEL_TOLERANCE))
 
 views-case-sdc:
 	$(call views-run,sta,views/check_sdc.tcl,$(VIEWS_CASES)/check_sdc.log,VIEWS_CHECK_OUT=$(abspath $(VIEWS_CASES)) VIEWS_MODE=func VIEWS_CHECK_SDC=$(abspath $(VIEWS_CASE_SDC)))
