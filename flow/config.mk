@@ -34,6 +34,8 @@ export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 export TAPCELL_TCL         = $(FLOW_DIR)taps.tcl
 export PDN_TCL             = $(FLOW_DIR)pdn.tcl
+export CORE_STACK_ROWS     = 2
+export BANK_STACK_ROWS     = 4
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2

@@ -5,7 +5,10 @@
 set_global_routing_layer_adjustment M4-M7 0.15
 set_global_routing_layer_adjustment M6 0.10
 
-# A level whose lane band carries more repair buffers may free one more M4 track there as well.
-if {[info exists ::env(ROUTE_M4_ADJUSTMENT)]} {
-  set_global_routing_layer_adjustment M4 $::env(ROUTE_M4_ADJUSTMENT)
+# A level whose lane band carries more repair buffers may free more tracks; ROUTE_ADJUSTMENTS lists
+# layers and the share that each keeps back.
+if {[info exists ::env(ROUTE_ADJUSTMENTS)]} {
+  foreach {layer share} $::env(ROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $share
+  }
 }

@@ -7,11 +7,6 @@ export FLOORPLAN_DIE = 259.092 162.0
 # The west and east pins stay between the macro rows, so that no port net crosses a row.
 export SIDE_PINS_IN_LANE_BAND = 1
 
-# Repair at 869 ps adds about 3,400 buffers to A0's count, and runs 12 and 13 ended global routing
-# 4 tracks over, all on east-west edges in the lane band. The north band gives 2 um to the lane band,
-# which adds 4% to its east-west tracks; the north band's 10,500 cells then fill about half of it.
-export MACRO_NORTH_BAND = 11.0
-
 # CLOCK TREE
 # At 869 ps the setup paths into the banks leave less room for an early bank clock.
 export BANK_CLOCK_LEAD = 35.0
@@ -24,7 +19,9 @@ export HOLD_SLACK_MARGIN = 10
 export SLEW_MARGIN       = 12
 
 # ROUTING
-# Repair at 869 ps adds about 3,400 buffers to A0's count, most in the lane band, where global routing
-# ended 4 tracks over on M4 and M6 in run 12. M4 carries no cell pins, so it keeps back 0.10 of its
-# tracks, as M6 does.
-export ROUTE_M4_ADJUSTMENT = 0.10
+# Repair at 869 ps adds about 3,400 buffers to A0's count, most of them in the lane band, where global
+# routing ended 4 tracks over in runs 12 and 13. M2 keeps back 0.20 of its tracks instead of 0.25, M4,
+# which carries no cell pins, 0.10 as M6 does, and global placement pads each cell by two sites on each
+# side. That leaves one edge a track over, at a bank's pin face (run 17).
+export ROUTE_ADJUSTMENTS = M2 0.20 M4 0.10
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2

@@ -24,21 +24,22 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The vias through M7 need a wider cut pitch than the defaults, or V6 and V8 break spacing. Each
-# M5 to M8 stack of the core keeps to two rows of cuts, so that its landing on M6 takes about three
-# of the nine M6 tracks of a global routing cell. With four rows it took five, and the cells of the
+# M5 to M8 stack of the core keeps to CORE_STACK_ROWS rows of cuts, two in A0, so that its landing
+# on M6 takes about three of the nine M6 tracks of a global routing cell. With four rows it took five, and the cells of the
 # lane band that hold a landing ended global routing a track over their capacity. At more than
 # eight rows the M6 landing is over M6's 0.64 um width limit and the last V7 cut loses its M7
 # enclosure.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows $::env(CORE_STACK_ROWS)
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
 # The banks' supply pins run east-west on M4. A bank draws about 10 mA, so its M5 straps rise
-# straight to every M8 strap that crosses them, besides joining the M6 straps. They stay 0.12 um
+# straight to every M8 strap that crosses them, besides joining the M6 straps, in stacks of
+# BANK_STACK_ROWS rows of cuts (4 in A0). They stay 0.12 um
 # wide: at 0.216 um the M4-M5 via's landing is 96 nm tall, an even multiple of 24 nm, which
 # breaks M4.W.3.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram_256x64 -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
-add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
+add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch 0.078 -max_rows $::env(BANK_STACK_ROWS)

@@ -65,10 +65,14 @@ set side_tracks [tracks_of $block $tech $horizontal_layer [$core yMin] [$core yM
 # no port net has to cross a row. There they alternate between M4 and M6, so that each layer takes
 # every third or fourth track.
 if {[info exists ::env(SIDE_PINS_IN_LANE_BAND)] && $::env(SIDE_PINS_IN_LANE_BAND)} {
+  # The macro script puts each row on the row grid, so the band edges are snapped alike.
   set bank_height [[[ord::get_db] findMaster fakeram_256x64] getHeight]
   set keep_out [ord::microns_to_dbu [lindex $::env(MACRO_PLACE_HALO) 1]]
-  set band_low [expr {[$core yMin] + [ord::microns_to_dbu $::env(MACRO_SOUTH_BAND)] + $bank_height + $keep_out}]
-  set band_high [expr {[$core yMax] - [ord::microns_to_dbu $::env(MACRO_NORTH_BAND)] - $bank_height - $keep_out}]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set south_row [expr {$row_height * round([ord::microns_to_dbu $::env(MACRO_SOUTH_BAND)] / double($row_height))}]
+  set north_row [expr {$row_height * round(([$core dy] - [ord::microns_to_dbu $::env(MACRO_NORTH_BAND)] - $bank_height) / double($row_height))}]
+  set band_low [expr {[$core yMin] + $south_row + $bank_height + $keep_out}]
+  set band_high [expr {[$core yMin] + $north_row - $keep_out}]
   set band_layers [list $horizontal_layer M6]
   foreach {pattern edge} {rast_* west shd_* east} {
     set names [ports_of $block $pattern]
