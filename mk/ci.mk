@@ -1,7 +1,7 @@
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, so that one landing shows every miss; the last line
 # counts them, and any failure fails the target.
-CI_STEPS := signoff-ci place equivalence signoff-early-levels check-floorplan check-reset-x check-scan check-cases
+CI_STEPS := signoff-ci place equivalence signoff-early-levels check-floorplan check-floorplan-cases check-reset-x check-scan check-cases
 CI_LOG   := build/ci
 
 .PHONY: ci
