@@ -48,7 +48,8 @@ signoff-b0:
 	$(MAKE) -k -j 1 signoff-b0-full check-b0 equivalence-b0
 
 signoff-1150:
-	$(MAKE) -k -j 1 signoff-full check-floorplan check-reset-x check-targets check-scan check-reset-x-netlist \
+	$(MAKE) -k -j 1 signoff-full check-floorplan check-floorplan-cases check-reset-x check-targets check-scan \
+	  check-reset-x-netlist \
 	  LEVEL=$(SPEED_GRADE) SCAN_NETLIST=build/$(SPEED_GRADE)/final/6_final.v
 
 # RELEASE 1.0

@@ -4,7 +4,7 @@
 # to fail on it.
 set -e
 awk '/^ *- rast_quad_valid / { found = 1 }
-found && /PLACED/ {
+found && /PLACED|FIXED/ {
   for (i = 1; i <= NF; i++) if ($i == "(") { $(i + 2) = 20 * units; break }
   found = 0
 }
