@@ -10,8 +10,8 @@ PYTHON_EXE ?= /opt/eda/bin/python
 LEVEL ?= $(DESIGN)
 # BANK_LEAD_RANGE is the range of each bank's clock lead, in ps at each corner, that the
 # specification derives for the level. ROUTE_OVERFLOW is the global-routing overflow, in tracks, that
-# the route stage lets through: none in A0. The speed grade ended global routing one track over in
-# each of three attempts (runs 17 to 23); that miss is listed in signoff/pending.
+# the route stage lets through: none in A0. The speed grade ended global routing one track over after
+# each of three different changes (runs 17, 23 and 26); that miss is listed in signoff/pending.
 ifeq ($(LEVEL),$(DESIGN))
 DESIGN_FILE := design.json
 FLOW_CONFIG := flow/config.mk
