@@ -28,16 +28,21 @@ FINAL_NETLIST := $(BUILD)/final/6_final.v
 SPEED_GRADE   := junedar_zs_1150
 SIGNOFF_LEVEL_CORES ?= 5
 
-.PHONY: signoff signoff-flows signoff-a0 signoff-b0 signoff-1150 final-1150
+.PHONY: signoff signoff-flows signoff-a0 signoff-b0 signoff-1150 final-a0 final-1150
 signoff:
 	$(MAKE) -j 2 signoff-flows
 	$(MAKE) -k -j 3 signoff-a0 signoff-b0 signoff-1150 SIGNOFF_CORES=$(SIGNOFF_LEVEL_CORES)
 	$(MAKE) check-release-1.0 check-release-1.0-case
 
-signoff-flows: final final-1150
+# Each flow runs its stages one after another; the flow's own make would otherwise take the stages
+# named on one command line side by side.
+signoff-flows: final-a0 final-1150
+
+final-a0:
+	$(MAKE) -j 1 final
 
 final-1150:
-	$(MAKE) final LEVEL=$(SPEED_GRADE)
+	$(MAKE) -j 1 final LEVEL=$(SPEED_GRADE)
 
 signoff-a0:
 	$(MAKE) -k -j 1 signoff-full check-floorplan check-reset-x check-targets check-scan check-reset-x-netlist \
