@@ -259,3 +259,95 @@ points it raised are settled in the specification (R21 to R24).
        protocol errors state.
      - The bench's shader model keeps the rule; its assertion flags a read of
        a slot that is not open
+
+Speed grade review
+==================
+
+The plan of the 1,150 MHz speed grade (specification, section Speed grade
+junedar_zs_1150) was reviewed in the same way, and the rows below come from that
+review. The specification, the level's limits and its flow settings carry the
+fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - A netlist 2% larger sized its own die, 260.28 x 162.54 um (42,306 um2,
+       1.601:1). It passed both the die-area and the aspect-ratio goal, yet no
+       longer fits A0's slot of 259.092 x 162.000 um.
+     - high
+     - Width and height goals in the level's limits (``die_width_um`` 259.08
+       to 259.10, ``die_height_um`` 161.99 to 162.01), and the floorplan
+       script takes A0's die for this level instead of sizing one.
+     - sign-off's goals check, and the floorplan check's die rule
+   * - S2
+     - With the die fixed, 52% starting utilization holds only while the
+       netlist grows by less than about 4%. A netlist of more than about
+       10,055 um2 of cells (flops as scan flops), against the freeze's
+       9,645 um2, starts above 53%.
+     - medium
+     - The floorplan check holds 52 +/- 1%. A miss is listed in
+       ``signoff/pending`` with its figure and cause, and the die stays.
+     - the floorplan check (utilization rule)
+   * - S3
+     - An RTL edit in ``rtl/`` for a speed path is read by A0's synthesis
+       too. A0 is synthesized again and its database moves, even when the new
+       netlist is equivalent, so release 1.0 no longer rebuilds to its files.
+     - high
+     - The speed grade's RTL changes are patches that make applies to a copy
+       of ``rtl/`` for this level alone. ``rtl/`` stays as at 28b1410, and
+       release 1.0 is shown unchanged by sha256.
+     - the release run's sha256 comparison of A0's synthesized netlist and of
+       the A0 and B0 final DEFs
+   * - S4
+     - A period of 0.870 ns is 1,149.4 MHz, below the 1,150 MHz bin.
+     - medium
+     - ``clk`` is 0.869 ns (1,150.7 MHz) and ``ctrl_clk`` 1.738 ns.
+     - the level's limits and constraints (sign-off's sdc check against the
+       limits' periods)
+   * - S5
+     - The plan's upper bound on the bank clock lead came from the bank with
+       the worst setup slack, 44.4 + 75.8 = 120 ps in run 11. The bound is the
+       least slack plus lead over all 16 banks. Run 11 only shows each bank at
+       75.8 ps or more with a lead of 38.0 ps or more on the flow's
+       extraction, so at 869 ps the data guarantee 75.8 + 38.0 - 83 = 31 ps,
+       not 37 ps. The plan also mixed the flow's extraction with sign-off's.
+     - high
+     - The range is derived again for each bank from the level's own routed
+       run, on sign-off's extraction: the least setup slack plus lead at SS
+       and the least lead less hold slack at FF.
+     - the own clock check at SS and FF, with the range of the specification,
+       section SRAM clock lead at 869 ps
+   * - S6
+     - The FF window of 8 to 21 ps was 13 ps wide for a spread of up to 15 ps,
+       and the leads do not scale by one ratio between corners (run 11: 1.99
+       at the low end, 1.70 at the high end). A bank at 19 ps at SS would read
+       about 5 ps at FF and fail the derived hold minimum.
+     - high
+     - As S5: the FF bounds come from FF paths of each bank, not from a ratio
+       of SS figures, and the flow's aim is set inside the derived window.
+     - the own clock check at FF
+   * - S7
+     - The port budgets at 869 ps left out the clock-tree derate that the
+       register-to-register budget counts. Each port path pays 5% of its
+       register's clock path, 0.05 x 398 = 20 ps at SS, so an L2 output has
+       about 234 ps for its buffer and wire, not 254.
+     - medium
+     - 20 ps is taken off every row of the port budget table.
+     - sign-off's slack check, which times every port path with the derates
+   * - S8
+     - The plan said that no target is relaxed, yet the level signs off the
+       ports at 347, 393, 475, 434 and 868 ps instead of the 380, 430, 520, 475
+       and 950 ps of release 1.0. A rasterizer that meets 380 ps at 1,150 MHz
+       leaves the block 33 ps less than it was closed to.
+     - medium
+     - The specification states the scaled port delays as the speed grade's
+       own, and the integration notes list them as what the neighbours must
+       meet at 1,150 MHz. The level's limits hold them.
+     - the integration notes, section on the speed grade

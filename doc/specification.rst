@@ -17,7 +17,8 @@ sections 1.2 and 2.1.3. The 16-bit summary per 8x8-pixel region follows section
 2.4.1 of the same document. Unlike that summary, ours keeps both the near and the
 far bound, so it stays valid whichever compare direction a draw uses.
 
-The block is implemented flat, as one level, in ASAP7 at 1.05 GHz. Port names,
+The block is implemented flat, as one level, in ASAP7 at 1.05 GHz, and again at
+1,150 MHz as a speed grade (section Speed grade junedar_zs_1150). Port names,
 codes and register fields are given in *Junedar-ZS interface*, which is the
 reference for verification.
 
@@ -769,6 +770,292 @@ Therefore:
   floorplan leaves room in the rows for B0's hold buffers.
 - Before A0 is closed, its database is timed against the B0 limits and the
   touches the ECO would need are counted and recorded in ``runs/``.
+
+Speed grade junedar_zs_1150
+===========================
+
+The GPU's second bin runs the shader core at 1,150 MHz. For it we implement the
+block again from the RTL frozen at 28b1410, as a new level ``junedar_zs_1150``
+that drops into A0's slot. It has the same die of 259.092 x 162.000 um, the same
+pin sides and the same function. Release 1.0 (A0 at 1.05 GHz and its B0 margin
+ECO) stays as it is, and its two levels must rebuild to the same databases. The
+port delays scale with the period, because the neighbours run on the same faster
+clocks, and every other target is that of release 1.0 or tighter. The level has its own limits, constraints, flow settings and
+sign-off configuration, and runs the same scripts and own checks as A0. Only the
+count of A0 against the B0 limits is left out, because the level has those
+limits from its start.
+
+Clocks and margins
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - A0
+     - Speed grade
+   * - ``clk``
+     - 0.952 ns (1,050 MHz)
+     - 0.869 ns (1,150.7 MHz)
+   * - ``ctrl_clk``
+     - 1.904 ns
+     - 1.738 ns
+   * - Setup uncertainty, within a clock and between the clocks
+     - 30 ps and 55 ps
+     - 30 ps and 55 ps
+   * - Hold uncertainty, within a clock and between the clocks
+     - 5 ps and 30 ps
+     - 10 ps and 35 ps
+   * - Max transition on data nets
+     - 140 ps
+     - 100 ps
+
+The period is rounded to the safe side, because 0.870 ns would be 1,149.4 MHz.
+``ctrl_clk`` stays at half the core clock, and scan shift at 10 ns. The speed
+grade is a new tapeout after A0's silicon correlation, so it takes B0's hold
+uncertainty and transition limit from its start. The 25 ps pin offset between
+the clocks (section Clocks and resets) adds to both margins.
+
+Throughput and latency goals are those of release 1.0, counted in cycles. One 4x
+quad every two cycles gives 9.2 Gsamples/s at 1,150 MHz.
+
+The static IR drop stays at most 3% per rail, 21 mV at 0.7 V. Each SRAM counts
+as 4 mW at 1,050 MHz scaled by the frequency, 4.38 mW, rounded up to 4.4 mW. The
+16 banks then draw 70.4 mW, about 101 mA. Run 11 had 12.4 mV at 4 mW per bank,
+and scaled by the frequency that is about 13.6 mV (1.9%). This is an estimate
+until the level's run record gives the figure.
+
+Timing budgets at 869 ps
+------------------------
+
+Sign-off's 5% derates also act on the clock tree as built, which the budget for
+A0 above left out. With that cost counted (section Clock tree derate below),
+register to register on ``clk`` leaves 869 - 30 (uncertainty) - 40 (setup) - 40
+(tree derate) = 759 ps at the late derate and 723 ps at nominal delay. After the
+launching flop's 80 ps that is about 643 ps of logic and wire, against 722 ps in
+A0 counted the same way. A path between ``ctrl_clk`` and ``clk`` has 869 - 55 -
+40 - 20 (tree balance) = 754 ps before the tree derate, 83 ps less than in A0.
+
+The neighbours run on the same faster clocks, so each port budget keeps its share
+of the period, rounded up. A neighbour at 1,150 MHz must meet these scaled
+delays, not the 1.05 GHz ones, and the integration notes list them. Input to
+first register is the period less the port delay, 30 ps of uncertainty, 40 ps of
+setup and 20 ps of tree derate. Last register to output is the period less the
+port delay, 30 ps, 80 ps of clock to output and the same 20 ps. The budget counts
+from one mean clock arrival, so the 5% derate on the register's own clock path,
+0.05 x 398 = 20 ps at SS, falls on the path inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 30 21 21
+
+   * - Interface
+     - Clock
+     - Port delay
+     - Input to first register
+     - Last register to output
+   * - Rasterizer
+     - ``clk``
+     - 380 x 869 / 952 = 346.9, so 347 ps
+     - 869 - 347 - 30 - 40 - 20 = 432 ps
+     - 869 - 347 - 30 - 80 - 20 = 392 ps
+   * - Shader core
+     - ``clk``
+     - 430 x 869 / 952 = 392.5, so 393 ps
+     - 386 ps
+     - 346 ps
+   * - L2
+     - ``clk``
+     - 520 x 869 / 952 = 474.7, so 475 ps
+     - 304 ps
+     - 264 ps
+   * - Pass-through
+     - ``clk``
+     - 475 x 869 / 952 = 433.6, so 434 ps
+     - 345 ps
+     - 305 ps
+   * - Control
+     - ``ctrl_clk``
+     - 950 x 1,738 / 1,904 = 867.2, so 868 ps
+     - 1,738 - 868 - 30 - 40 - 20 = 780 ps
+     - 740 ps
+
+Scan keeps 40% of the 10 ns shift period, about 5.9 ns each way. The tightest
+case is again an L2 output. With its port register 30 ps from the mean it has
+about 234 ps for its buffer and wire to a north pin, against about 290 ps in A0
+counted without the tree derate.
+
+Floorplan
+---------
+
+The die is fixed, so for this level the floorplan script takes A0's die instead
+of sizing one from the netlist (``FLOORPLAN_DIE`` in the level's flow settings).
+The core is the die less the 2.16 um margins, 254.772 x 157.68 um = 40,172 um2,
+of which the banks take 11,236 um2. Bands, macro columns and the power grid are
+those of A0.
+
+The 52% starting utilization still holds in that core, and the floorplan check
+allows 52 +/- 1%. The synthesized netlist, with every flop counted as its scan
+flop, may therefore have at most 0.53 x 40,172 - 11,236 = 10,055 um2 of cells,
+and at least 0.51 x 40,172 - 11,236 = 9,252 um2. The freeze had 9,645 um2 at
+1.05 GHz, so synthesis at 869 ps may add about 4% before the check fails. A
+larger netlist is listed in ``signoff/pending`` with its figure and cause. It is
+not hidden by a larger die, which would leave the slot.
+
+The west and east pins are held within the height of the lane band, between the
+keep-outs of the two macro rows, as our first plan had them. In run 11 the last
+global-routing edges to clear lay at bank pin faces and carried nets of west pins
+that stand level with the macro rows (*Run 11: closure at the 1.6:1 outline*,
+section Global routing). With every side pin in the band, no port net has to
+cross a macro row. The pins of each edge take M4 and M6 in turn, in port order,
+so each layer carries half of them.
+
+- Lower edge: 2.16 (margin) + 5.94 (the 6 um south band on the 0.27 um row
+  grid, as the macro script places the row) + 42 (macro) + 2 (keep-out) =
+  52.10 um.
+- Upper edge: 2.16 + 102.60 (the north row's bottom on the row grid, 13 um
+  under the core top) - 2 = 102.76 um.
+- Height: 50.66 um, which holds 1,055 M4 tracks (48 nm) and 791 M6 tracks
+  (64 nm).
+- West: 486 pins, 243 a layer, one per 4.3 M4 tracks and one per 3.3 M6 tracks,
+  a pitch of 209 nm (4.8 pins per um).
+- East: 566 pins, 283 a layer, one per 3.7 M4 tracks and one per 2.8 M6 tracks,
+  a pitch of 179 nm (5.6 pins per um).
+
+Each layer thus has about half the pin density of our first plan, which put 10.4
+pins per um on M4 alone. The floorplan check fails a west or east pin outside
+the band or on a layer other than M4 and M6.
+
+With the side pins in the band, the 768 depth-bus wires and the other port nets
+run east-west in the band, where A0 ran part of them over the macro rows on M6,
+and repair at 869 ps adds about 3,400 buffers to A0's count. Global routing then
+ran out of east-west tracks in the band, on the columns where the M5 to M8 supply
+stacks land on M6. The level keeps back 0.18 of the M2 tracks (A0: 0.25) and
+0.10 of M4 (A0: 0.15) from global routing, and global placement pads each cell
+by two sites on each side (A0: one). Global routing still ends one track over
+the adjusted capacity, on one edge with free tracks, and detailed routing leaves
+no marker. That is listed as a miss; *Runs 12 to 26: the speed grade at 1,150
+MHz* gives the attempts.
+
+Clock tree derate
+-----------------
+
+Sign-off applies 5% early and late derates to cells and nets. A setup check
+loses 5% of the launch clock path below the point where launch and capture part,
+and 5% of the capture path below that point. A hold check loses the same. In run
+11 the mean clock insertion is 398 ps at SS and 236 ps at FF, and the common path
+of most register pairs ends high in the tree, so nearly all of the insertion is
+unshared.
+
+- Setup at SS: 2 x 0.05 x 398 = 39.8 ps, about 40 ps, which is 4.6% of 869 ps
+  (4.2% of 952 ps). Hold at SS loses the same.
+- Hold at FF: 2 x 0.05 x 236 = 23.6 ps.
+
+The cost follows the insertion delay and not the period, so the same tree takes a
+larger share of 869 ps. A pair whose common path runs deeper pays less. The hold
+path into a bank under SRAM clock lead has 7.1 ps of common path credit at FF,
+about 71 ps of shared tree, which leaves 2 x 0.05 x (236 - 71) = 16.5 ps. These
+are run 11's figures. The speed grade's insertion and credit come from its run
+record.
+
+SRAM clock lead at 869 ps
+-------------------------
+
+A first derivation scaled run 11's worst bank path to 869 ps and gave a window of
+14 to 37 ps at SS. The review showed that it took the bound from one bank and
+the FF bounds from a ratio of SS figures (*Design review*, S5 and S6). We
+therefore derive the range again for each bank from the level's own routed run,
+run 17, with the flow's extraction, in one OpenROAD session for each corner. A
+bank's lead is the mean clock arrival at the registers that drive its address
+and data, less the arrival at its clock pin.
+
+- Setup into a bank at SS falls by as much as the lead grows, so each bank
+  bounds the lead by its lead plus its worst input setup slack. The least of
+  the 16 sums is 115.9 ps (bank [0][6], +90.9 ps at a lead of 25.0 ps). At 869
+  ps the bank inputs have more slack than in run 11 (+75.8 ps at 952 ps),
+  because synthesis and repair at the shorter period built faster address and
+  data paths.
+- Hold of the read path at FF falls as the lead grows, since the bank launches
+  earlier. The least sum of lead and read-path hold slack is 40.9 ps (bank
+  [0][5], +29.4 ps at a lead of 11.5 ps).
+- Hold into the banks sets the least lead. The path is the one of run 11's
+  derivation, a tile engine register on a gated branch to a bank data pin,
+  which already counted 10 ps of hold uncertainty, so the minimum stays 7.9 ps
+  at FF. In run 17 the FF leads follow the SS leads as FF = 0.66 SS - 1.8 ps
+  over the 16 banks, so 7.9 ps at FF is 14.7 ps at SS.
+- Setup of the read path needs no lead: its worst slack is +108.6 ps at SS.
+
+The own clock check holds every bank to 15 to 115 ps at SS and 8 to 40 ps at FF,
+and the spread between the 16 banks to 15 ps at each corner. The flow aims at 35
+ps (``BANK_CLOCK_LEAD`` in the level's flow settings), 15 ps under A0's aim, so
+that a bank cannot land over the window of the first derivation either. Run 17
+has 20.2 to 33.3 ps at SS (spread 13.1 ps) and 11.5 to 20.2 ps at FF (8.7 ps) on
+the flow's extraction. Sign-off's extraction read about 4 ps less lead in run
+11, which leaves the earliest bank about 1 ps over the minimum at both corners.
+
+Threshold voltages
+------------------
+
+Synthesis reads the LVT, RVT and SLVT libraries at SS, with LVT first, so flops
+and clock buffers are LVT. Repair then swaps thresholds by slack. A0 used 3.2%
+SLVT (2,851 of 88,193 cells, release run). At 869 ps we use SLVT only where a
+path needs it, and the own SLVT check holds it to 25% of cells. The cost is
+leakage, which is largest at SS (100 C). The flow's final report on run 11's
+database gives 0.50 mW of standard-cell leakage at SS beside 2.06 mW in the
+banks. Sign-off reports power at TT on the workload, where run 11's 141.9 mW
+held 2.1 mW of leakage, so SLVT cells weigh less there than at SS. The level's
+share and leakage come from its run record.
+
+RTL
+---
+
+The level is built from the frozen RTL, and ``rtl/`` stays byte for byte as at
+28b1410. An RTL change for the speed grade needs a path report as its reason. It
+is a patch that make applies to a copy of ``rtl/`` for this level alone, listed
+by the level's design file (``designs/junedar_zs_1150.json``). A0 and B0 are
+shown unchanged by the sha256 of the synthesized netlist and of the final DEFs,
+against release 1.0 (A0 DEF 17d730ef693eae47..., B0 DEF 7537bfca55990845...,
+*Release 1.0: both levels from a clean checkout*). No RTL change is planned. The
+run records will say whether one was needed.
+
+Expected worst paths
+--------------------
+
+Run 11's worst setup paths at SS fall in two groups. The tile engine's base plus
+the tile offset is a ripple of eight full adders and a compare, on a path from
+``ctrl_clk`` to ``clk`` with 55 ps of setup uncertainty and two or three hold
+buffers of about 35 ps each. Each lane's 24-bit depth compare has the result
+select behind it in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 21 21
+
+   * - Path in run 11
+     - Slack at 952 ps
+     - Same logic at 869 ps
+   * - ``u_resolve_lo`` bit 12 to ``u_tile_engine.pending_end_addr[26]``
+     - +22.5 ps
+     - -60.5 ps
+   * - ``g_lane[2]`` ``incoming_depth[3]`` to ``result_sample[25]``
+     - +24.7 ps
+     - -58.3 ps
+   * - ``u_resolve_lo`` bit 12 to ``pending_end_addr[28]``
+     - +27.5 ps
+     - -55.5 ps
+   * - ``u_depth_lo`` bit 14 to ``u_tile_engine.pending_load_addr[27]``
+     - +28.1 ps
+     - -54.9 ps
+
+The period is not derated, so every path loses exactly 83 ps, and each path of
+run 11 with less than 83 ps of setup slack fails with the same logic. The hold
+buffers on the adder paths stay, because the hold uncertainty between the clocks
+rises from 30 to 35 ps. Up to 61 ps must therefore come from the logic, through
+the faster adder and compare structures and the SLVT cells that synthesis and
+repair choose at 869 ps. The compare sits in all 16 lanes, so whatever it needs
+is paid 16 times in area and leakage. The number of such paths and the level's
+worst paths come from its run record.
 
 Verification and sign-off
 =========================
