@@ -20,18 +20,19 @@ signoff-full:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
 
 # Every level from a clean checkout: the flows of A0 and of the speed grade to GDS side by side, then the
-# sign-off run and own checks of each level, with B0's ECO, proof and own checks, all three levels side by
-# side at SIGNOFF_LEVEL_CORES each. The chains are reordered after the clock tree, so the scan shift and
+# sign-off run and own checks of each level, with B0's ECO, proof and own checks, two levels at a time at
+# SIGNOFF_LEVEL_CORES each. Three sign-off runs side by side ran out of the machine's 48 GB, since the
+# main process of each grows to about 8 GB. The chains are reordered after the clock tree, so the scan shift and
 # the four-state reset of the netlist run on the routed netlist here (CI runs them on the placed one).
 # SIGNOFF_ARGS reaches every sign-off run (--record, --release).
 FINAL_NETLIST := $(BUILD)/final/6_final.v
 SPEED_GRADE   := junedar_zs_1150
-SIGNOFF_LEVEL_CORES ?= 5
+SIGNOFF_LEVEL_CORES ?= 7
 
 .PHONY: signoff signoff-flows signoff-a0 signoff-b0 signoff-1150 final-a0 final-1150
 signoff:
 	$(MAKE) -j 2 signoff-flows
-	$(MAKE) -k -j 3 signoff-a0 signoff-b0 signoff-1150 SIGNOFF_CORES=$(SIGNOFF_LEVEL_CORES)
+	$(MAKE) -k -j 2 signoff-1150 signoff-a0 signoff-b0 SIGNOFF_CORES=$(SIGNOFF_LEVEL_CORES)
 	$(MAKE) check-release-1.0 check-release-1.0-case
 
 # Each flow runs its stages one after another; the flow's own make would otherwise take the stages
