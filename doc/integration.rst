@@ -303,6 +303,64 @@ Static IR drop, VDD           1.77%            1.77%
 Instances touched by the ECO  no ECO           192 (0.22%)
 ============================  ===============  ================
 
+Speed grade junedar_zs_1150
+===========================
+
+The speed grade is the same RTL implemented again for the shader core's second
+bin, ``clk`` at 869 ps (1,150 MHz) and ``ctrl_clk`` at 1,738 ps, with B0's
+margins from its start. It drops into A0's slot: the same die of 259.092 x
+162.000 um, the same ports, pin sides, supply pins and mesh, and the same
+function, reset behaviour and scan chains (16, of 966 to 1,024 flops). It is not
+an ECO of A0, so its netlist, placement and tree are its own, and its views
+replace A0's only where the chip runs the shader core at 1,150 MHz. The figures
+below are from run 26.
+
+The north and south pins are where A0 has them. The west and east pins lie
+within the lane band, between the keep-outs of the two macro rows, and take M4
+and M6 in turn, each bus in bit order from the south end:
+
+=====  ====================  ======================  =====================  ================
+Side   Ports                 Pins (M4 + M6)          Span (y)               Pin spacing
+=====  ====================  ======================  =====================  ================
+West   ``rast_*``            243 + 243               52.176 to 102.672 um   0.192 to 0.256 um
+East   ``shd_*``             283 + 283               52.176 to 102.684 um   0.128 to 0.192 um
+=====  ====================  ======================  =====================  ================
+
+The neighbours run on the same faster clocks, so each port budget keeps its share
+of the period. A neighbour of the speed grade must meet these delays, not A0's:
+
+=======================================  ============  ============  ==============  ==============
+Ports                                    Side          Clock         Functional      Shift
+=======================================  ============  ============  ==============  ==============
+``rast_*``                               West          ``clk``       347 ps          4,000 ps
+``shd_*``                                East          ``clk``       393 ps          4,000 ps
+``l2_*`` but ``l2_rst_n``                North         ``clk``       475 ps          4,000 ps
+``tex_in_*``, ``tex_out_*``              North, south  ``clk``       434 ps          4,000 ps
+``ctl_*``                                North         ``ctrl_clk``  868 ps          4,000 ps
+``scan_*``                               South         ``clk``       347.6 ps (40%)  4,000 ps (40%)
+=======================================  ============  ============  ==============  ==============
+
+The reset pins are bounded to one period of their clock, 869, 1,738 and 869 ps.
+The hold uncertainty is 10 ps on each clock and 35 ps between them, and data nets
+are held to 100 ps of transition. The rising edges of ``clk`` and ``ctrl_clk``
+must still reach their pins within 25 ps of each other.
+
+Insertion delay and skew of run 26, from our own clock check on the flow's
+extraction (sign-off's extraction of the level was not read; it read A0's
+insertion within 3 ps of the flow's):
+
+======  =================  ============  ======================  =================  =========================
+Corner  ``clk`` insertion  ``clk`` skew  ``ctrl_clk`` insertion  ``ctrl_clk`` skew  ``ctrl_clk`` less ``clk``
+======  =================  ============  ======================  =================  =========================
+SS      383.1 ps           44.6 ps       385.5 ps                12.3 ps            +2.5 ps
+TT      285.6 ps           33.8 ps       283.9 ps                10.1 ps            -1.7 ps
+FF      230.8 ps           30.0 ps       226.2 ps                10.0 ps            -4.5 ps
+======  =================  ============  ======================  =================  =========================
+
+Sign-off gave 1.94% of static IR drop on VDD (13.6 mV) with each SRAM at 4.4 mW.
+``make views-1150`` writes the level's views into ``build/views/junedar_zs_1150/``.
+The speed grade is not signed off yet (README).
+
 Hand-off views
 ==============
 
@@ -317,12 +375,15 @@ GDS      The routed, merged layout, with the banks as empty cells (the SRAM stan
          has no layout).
 LEF      Abstract with the pins given above, and M1 to M7 obstructed over the
          whole block.
-Liberty  Timing model of the functional mode at SS, TT and FF, with the clock tree as
-         built. The chip applies the port drivers and the 5% derate. Each arc
-         keeps one clock-to-output table, from the latest path, so an output's
-         earliest arrival reads up to 45.6 ps late at SS and 24.4 ps at FF (A0).
-         Hold across the block's edge must therefore be timed flat, with the
-         netlist and SPEF.
+Liberty  Late and early timing models of the functional mode at SS, TT and FF, with
+         the clock tree as built (``junedar_zs_SS.lib`` and
+         ``junedar_zs_SS_early.lib``, and so on). Read the late model with
+         ``read_liberty -max`` and the early one with ``read_liberty -min``. The
+         chip applies the port drivers and the 5% derate to the output arcs; the
+         input checks already carry the block's derates. At the 5 fF budget
+         load, each output's latest and earliest arrival through the models
+         equals the flat design's within 0.002 ps, so hold across the block's
+         edge can be timed with the models.
 Netlist  The routed Verilog netlist.
 SPEF     One per corner, all from one extraction (the kit has one rule set).
 SDC      The functional and the shift mode, as the block's constraints give them.
@@ -342,5 +403,7 @@ What was not checked
   signal-integrity analysis. Flat timing with the chip has not been run.
 - Power is an estimate from the workload run's activity, with the typical-only
   SRAM view. There is no dynamic IR drop or electromigration analysis.
-- Hold across the block's edge through the Liberty models is optimistic by up
-  to the figures given under Hand-off views, and has not been timed flat.
+- The timing models are exact at the 5 fF budget load. At other loads they
+  interpolate between table points (within 0.6 ps at 8 and 30 fF). They take an
+  ideal edge at the clock pin and the inputs, so a slow clock edge from the chip
+  changes the block's tree in flat timing but not the arcs.

@@ -376,3 +376,11 @@ annotates every driver that has a load, and each LEF closes M1 to M7.
 In the clean clone of the release run (0c26b2a), ``make views`` and ``make
 views-b0`` ran again on the same databases, side by side, and built and checked
 every view with the same figures (431 s and 429 s).
+
+Correction, found later: the flat reference of these figures set the output
+loads after timing, and OpenSTA then dropped those nets' wires from the delays,
+so the flat arrivals read up to 15.8 ps early at SS. Against a correct flat
+reference the writer's late model reads 0.1 to 2.3 ps early at SS and its single
+table reads the earliest arrivals 18.7 to 41.4 ps late. The views scripts now
+write early and late models from the flat timing (*Runs 12 to 26: the speed
+grade at 1,150 MHz*, section Hand-off views).

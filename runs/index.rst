@@ -155,3 +155,23 @@ last by the whole run on run 11, and is not edited by hand.
      - 0 (sign-off deck)
      - as run 11 (same DEF files)
      - release_1.0.rst
+   * - 12 to 25, 1150
+     - 28b1410
+     - routed or global route, speed grade at 869 ps
+     - -81.2 to -37.2 (placement, ideal clocks)
+     - not timed
+     - not timed
+     - 1 to 34 tracks
+     - 0 (router, run 17)
+     - 23,500 to 23,504 (58%, placement)
+     - speed_grade.rst
+   * - 26, 1150
+     - 28b1410
+     - GDS, speed grade at 869 ps
+     - +10.4 (flow's extraction)
+     - 0
+     - +9.4 (FF, flow's extraction, 10 ps uncertainty)
+     - 1 track
+     - 0 (router)
+     - 25,342 (63%)
+     - speed_grade.rst

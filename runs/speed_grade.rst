@@ -1,0 +1,353 @@
+Runs 12 to 26: the speed grade at 1,150 MHz
+===========================================
+
+The speed grade ``junedar_zs_1150`` is the RTL frozen at 28b1410, synthesized
+again for ``clk`` at 869 ps and laid out in A0's die with B0's margins. Every
+run took 14 to 17 minutes from synthesis or the floorplan on 8 threads, and
+ended at the route stage's overflow gate unless this record says otherwise.
+Runs 14 to 24 were built in copies of the tree, two side by side, each from the
+same synthesized netlist.
+
+Synthesis and placement
+-----------------------
+
+Synthesis at 869 ps gave 55,318 cells (A0: 53,949), 15,517 registers and
+9,724.8 um2 of cells with every flop counted as its scan flop, so the fixed
+core starts at 52.2% (floorplan check, 52 +/- 1%). Its own estimate met 869 ps
+with 3 ps to spare (A0: 952 ps with 6 ps).
+
+Run 12's detailed placement, with ideal clocks and estimated wires, ended at
+-81.2 ps and -1,900 ps TNS at SS. All ten worst endpoints were bits of the
+intake's issue register, reached from ``rast_ready_q`` through the issue
+choice and a chain of twelve repair buffers that spreads the select over the
+wide issue fields::
+
+    u_quad_intake.rast_ready_q/QN     59.3
+    OR2, OR3, load_slew39937         185.0
+    OA211, INV, OA21                 266.3
+    rebuffer32564 ... rebuffer24667  772.7   (12 buffers)
+    OA332, AND4, INV                 890.2   issue[39]/D, required 809.0
+
+The repair after the tree closed it: run 12's tree stage ended at +4.1 ps setup
+and +6.0 ps hold (10 ps uncertainty) at placement estimates, and global routing
+at +18.0 ps in the repair's own terms, with 8,227 buffers inserted for setup
+and 4,848 removed (A0's tree stage inserted 9). No RTL change was needed for
+timing.
+
+Global routing
+--------------
+
+Every run cleared most of the first pass's overflow, then stopped a few tracks
+over the adjusted capacity, always on east-west edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change against the run before it, or the run named
+     - Placement WNS (ps)
+     - First pass (tracks)
+     - Left (tracks)
+     - Where
+   * - 12
+     - A0's flow with the level's die, pins and margins
+     - -81.2
+     - 8,971
+     - 4
+     - lane band, x 131 to 175 um; bank [1][3] pin face
+   * - 13
+     - M4 keeps back 0.10 of its tracks instead of 0.15
+     - -81.2
+     - 8,729
+     - 4
+     - lane band, x 164 and 175 um
+   * - 14
+     - north band 11 um instead of 13 (lane band 2 um taller)
+     - -37.2
+     - 18,183
+     - 34
+     - lane band centre, x 100 to 125 um; 3.1% of the die over 100%
+   * - 15
+     - run 13 with M2 keeping back 0.20 instead of 0.25
+     - -81.2
+     - 8,359
+     - 2
+     - bank [1][3] pin face; lane band, x 175 um
+   * - 16
+     - run 13 with two sites of padding in global placement
+     - -54.0
+     - 7,198
+     - 3
+     - pin faces of banks [1][3], [1][5] and [0][3]
+   * - 17
+     - runs 15 and 16 together
+     - -54.0
+     - 6,891
+     - 1
+     - bank [1][3] pin face
+   * - 18
+     - run 17 with M6 keeping back 0.05
+     - -54.0
+     - 6,891
+     - 1
+     - bank [1][3] pin face
+   * - 19
+     - run 17 with bank supply stacks of two rows of cuts instead of four
+     - -53.7
+     - 6,876
+     - 8
+     - lane band, x 175 um
+   * - 20
+     - run 19 with M6 keeping back 0.05
+     - -53.7
+     - 6,876
+     - 8
+     - lane band, x 175 um
+   * - 21
+     - run 19 with M2 keeping back 0.15
+     - -53.7
+     - 6,689
+     - 4
+     - lane band and north band
+   * - 22
+     - run 19 with core supply stacks of one row of cuts instead of two
+     - -64.4
+     - 9,819
+     - 2
+     - lane band, x 142 and 175 um
+   * - 23
+     - run 22 with the south band 4 um instead of 6
+     - -65.3
+     - 10,796
+     - 1
+     - north band, x 16 um, beside the control pins
+   * - 24
+     - run 17 with core stacks of one row and the south band 4 um
+     - -60.7
+     - 8,563
+     - 2
+     - lane band, x 142 and 158 um
+   * - 25
+     - run 17 with the pin band snapped to the rows (below)
+     - not kept
+     - not kept
+     - 4
+     - lane band
+   * - 26
+     - run 25 with M2 keeping back 0.18
+     - -52.7
+     - 6,645
+     - 1
+     - lane band, x 142 um
+
+A ``PLACE_DENSITY`` of 0.44 was also tried; the placer raised it to 0.48, its
+floor for the free area, and placed as in run 17, so it is not listed.
+
+What the edges show:
+
+- In runs 12, 13, 15 and 19 to 22 the edges over capacity lie in the lane
+  band between x = 131 and 176 um, on the columns of the M5 supply straps
+  (x = 132.1, 164.5 and 175.3 um), where the M5 to M8 stacks land on M6. The
+  nets there are the tile engine's assembly beats (bank read data gathered for
+  L2), the bank read data into the lanes, and chains of repair buffers.
+- In runs 15 to 18 the last edge is at the west pin face of bank [1][3], where
+  ``rd_out[36]`` of banks [1][2] and [1][3] leave towards the lane muxes at
+  x = 129 um and cross the bank on M6, under an M8 strap whose stacks land on
+  M6. Run 11 of A0 passed the same edge in its last iterations.
+- Moving the west and east pins into the lane band put the 768 depth-bus wires
+  and the other port nets into the band's east-west tracks, where A0 ran part
+  of them over the macro rows on M6. Repair at 869 ps adds about 3,400 buffers
+  to A0's count. Together they leave the lane band with no spare track at its
+  densest columns.
+- Each change of the supply grid or the bands moved the whole placement (the
+  placer reads the router's capacities), so the last edges moved with it:
+  runs 19 and 22 cleared the pin face and loaded the lane band again.
+
+Runs 17, 18 and 23 each ended one track over, at three different edges, after
+three different kinds of change (routing capacity with spreading, the M6
+reserve, the supply stacks with the band heights). The level therefore keeps
+run 17's kind of settings, which leave A0's supply grid and bands as they are,
+and the route stage lets one track through for this level. The miss is listed
+in ``signoff/pending`` with this figure. Every edge had free tracks, and
+detailed routing decides whether the last track is a real fault.
+
+Run 17 went on through detailed routing with no marker, and its own checks
+passed but one: the floorplan check found ``shd_zret_tag[2]`` at y = 102.78 um,
+0.03 um inside the height of the north row's keep-outs. The pin script had
+taken the band from the nominal band heights, while the macro script puts each
+row on the row grid, 0.08 um lower for the north row. The pin script now snaps
+the band the same way (52.10 to 102.76 um). With the pins moved by that much,
+run 25 placed differently and ended 4 tracks over. Run 26 keeps back 0.18 of
+M2 instead of 0.20 and ends one track over, on an east-west edge of the lane
+band at (141.9, 82.1) um, with the same kind of nets as above.
+
+Run 26
+------
+
+Run 26 is the level's database. Its flow, from the synthesized netlist to the
+merged GDS, took 17.8 minutes on 8 threads, beside another flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's extraction, run 26)
+     - Value
+   * - Setup WNS at SS, TNS
+     - +10.4 ps, 0
+   * - Hold WNS at FF, at SS
+     - +9.4 ps, +29.6 ps (10 ps hold uncertainty)
+   * - Detailed-routing markers
+     - 0
+   * - Global-route overflow
+     - 1 track (6,645 after the first pass)
+   * - Area, cells and macros
+     - 25,342 um2, 63% of the core
+   * - Repair after the tree
+     - 10,416 buffers inserted and 6,449 removed for setup, 6,601 hold
+       buffers; 1,249 and 436 more, and 1,753 hold buffers, at global routing
+   * - Bank clock lead at SS
+     - 19.9 to 35.2 ps
+
+Hand-off views
+--------------
+
+The timing models now come as a late and an early library for each corner,
+written from the flat timing (*Junedar-ZS integration notes*, section Hand-off
+views). Built on the old scripts, the flat reference of the views check set the
+output loads after timing, which dropped those nets' wires from the delays: its
+flat arrivals read up to 15.8 ps early at SS. Against a correct reference the
+writer's own model read 0.1 to 2.3 ps early on its latest arrivals and 18.7 to
+41.4 ps late on its earliest at SS (A0), so it fails the new rule on both.
+
+``make views`` with the new scripts on the databases of A0 and B0 (each into a
+folder of its own, side by side with other runs) and ``make views-1150`` on run
+26 built and checked every view:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Latest arrival, model less flat
+     - Earliest arrival, model less flat
+     - Latest output at SS, TT, FF
+     - Time
+   * - A0
+     - 0.000 to +0.002 ps
+     - -0.002 to 0.000 ps
+     - 750.8, 531.8, 406.3 ps
+     - 1,168 s
+   * - B0
+     - 0.000 to +0.002 ps
+     - -0.002 to 0.000 ps
+     - 750.8, 531.8, 406.3 ps
+     - 1,195 s
+   * - Speed grade (run 26)
+     - 0.000 to +0.002 ps
+     - -0.002 to 0.000 ps
+     - 664.5, 485.8, 384.4 ps
+     - 1,310 s
+
+Every input setup and hold check of the models is 0.000 to 0.002 ps tighter
+than the flat design's. ``make views-cases`` ran on A0's views: the model with
+its late tables as the early one fails (earliest arrival 41.6 ps later than
+flat at ``rast_pass_mask[11]``), the writer's own model fails (latest arrival
+2.3 ps earlier than flat at ``rast_zsum_near[6]``), and a model with every hold
+constraint 25 ps lower fails. The cases were not run on the speed grade's views.
+The models are exact at the 5 fF budget load; at 8 and 30 fF they were within
+0.6 ps of flat timing (A0 at SS).
+
+Sign-off of run 26
+------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran from a clean clone of 1233f06 into an
+empty build folder, from 01:08 UTC. Both flows repeated their databases exactly:
+A0's synthesized netlist 4d99cf7b and final DEF 17d730ef, B0's final DEF
+7537bfca (all three those of release 1.0), and the speed grade's final DEF
+fda6fafc, that of run 26. The three sign-off runs went side by side at 5 cores
+each, and the kernel ended A0's run after 9 minutes for want of memory (its main
+process at 7.8 GB); ``make signoff`` now runs two levels at a time. The session
+ended before the timing audit of B0 and of the speed grade had finished, so the
+checks clocks, sdc, constrained, exceptions, goals and record have no verdict,
+and no SIGNOFF line was printed for any level. What had finished for the speed
+grade, read from its logs and reports:
+
+- PASS: design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+  structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs,
+  corners, parasitics, slack, electrical.
+- Static IR drop 1.94% on VDD (13.6 mV), 1.57% on VSS, with each SRAM at 4.4 mW.
+- Power of the cells on the workload at 869 ps (TT): internal 70.9 mW,
+  switching 14.0 mW, leakage 2.2 mW, summed from sign-off's instance table;
+  A0's were 63.6, 12.2 and 2.14 mW at 952 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS
+     - Hold WNS
+   * - func SS
+     - +16.9 ps
+     - +29.0 ps
+   * - func TT
+     - +117.6 ps
+     - +15.7 ps
+   * - func FF
+     - +174.7 ps
+     - +9.3 ps
+   * - shift SS, TT, FF
+     - +4.39, +4.87, +5.14 ns
+     - +20.6, +14.4, +8.2 ps
+
+The five worst setup paths at SS and hold paths at FF, from sign-off's reports
+(the reset bounds, at +789 ps and more, left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack
+     - Path
+     - What limits it
+   * - +16.9 ps setup
+     - ``l2_wready`` to the enable of ``u_l2_port.u_w_data_gate``
+     - the L2 input budget of 475 ps, then the write-data gate's enable,
+       which the clock gate needs a phase early
+   * - +17.1 ps setup
+     - ``l2_wready`` to the enable of ``u_l2_port.u_skid_gate``
+     - as above, for the skid register's gate
+   * - +18.3 ps setup
+     - ``l2_wready`` to ``u_l2_port.fill_count[2]``
+     - the L2 input budget and the fill count's increment
+   * - +18.4 ps setup
+     - ``l2_wready`` to ``u_l2_port.fill_count[1]``
+     - as above
+   * - +18.7 ps setup
+     - ``ctrl_clk`` ``u_resolve_lo`` bit 12 to ``u_tile_engine.pending_end_addr[21]``
+     - the resolve base plus the tile offset between the clocks (55 ps of
+       setup uncertainty), the worst path of run 11
+   * - +9.3 ps hold
+     - ``g_lane[9]`` ``incoming_depth[7]`` to ``g_lane[8]`` ``incoming_depth[1]``
+     - a scan hop between two lanes; the flow's hold margin is 10 ps
+   * - +10.1 ps hold
+     - ``g_lane[6]`` ``stored_sample[1]`` to ``stored_sample[0]``
+     - a scan hop, as above
+   * - +10.4 ps hold
+     - ``u_depth_summary`` ``stage_near[34]`` to ``stage_near[32]``
+     - a scan hop, as above
+   * - +10.4 ps hold
+     - ``u_quad_intake.late_candidate_slot[2]`` to ``late_pass_slot[0]``
+     - a scan hop, as above
+   * - +10.5 ps hold
+     - ``g_lane[1]`` ``stored_sample[2]`` to ``stored_sample[1]``
+     - a scan hop, as above
+
+Own checks on run 26 (in a copy of the tree, on the flow's extraction): the
+floorplan check passes, and fails its two cases as it must; scan shift passes
+through all 16 chains; the four-state reset of the routed netlist passes; the
+SLVT share is 10.1% (10,249 of 101,337 cells); hold buffers take 5.0% of the
+cell area (8,354 buffers). The clock check passes at TT and FF (FF leads 9.8 to
+18.7 ps) but fails at SS: bank [1][7] leads its registers by 14.5 ps, under the
+derived 15 ps, and the 16 banks spread over 15.6 ps, over the 15 ps limit. Both
+are listed in ``signoff/pending``. In the record run, A0's own checks passed as
+in release 1.0 (floorplan, four-state reset, clocks, SLVT 3.2%, hold buffers
+4.9%, 11 touches against the B0 limits, scan shift); B0's and the speed grade's
+own checks had not run when the session ended.
