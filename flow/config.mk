@@ -55,14 +55,16 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)post_global_place.tcl
 # the typical corner, about 58 ps at SS: register pins aim at 45 ps, leaf clusters hold 12 sinks and
 # no tree wire runs over 40 um. Timing repair waits for post_cts.tcl, which reads the SDC again once the tree
 # stands (FLOW_SDC keeps its path, since the flow unsets SDC_FILE by then).
-export PRE_CTS_TCL            = $(FLOW_DIR)cts.tcl
-export POST_CTS_TCL           = $(FLOW_DIR)post_cts.tcl
-export CTS_ARGS               = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L \
-                                -max_slew 45 -max_skew 30 -distance_between_buffers 40 \
-                                -sink_clustering_size 12 -repair_clock_nets
-export SKIP_CTS_REPAIR_TIMING = 1
-export BANK_CLOCK_LEAD        = 50.0
-export FLOW_SDC              := $(SDC_FILE)
+export PRE_CTS_TCL             = $(FLOW_DIR)cts.tcl
+export POST_CTS_TCL            = $(FLOW_DIR)post_cts.tcl
+export CTS_ARGS                = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L \
+                                 -max_slew 45 -max_skew 30 -distance_between_buffers 40 \
+                                 -sink_clustering_size 12 -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING  = 1
+export BANK_CLOCK_LEAD         = 50.0
+export GATE_DRIVE_BEFORE_BANKS = 0
+export BANK_PIN_TRIM           = 0
+export FLOW_SDC               := $(SDC_FILE)
 
 # REPAIR
 # Hold is repaired with a margin for the later rise of hold uncertainty from 5 to 10 ps, and data

@@ -8,8 +8,13 @@ export FLOORPLAN_DIE = 259.092 162.0
 export SIDE_PINS_IN_LANE_BAND = 1
 
 # CLOCK TREE
-# At 869 ps the setup paths into the banks leave less room for an early bank clock.
-export BANK_CLOCK_LEAD = 35.0
+# At 869 ps the setup paths into the banks leave less room for an early bank clock. The clock gates
+# are raised before the banks are aimed, since raising them afterwards took 7 ps off every lead in
+# run 26, and each bank's pin buffer is sized to its aim, since the taps alone left the leads spread
+# over 14 ps.
+export BANK_CLOCK_LEAD         = 35.0
+export GATE_DRIVE_BEFORE_BANKS = 1
+export BANK_PIN_TRIM           = 1
 
 # REPAIR
 # The constraints already carry 10 ps of hold uncertainty, so the hold margin only covers the

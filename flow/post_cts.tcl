@@ -3,6 +3,8 @@
 set block [ord::get_db_block]
 set ::tap_buffer BUFx12f_ASAP7_75t_L
 set ::pin_buffer BUFx6f_ASAP7_75t_L
+set ::trim_buffers {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set ::skew_count 0
 
 set ::clock_tree_built 1
@@ -47,6 +49,31 @@ proc move_tap {tap net location} {
   $tap setDoNotTouch 1
   estimate_parasitics -placement
 }
+
+# CLOCK GATE DRIVE
+# A gated branch starts at its gate, and an x1 gate gives the first buffer behind it the slowest
+# clock edge of the tree. Every gate that drives a tree buffer is raised to x2. This makes the gated
+# registers earlier, so where the setting asks for it, it runs before the banks are aimed at their
+# registers.
+proc raise_gate_drive {} {
+  set gate_count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} { continue }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} { continue }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_R]
+        incr gate_count
+        break
+      }
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "Clock tree: %d clock gates raised to x2, mean register latency clk %.1f ps, ctrl_clk %.1f ps" \
+    $gate_count [mean_latency clk] [mean_latency ctrl_clk]]
+}
+if {$::env(GATE_DRIVE_BEFORE_BANKS)} { raise_gate_drive }
 
 # CONTROL CLOCK
 # Paths between the two clocks are timed as ordinary paths, so their register latencies must agree
@@ -176,30 +203,33 @@ foreach {name original} $::bank_clock_nets {
     add_delay $::pin_buffer -load_pins [get_pins $name/clk] -location [list $pin_x $pin_y]
     set bank_arrival [arrival [get_pins $name/clk]]
   }
+
+  # The pin buffer steps in sizes of a few picoseconds where the setting asks for it, and the size
+  # nearest the aim, early rather than late, is kept.
+  if {$::env(BANK_PIN_TRIM)} {
+    set pin_driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $name/clk]] -filter "direction == output"]]
+    set pin_driver [$block findInst [get_full_name $pin_driver]]
+    $pin_driver setDoNotTouch 0
+    set best ""
+    foreach master $::trim_buffers {
+      $pin_driver swapMaster [[ord::get_db] findMaster $master]
+      estimate_parasitics -placement
+      set miss [expr {[arrival [get_pins $name/clk]] - $aim}]
+      set weighted [expr {abs($miss) + ($miss > 0 ? 20.0 : 0.0)}]
+      if {$best eq "" || $weighted < [lindex $best 0]} { set best [list $weighted $master] }
+    }
+    $pin_driver swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    $pin_driver setDoNotTouch 1
+    estimate_parasitics -placement
+    set bank_arrival [arrival [get_pins $name/clk]]
+  }
   puts [format "Clock tree: %s tapped from %s, %d registers at %.1f ps, bank at %.1f ps" \
     $name [$net getName] [llength $drivers] [expr {$aim + $lead}] $bank_arrival]
 }
 puts [format "Clock tree: mean register latency clk %.1f ps, ctrl_clk %.1f ps after the banks" \
   [mean_latency clk] [mean_latency ctrl_clk]]
 
-# CLOCK GATE DRIVE
-# A gated branch starts at its gate, and an x1 gate gives the first buffer behind it the slowest
-# clock edge of the tree. Every gate that drives a tree buffer is raised to x2.
-set gate_count 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} { continue }
-  set net [[$inst findITerm GCLK] getNet]
-  if {$net eq "NULL"} { continue }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      $inst swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_R]
-      incr gate_count
-      break
-    }
-  }
-}
-puts "Clock tree: $gate_count clock gates raised to x2"
-estimate_parasitics -placement
+if {!$::env(GATE_DRIVE_BEFORE_BANKS)} { raise_gate_drive }
 
 # SCAN ORDER BY CLOCK LEAF
 # The chains were stitched by location before the tree existed, so most hops joined flops of two
