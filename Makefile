@@ -9,19 +9,15 @@ PYTHON_EXE ?= /opt/eda/bin/python
 # database (mk/eco.mk). Every level runs the same scripts.
 LEVEL ?= $(DESIGN)
 # BANK_LEAD_RANGE is the range of each bank's clock lead, in ps at each corner, that the
-# specification derives for the level. ROUTE_OVERFLOW is the global-routing overflow, in tracks, that
-# the route stage lets through: none in A0. The speed grade ended global routing one track over after
-# each of three different changes (runs 17, 23 and 26); that miss is listed in signoff/pending.
+# specification derives for the level.
 ifeq ($(LEVEL),$(DESIGN))
 DESIGN_FILE := design.json
 FLOW_CONFIG := flow/config.mk
 BANK_LEAD_RANGE := SS {25.0 120.0} TT {0.0 120.0} FF {15.0 70.0}
-ROUTE_OVERFLOW := 0
 else
 DESIGN_FILE := designs/$(LEVEL).json
 FLOW_CONFIG := flow/$(LEVEL).mk
 BANK_LEAD_RANGE := SS {15.0 115.0} TT {0.0 115.0} FF {8.0 40.0}
-ROUTE_OVERFLOW := 1
 endif
 FLOW_SETTINGS := $(sort flow/config.mk $(FLOW_CONFIG))
 BUILD := build/$(LEVEL)
@@ -133,7 +129,7 @@ $(BUILD)/cts/stamp: $(BUILD)/cts.sha256
 
 # ROUTING
 # Global routing fails the flow on any overflow (tracks over the adjusted capacity after its
-# repairs) beyond the level's ROUTE_OVERFLOW, and any marker left by detailed routing fails it too.
+# repairs), and any marker left by detailed routing fails it too.
 ROUTE_FILES := $(FLOW_SETTINGS) flow/global_route.tcl flow/scan_enable.tcl flow/report_stage.tcl flow/export.tcl
 $(eval $(call content_hash,route,$(ROUTE_FILES),$(BUILD)/cts/stamp))
 
@@ -145,8 +141,8 @@ $(BUILD)/route/stamp: $(BUILD)/route.sha256
 	cp $(call ORFS_LOGS,$(ORFS_WORK))/5_1_grt.log $(@D)/
 	find $(REPORTS) -maxdepth 1 -name 'congestion*.rpt' -exec cp {} $(@D)/ \;
 	@overflow=$(call route-overflow,$(@D)/5_1_grt.log); \
-	  echo "route: global routing overflow $$overflow tracks (the level lets $(ROUTE_OVERFLOW) through)"; \
-	  test $$overflow -le $(ROUTE_OVERFLOW)
+	  echo "route: global routing overflow $$overflow tracks"; \
+	  test $$overflow -eq 0
 	$(call orfs,$(ORFS_WORK),$(SYNTH_NET),$(SDC)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(call ORFS_LOGS,$(ORFS_WORK))/5_2_route.log $(REPORTS)/5_route_drc.rpt $(@D)/
 	@if grep -q 'violation type' $(@D)/5_route_drc.rpt; then \

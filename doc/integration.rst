@@ -313,7 +313,7 @@ margins from its start. It drops into A0's slot: the same die of 259.092 x
 function, reset behaviour and scan chains (16, of 966 to 1,024 flops). It is not
 an ECO of A0, so its netlist, placement and tree are its own, and its views
 replace A0's only where the chip runs the shader core at 1,150 MHz. The figures
-below are from run 26.
+below are from run 27.
 
 The north and south pins are where A0 has them. The west and east pins lie
 within the lane band, between the keep-outs of the two macro rows, and take M4
@@ -345,16 +345,16 @@ The hold uncertainty is 10 ps on each clock and 35 ps between them, and data net
 are held to 100 ps of transition. The rising edges of ``clk`` and ``ctrl_clk``
 must still reach their pins within 25 ps of each other.
 
-Insertion delay and skew of run 26, from our own clock check on the flow's
+Insertion delay and skew of run 27, from our own clock check on the flow's
 extraction (sign-off's extraction of the level was not read; it read A0's
 insertion within 3 ps of the flow's):
 
 ======  =================  ============  ======================  =================  =========================
 Corner  ``clk`` insertion  ``clk`` skew  ``ctrl_clk`` insertion  ``ctrl_clk`` skew  ``ctrl_clk`` less ``clk``
 ======  =================  ============  ======================  =================  =========================
-SS      383.1 ps           44.6 ps       385.5 ps                12.3 ps            +2.5 ps
-TT      285.6 ps           33.8 ps       283.9 ps                10.1 ps            -1.7 ps
-FF      230.8 ps           30.0 ps       226.2 ps                10.0 ps            -4.5 ps
+SS      383.9 ps           51.4 ps       385.2 ps                13.1 ps            +1.3 ps
+TT      286.2 ps           36.6 ps       283.6 ps                10.6 ps            -2.6 ps
+FF      231.2 ps           31.5 ps       226.0 ps                10.2 ps            -5.3 ps
 ======  =================  ============  ======================  =================  =========================
 
 Sign-off gave 1.94% of static IR drop on VDD (13.6 mV) with each SRAM at 4.4 mW.

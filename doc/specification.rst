@@ -933,10 +933,10 @@ and repair at 869 ps adds about 3,400 buffers to A0's count. Global routing then
 ran out of east-west tracks in the band, on the columns where the M5 to M8 supply
 stacks land on M6. The level keeps back 0.18 of the M2 tracks (A0: 0.25) and
 0.10 of M4 (A0: 0.15) from global routing, and global placement pads each cell
-by two sites on each side (A0: one). Global routing still ends one track over
-the adjusted capacity, on one edge with free tracks, and detailed routing leaves
-no marker. That is listed as a miss; *Runs 12 to 26: the speed grade at 1,150
-MHz* gives the attempts.
+by two sites on each side (A0: one). Runs 17 to 26 still ended global routing
+one track over the adjusted capacity, on one edge with free tracks. Run 27,
+whose banks are aimed as in the section SRAM clock lead at 869 ps, ends with no
+overflow (*Runs 12 to 27: the speed grade at 1,150 MHz*).
 
 Clock tree derate
 -----------------
@@ -993,6 +993,13 @@ that a bank cannot land over the window of the first derivation either. Run 17
 has 20.2 to 33.3 ps at SS (spread 13.1 ps) and 11.5 to 20.2 ps at FF (8.7 ps) on
 the flow's extraction. Sign-off's extraction read about 4 ps less lead in run
 11, which leaves the earliest bank about 1 ps over the minimum at both corners.
+
+Run 26 missed the window at SS (14.5 ps, spread 15.6 ps), because the flow
+raised the clock gates after it had aimed the banks, and because a tap reaches
+the aim only in steps of 10 to 20 ps. For this level the flow raises the gates
+first and then sizes each bank's last pin buffer to its aim
+(``GATE_DRIVE_BEFORE_BANKS`` and ``BANK_PIN_TRIM``). Run 27 has 28.7 to 36.8 ps
+at SS (spread 8.1 ps) and 16.0 to 21.2 ps at FF (5.2 ps).
 
 Threshold voltages
 ------------------

@@ -27,6 +27,6 @@ export SLEW_MARGIN       = 12
 # Repair at 869 ps adds about 3,400 buffers to A0's count, most of them in the lane band, where global
 # routing ended 4 tracks over in runs 12 and 13. M2 keeps back 0.18 of its tracks instead of 0.25, M4,
 # which carries no cell pins, 0.10 as M6 does, and global placement pads each cell by two sites on each
-# side. That leaves one edge a track over (run 26).
+# side. That left one edge a track over in run 26 and none in run 27.
 export ROUTE_ADJUSTMENTS = M2 0.18 M4 0.10
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2

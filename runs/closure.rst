@@ -382,5 +382,5 @@ loads after timing, and OpenSTA then dropped those nets' wires from the delays,
 so the flat arrivals read up to 15.8 ps early at SS. Against a correct flat
 reference the writer's late model reads 0.1 to 2.3 ps early at SS and its single
 table reads the earliest arrivals 18.7 to 41.4 ps late. The views scripts now
-write early and late models from the flat timing (*Runs 12 to 26: the speed
+write early and late models from the flat timing (*Runs 12 to 27: the speed
 grade at 1,150 MHz*, section Hand-off views).

@@ -175,3 +175,13 @@ last by the whole run on run 11, and is not edited by hand.
      - 0 (router)
      - 25,342 (63%)
      - speed_grade.rst
+   * - 27, 1150
+     - 28b1410
+     - GDS, speed grade at 869 ps, banks aimed after the clock gates
+     - +13.0 (flow's extraction)
+     - 0
+     - +9.5 (FF, flow's extraction, 10 ps uncertainty)
+     - 0
+     - 0 (router)
+     - 25,334 (63%)
+     - speed_grade.rst

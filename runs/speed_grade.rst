@@ -1,4 +1,4 @@
-Runs 12 to 26: the speed grade at 1,150 MHz
+Runs 12 to 27: the speed grade at 1,150 MHz
 ===========================================
 
 The speed grade ``junedar_zs_1150`` is the RTL frozen at 28b1410, synthesized
@@ -184,7 +184,7 @@ band at (141.9, 82.1) um, with the same kind of nets as above.
 Run 26
 ------
 
-Run 26 is the level's database. Its flow, from the synthesized netlist to the
+Run 26 was the level's database until run 27. Its flow, from the synthesized netlist to the
 merged GDS, took 17.8 minutes on 8 threads, beside another flow.
 
 .. list-table::
@@ -255,6 +255,83 @@ flat at ``rast_pass_mask[11]``), the writer's own model fails (latest arrival
 constraint 25 ps lower fails. The cases were not run on the speed grade's views.
 The models are exact at the 5 fF budget load; at 8 and 30 fF they were within
 0.6 ps of flat timing (A0 at SS).
+
+Run 27
+------
+
+Run 26's own clock check failed at SS. Bank [1][7] led its registers by
+14.5 ps, under the derived 15 ps, and the 16 banks spread over 15.6 ps, over
+the 15 ps limit. We traced each bank's clock path in run 26's tree database and
+its routed database at SS. Two causes stood out:
+
+- The post-tree script aimed each bank at the mean latency of its registers,
+  and only then raised the 225 clock gates that drive tree buffers from x1 to
+  x2. The gated registers then arrived earlier, and every lead lost about
+  7 ps (mean register latency 425.5 ps before the gates were raised, 418.9 ps
+  after, on the flow's estimate).
+- A tap is the driver of an upper tree net plus a BUFx6f at the bank's pin, so
+  the reachable arrivals come in steps of 10 to 20 ps. The taps left the leads
+  between 30.7 and 44.7 ps against an aim of 35 ps. Bank [1][7] had taken a
+  second pin buffer and ended 4.3 ps late.
+
+Routing itself moved the leads by less than 5 ps, from the tree database to
+the routed one. Two settings of the post-tree script, both off for A0, now
+raise the clock gates before the banks are aimed and step each bank's last pin
+buffer through eight sizes, from BUFx12f to BUFx2, keeping the size nearest the
+aim and early rather than late. A0 was rebuilt with the changed script, and its
+final DEF is still 17d730ef.
+
+Run 27 went from the synthesized netlist to the merged GDS in a copy of the
+tree, beside A0's rebuild, on 8 threads. The tree stage took 6 minutes and
+routing 3. Global routing ended with no overflow, so the route stage again
+fails on any overflow at every level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's extraction unless named)
+     - Run 26
+     - Run 27
+   * - Setup WNS at SS after routing
+     - +10.4 ps
+     - +13.0 ps
+   * - Hold WNS after routing
+     - +9.4 ps
+     - +9.5 ps
+   * - Global-route overflow
+     - 1 track
+     - 0
+   * - Bank lead at SS (own clock check)
+     - 14.5 to 30.1 ps, spread 15.6 ps
+     - 28.7 to 36.8 ps, spread 8.1 ps
+   * - Bank lead at TT
+     - 11.6 to 22.7 ps
+     - 20.7 to 26.5 ps
+   * - Bank lead at FF
+     - 9.8 to 18.7 ps
+     - 16.0 to 21.2 ps
+   * - ``clk`` insertion at SS (mean), skew
+     - 383.1 ps, 44.6 ps
+     - 383.9 ps, 51.4 ps
+   * - SLVT share
+     - 10.1%
+     - 9.5%
+   * - Hold buffers
+     - 8,354, 5.0% of the cell area
+     - 8,348, 5.0%
+   * - Area
+     - 25,342 um2, 63% of the core
+     - 25,334 um2, 63%
+
+The register skew of ``clk`` at SS rose from 44.6 to 51.4 ps, with the
+earliest register 347.4 ps from the pin. We have not traced that rise; the
+tree's cells and nets are the same in number, and sign-off's timing judges it.
+
+Run 27 is the level's database (final DEF c5beec48). The two rows that
+``signoff/pending`` held for runs 17 to 26 (one track of overflow, the bank
+lead at SS) are removed. The own checks passed on it: clocks at SS, TT and FF, floorplan and its two failing cases, scan shift
+through all 16 chains, the four-state reset of the RTL and of the routed
+netlist, SLVT share and hold buffers.
 
 Sign-off of run 26
 ------------------
