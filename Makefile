@@ -9,7 +9,8 @@ PYTHON_EXE ?= /opt/eda/bin/python
 # database (mk/eco.mk). Every level runs the same scripts.
 LEVEL ?= $(DESIGN)
 # BANK_LEAD_RANGE is the range of each bank's clock lead, in ps at each corner, that the
-# specification derives for the level.
+# specification derives for the level. FINAL_ECO names an ECO that the final stage runs on the routed
+# database, with the margins of the level's flow settings.
 ifeq ($(LEVEL),$(DESIGN))
 DESIGN_FILE := design.json
 FLOW_CONFIG := flow/config.mk
@@ -18,6 +19,7 @@ else
 DESIGN_FILE := designs/$(LEVEL).json
 FLOW_CONFIG := flow/$(LEVEL).mk
 BANK_LEAD_RANGE := SS {15.0 115.0} TT {0.0 115.0} FF {8.0 40.0}
+FINAL_ECO := hold_eco
 endif
 FLOW_SETTINGS := $(sort flow/config.mk $(FLOW_CONFIG))
 BUILD := build/$(LEVEL)
@@ -158,16 +160,43 @@ $(BUILD)/route/stamp: $(BUILD)/route.sha256
 # FINAL
 # Filler cells go in at the end of routing, and the platform has no metal fill rules. The final
 # report runs the grid analysis, and the GDS is merged with the cell layouts. Sign-off takes the DEF.
-FINAL_FILES := $(FLOW_SETTINGS) flow/final.tcl
+FINAL_FILES := $(FLOW_SETTINGS) flow/final.tcl $(if $(FINAL_ECO),eco/eco.tcl $(SHIFT_SDC))
 $(eval $(call content_hash,final,$(FINAL_FILES),$(BUILD)/route/stamp))
+
+# HOLD ECO
+# The flow times the functional mode, where scan_en is held at 0, so no repair sees hold from scan_en
+# to the flops' SE pins in shift mode. Where the level asks for it, the final stage repairs shift-mode
+# hold on the routed database with its own extraction, in a flow folder of its own, and the final
+# report and GDS merge run there on the result. The ECO writes the shift constraints with its
+# database, so the final report gets the functional ones back. Any marker left by detailed routing
+# fails the stage.
+ECO_WORK    := $(BUILD)/orfs_eco
+ECO_RESULTS := $(call ORFS_RESULTS,$(ECO_WORK))
+ECO_REPORTS := $(ECO_WORK)/reports/asap7/$(DESIGN)/base
+FINAL_FROM  := $(if $(FINAL_ECO),$(ECO_RESULTS),$(RESULTS))
 
 final: $(BUILD)/final/stamp
 $(BUILD)/final/stamp: $(BUILD)/final.sha256
 	mkdir -p $(@D)
+ifeq ($(FINAL_ECO),)
 	$(call orfs,$(ORFS_WORK),$(SYNTH_NET),$(SDC)) do-finish do-gds
-	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(RESULTS)/6_final.v \
-	  $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef $(@D)/
 	cp $(call ORFS_LOGS,$(ORFS_WORK))/6_report.log $(@D)/
+else
+	$(call orfs,$(ORFS_WORK),$(SYNTH_NET),$(SDC)) do-finish
+	rm -rf $(ECO_WORK)
+	ECO_START_ODB=$(abspath $(RESULTS)/6_final.odb) ECO_SDC=$(abspath $(SHIFT_SDC)) \
+	  ECO_SPEF_SLOW=$(abspath $(RESULTS)/6_final.spef) ECO_SPEF_FAST=$(abspath $(RESULTS)/6_final.spef) \
+	  ECO_NAME=$(FINAL_ECO) $(call orfs-run,$(ECO_WORK),$(SYNTH_NET),$(SDC),$(LAYOUT_EXE),eco/eco.tcl)
+	@if grep -q 'violation type' $(ECO_REPORTS)/$(FINAL_ECO)_drc.rpt; then \
+	  echo "$(FINAL_ECO): $$(grep -c 'violation type' $(ECO_REPORTS)/$(FINAL_ECO)_drc.rpt) detailed-routing violations"; exit 1; fi
+	cp $(SDC) $(ECO_RESULTS)/6_1_fill.sdc
+	$(call orfs,$(ECO_WORK),$(SYNTH_NET),$(SDC)) do-6_report do-gds
+	cp $(SDC) $(ECO_RESULTS)/6_final.sdc
+	cp $(call ORFS_LOGS,$(ECO_WORK))/eco.log $(call ORFS_LOGS,$(ECO_WORK))/6_report.log \
+	  $(ECO_REPORTS)/$(FINAL_ECO).rpt $(ECO_REPORTS)/$(FINAL_ECO)_drc.rpt $(@D)/
+endif
+	cp $(FINAL_FROM)/6_final.odb $(FINAL_FROM)/6_final.def $(FINAL_FROM)/6_final.gds $(FINAL_FROM)/6_final.v \
+	  $(FINAL_FROM)/6_final.sdc $(FINAL_FROM)/6_final.spef $(@D)/
 	PICTURE_DEF=$(abspath $(@D)/6_final.def) PICTURE_PNG=$(abspath $(@D)/layout.png) QT_QPA_PLATFORM=offscreen \
 	  $(call orfs-run,$(ORFS_WORK),$(SYNTH_NET),$(SDC),openroad,flow/picture.tcl)
 	sha256sum $(@D)/6_final.def | cut -d' ' -f1 > $@

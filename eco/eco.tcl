@@ -1,8 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
-# A0 DATABASE
-# Both corners of the flow, A0's routed database, then the functional B0 constraints with the tree
-# taken as built.
+# ROUTED DATABASE
+# Both corners of the flow, the routed database, then the ECO's constraints with the tree taken as
+# built: B0's functional ones for B0, and the shift ones for the speed grade's hold ECO.
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_START_ODB)
 set block [ord::get_db_block]
@@ -13,7 +13,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # PARASITICS
-# A0's extraction, read for each corner on its own (ECO_SPEF_SLOW, ECO_SPEF_FAST).
+# The routed database's extraction, read for each corner on its own (ECO_SPEF_SLOW, ECO_SPEF_FAST).
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF_[string toupper $corner])
 }
@@ -29,7 +29,7 @@ proc report_state {title} {
   report_tns -digits 1
   report_check_types -max_slew -violators
 }
-report_state "A0 under the B0 constraints"
+report_state "the routed database under the ECO's constraints"
 
 # FROZEN CELLS
 # The clock network from both ports through buffers, inverters and clock gates, every register and
@@ -69,10 +69,11 @@ set pinned_cells [lmap inst [lsort -unique $kept_cells] { expr {[$inst getPlacem
 foreach inst $pinned_cells { $inst setPlacementStatus LOCKED }
 
 # REPAIR
-# Fill comes out to give the new cells room, A0's placement of the rest is noted, and global routing
-# follows the edits from here. Data nets are repaired to 90 ps, since the flow's extraction reads
-# some long nets up to 9 ps faster than sign-off's, and hold to a margin of 2 ps at the endpoints that miss it. Neither repair
-# moves a standing cell, and hold repair keeps setup at both corners.
+# Fill comes out to give the new cells room, the placement of the rest is noted, and global routing
+# follows the edits from here. B0 repairs data nets to 10 ps under its limit, since the flow's
+# extraction reads some long nets up to 9 ps faster than sign-off's (ECO_SLEW_MARGIN, in percent;
+# unset for the hold ECO). Hold is repaired to ECO_HOLD_MARGIN at the endpoints under it. Neither
+# repair moves a standing cell, and hold repair keeps setup at both corners.
 remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -83,8 +84,8 @@ source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
-repair_design -slew_margin 10 -verbose
-repair_timing -hold -hold_margin 2 -hold_missed_only -skip_cell_moves -skip_placing_again -verbose
+if {[info exists ::env(ECO_SLEW_MARGIN)]} { repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose }
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -skip_cell_moves -skip_placing_again -verbose
 
 foreach inst $marked_cells { $inst setDoNotTouch 0 }
 foreach net $marked_nets { $net setDoNotTouch 0 }
@@ -134,7 +135,7 @@ dict for {name net} $rerouted {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 
-set report [open $::env(REPORTS_DIR)/b0_eco.rpt w]
+set report [open $::env(REPORTS_DIR)/$::env(ECO_NAME).rpt w]
 foreach kind {added resized moved} {
   set masters [dict create]
   foreach inst [dict get $changes $kind] {
@@ -152,16 +153,16 @@ puts "ECO: [llength $removed] cells removed, [dict size $rerouted] nets to route
 report_state "after repair and legalization, with new nets estimated"
 
 # ROUTING
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/b0_eco_congestion.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/b0_eco_drc.rpt -verbose 1
-if {![design_is_routed]} { error "B0 ECO: nets are left unrouted" }
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_NAME)_congestion.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_NAME)_drc.rpt -verbose 1
+if {![design_is_routed]} { error "ECO: nets are left unrouted" }
 
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-# B0 DATABASE
+# ECO DATABASE
 # Written as the fill stage of the stock flow, whose final report and GDS merge then run on it.
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -30,3 +30,8 @@ export SLEW_MARGIN       = 12
 # side. That left one edge a track over in run 26 and none in run 27.
 export ROUTE_ADJUSTMENTS = M2 0.18 M4 0.10
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+
+# HOLD ECO
+# The final stage repairs hold in shift mode to the flow's margin of 10 ps, at the endpoints under it
+# (FINAL_ECO in the Makefile). Run 27 missed hold from scan_en to one flop by 0.5 ps in sign-off.
+export ECO_HOLD_MARGIN = 10

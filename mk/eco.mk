@@ -37,7 +37,7 @@ B0_SPEF_FAST ?= $(A0_FINAL)/6_final.spef
 # is, and writes B0's as the fill stage of a flow folder of its own. The stock final stage then
 # reports, extracts and merges the GDS there, as for A0. Any marker left by detailed routing fails
 # the stage.
-ECO_FILES := eco/b0_eco.tcl $(B0_SDC) $(SDC) $(B0_SPEF_SLOW) $(B0_SPEF_FAST) flow/config.mk \
+ECO_FILES := eco/eco.tcl $(B0_SDC) $(SDC) $(B0_SPEF_SLOW) $(B0_SPEF_FAST) flow/config.mk \
              flow/global_route.tcl flow/final.tcl mk/eco.mk $(LAYOUT_TOOL_FILES)
 $(eval $(call b0-content-hash,eco,$(ECO_FILES),$(A0_FINAL)/stamp))
 
@@ -48,14 +48,15 @@ $(B0_FINAL)/stamp: $(B0_BUILD)/eco.sha256
 	mkdir -p $(B0_FINAL)
 	ECO_START_ODB=$(abspath $(A0_FINAL)/6_final.odb) ECO_SDC=$(abspath $(B0_SDC)) \
 	  ECO_SPEF_SLOW=$(abspath $(B0_SPEF_SLOW)) ECO_SPEF_FAST=$(abspath $(B0_SPEF_FAST)) \
-	  $(call orfs-run,$(B0_WORK),$(A0_FINAL)/6_final.v,$(B0_SDC),$(LAYOUT_EXE),eco/b0_eco.tcl)
+	  ECO_NAME=b0_eco ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=2 \
+	  $(call orfs-run,$(B0_WORK),$(A0_FINAL)/6_final.v,$(B0_SDC),$(LAYOUT_EXE),eco/eco.tcl)
 	@if grep -q 'violation type' $(B0_REPORTS)/b0_eco_drc.rpt; then \
 	  echo "eco: $$(grep -c 'violation type' $(B0_REPORTS)/b0_eco_drc.rpt) detailed-routing violations"; exit 1; fi
 	$(call orfs,$(B0_WORK),$(A0_FINAL)/6_final.v,$(B0_SDC)) do-6_report do-gds
 	cp $(B0_RESULTS)/6_final.odb $(B0_RESULTS)/6_final.def $(B0_RESULTS)/6_final.gds $(B0_RESULTS)/6_final.v \
 	  $(B0_RESULTS)/6_final.spef $(B0_FINAL)/
 	cp $(B0_RESULTS)/6_1_fill.sdc $(B0_FINAL)/6_final.sdc
-	cp $(call ORFS_LOGS,$(B0_WORK))/b0_eco.log $(call ORFS_LOGS,$(B0_WORK))/6_report.log \
+	cp $(call ORFS_LOGS,$(B0_WORK))/eco.log $(call ORFS_LOGS,$(B0_WORK))/6_report.log \
 	  $(B0_REPORTS)/b0_eco.rpt $(B0_REPORTS)/b0_eco_drc.rpt $(B0_FINAL)/
 	PICTURE_DEF=$(abspath $(B0_FINAL)/6_final.def) PICTURE_PNG=$(abspath $(B0_FINAL)/layout.png) QT_QPA_PLATFORM=offscreen \
 	  $(call orfs-run,$(B0_WORK),$(A0_FINAL)/6_final.v,$(B0_SDC),openroad,flow/picture.tcl)
