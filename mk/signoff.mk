@@ -20,19 +20,22 @@ signoff-full:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
 
 # Every level from a clean checkout: the flows of A0 and of the speed grade to GDS side by side, then the
-# sign-off run and own checks of each level, with B0's ECO, proof and own checks, two levels at a time at
-# SIGNOFF_LEVEL_CORES each. Three sign-off runs side by side ran out of the machine's 48 GB, since the
-# main process of each grows to about 8 GB. The chains are reordered after the clock tree, so the scan shift and
-# the four-state reset of the netlist run on the routed netlist here (CI runs them on the placed one).
-# SIGNOFF_ARGS reaches every sign-off run (--record, --release).
+# sign-off run and own checks of each level, with B0's ECO, proof and own checks, at SIGNOFF_LEVEL_CORES
+# each. Three sign-off runs started together ran out of the machine's 48 GB. The bench, mutant and gate
+# simulations take most of the memory, and they ended 27 minutes into the speed grade's run on 12
+# cores; the timing audit that fills the next 95 minutes runs one session a mode on one core each.
+# B0's run therefore starts SIGNOFF_B0_DELAY seconds after its ECO. The chains are reordered after the
+# clock tree, so the scan shift and the four-state reset of the netlist run on the routed netlist here
+# (CI runs them on the placed one). SIGNOFF_ARGS reaches every sign-off run (--record, --release).
 FINAL_NETLIST := $(BUILD)/final/6_final.v
 SPEED_GRADE   := junedar_zs_1150
-SIGNOFF_LEVEL_CORES ?= 7
+SIGNOFF_LEVEL_CORES ?= 5
+SIGNOFF_B0_DELAY    ?= 2400
 
 .PHONY: signoff signoff-flows signoff-a0 signoff-b0 signoff-1150 final-a0 final-1150
 signoff:
 	$(MAKE) -j 2 signoff-flows
-	$(MAKE) -k -j 2 signoff-1150 signoff-a0 signoff-b0 SIGNOFF_CORES=$(SIGNOFF_LEVEL_CORES)
+	$(MAKE) -k -j 3 signoff-1150 signoff-a0 signoff-b0 SIGNOFF_CORES=$(SIGNOFF_LEVEL_CORES)
 	$(MAKE) check-release-1.0 check-release-1.0-case
 
 # Each flow runs its stages one after another; the flow's own make would otherwise take the stages
@@ -51,6 +54,7 @@ signoff-a0:
 
 signoff-b0:
 	$(MAKE) -j 1 eco
+	sleep $(SIGNOFF_B0_DELAY)
 	$(MAKE) -k -j 1 signoff-b0-full check-b0 equivalence-b0
 
 signoff-1150:
