@@ -357,7 +357,8 @@ TT      286.2 ps           36.6 ps       283.6 ps                10.6 ps        
 FF      231.2 ps           31.5 ps       226.0 ps                10.2 ps            -5.3 ps
 ======  =================  ============  ======================  =================  =========================
 
-Sign-off gave 1.94% of static IR drop on VDD (13.6 mV) with each SRAM at 4.4 mW.
+Sign-off gave 2.00% of static IR drop on VDD (13.97 mV) with each SRAM at 4.4 mW
+(record run of run 27 with its hold ECO).
 ``make views-1150`` writes the level's views into ``build/views/junedar_zs_1150/``.
 The speed grade is not signed off yet (README).
 

@@ -9,7 +9,8 @@ adjusted capacity. Area is the placed cell area with the
 16 macros (11,236 um2).
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option,
-last by the whole run on run 11, and is not edited by hand.
+by the whole run on run 11 for A0 and B0 and by the record run on run 27 with
+its hold ECO for the speed grade, and is not edited by hand.
 
 .. list-table::
    :header-rows: 1
@@ -184,4 +185,14 @@ last by the whole run on run 11, and is not edited by hand.
      - 0
      - 0 (router)
      - 25,334 (63%)
+     - speed_grade.rst
+   * - 27 with hold ECO, 1150
+     - 28b1410
+     - shift-mode hold ECO in the final stage, sign-off record run (SIGNOFF PASS)
+     - +21.0 (sign-off)
+     - 0
+     - +9.8 (FF, sign-off, 10 ps uncertainty)
+     - 0
+     - 0 (router), 0 (sign-off deck)
+     - 25,334 (63%), three BUFx2 added
      - speed_grade.rst

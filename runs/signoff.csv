@@ -20,6 +20,27 @@ junedar_zs,setup_slack_ns,0.02254
 junedar_zs,synth_cells,53949
 junedar_zs,timed_endpoints,82704
 junedar_zs,wire_length_um,965439
+junedar_zs_1150,bench_lanes,16
+junedar_zs_1150,bench_pass_latency_cycles,5
+junedar_zs_1150,bench_quad_cycles,6016
+junedar_zs_1150,bench_quads,3004
+junedar_zs_1150,bench_tile_gap_cycles,5
+junedar_zs_1150,bench_zread_latency_cycles,6
+junedar_zs_1150,cell_area_um2,13868
+junedar_zs_1150,core_area_um2,40172.4
+junedar_zs_1150,die_area_um2,41972.9
+junedar_zs_1150,die_aspect_ratio,1.59933
+junedar_zs_1150,excepted_endpoints,12
+junedar_zs_1150,exceptions,13
+junedar_zs_1150,hold_slack_ns,0.009768
+junedar_zs_1150,max_delays_ns,12.607
+junedar_zs_1150,period_ns,0.869
+junedar_zs_1150,power_mw,157.721
+junedar_zs_1150,quad_interval_ratio,1.00133
+junedar_zs_1150,setup_slack_ns,0.021044
+junedar_zs_1150,synth_cells,55302
+junedar_zs_1150,timed_endpoints,82704
+junedar_zs_1150,wire_length_um,986139
 junedar_zs_b0,bench_lanes,16
 junedar_zs_b0,bench_pass_latency_cycles,5
 junedar_zs_b0,bench_quad_cycles,6016

@@ -184,8 +184,8 @@ band at (141.9, 82.1) um, with the same kind of nets as above.
 Run 26
 ------
 
-Run 26 was the level's database until run 27. Its flow, from the synthesized netlist to the
-merged GDS, took 17.8 minutes on 8 threads, beside another flow.
+Run 26 was the level's database until run 27. Its flow, from the synthesized
+netlist to the merged GDS, took 17.8 minutes on 8 threads, beside another flow.
 
 .. list-table::
    :header-rows: 1
@@ -220,8 +220,8 @@ writer's own model read 0.1 to 2.3 ps early on its latest arrivals and 18.7 to
 41.4 ps late on its earliest at SS (A0), so it fails the new rule on both.
 
 ``make views`` with the new scripts on the databases of A0 and B0 (each into a
-folder of its own, side by side with other runs) and ``make views-1150`` on run
-26 built and checked every view:
+folder of its own, side by side with other runs) and ``make views-1150`` on runs
+26 and 27 built and checked every view:
 
 .. list-table::
    :header-rows: 1
@@ -246,92 +246,23 @@ folder of its own, side by side with other runs) and ``make views-1150`` on run
      - -0.002 to 0.000 ps
      - 664.5, 485.8, 384.4 ps
      - 1,310 s
+   * - Speed grade (run 27 with its hold ECO)
+     - 0.000 to +0.002 ps
+     - -0.002 to 0.000 ps
+     - 697.2, 505.5, 396.6 ps
+     - 1,581 s
 
 Every input setup and hold check of the models is 0.000 to 0.002 ps tighter
 than the flat design's. ``make views-cases`` ran on A0's views: the model with
 its late tables as the early one fails (earliest arrival 41.6 ps later than
 flat at ``rast_pass_mask[11]``), the writer's own model fails (latest arrival
 2.3 ps earlier than flat at ``rast_zsum_near[6]``), and a model with every hold
-constraint 25 ps lower fails. The cases were not run on the speed grade's views.
+constraint 25 ps lower fails. On the views of run 27 with its hold ECO, all
+eight cases fail as they must (the writer's model 1.96 ps early at
+``scan_out[14]``, the lowered hold constraints 25.0 ps looser at
+``shd_late_depth[110]``).
 The models are exact at the 5 fF budget load; at 8 and 30 fF they were within
 0.6 ps of flat timing (A0 at SS).
-
-Run 27
-------
-
-Run 26's own clock check failed at SS. Bank [1][7] led its registers by
-14.5 ps, under the derived 15 ps, and the 16 banks spread over 15.6 ps, over
-the 15 ps limit. We traced each bank's clock path in run 26's tree database and
-its routed database at SS. Two causes stood out:
-
-- The post-tree script aimed each bank at the mean latency of its registers,
-  and only then raised the 225 clock gates that drive tree buffers from x1 to
-  x2. The gated registers then arrived earlier, and every lead lost about
-  7 ps (mean register latency 425.5 ps before the gates were raised, 418.9 ps
-  after, on the flow's estimate).
-- A tap is the driver of an upper tree net plus a BUFx6f at the bank's pin, so
-  the reachable arrivals come in steps of 10 to 20 ps. The taps left the leads
-  between 30.7 and 44.7 ps against an aim of 35 ps. Bank [1][7] had taken a
-  second pin buffer and ended 4.3 ps late.
-
-Routing itself moved the leads by less than 5 ps, from the tree database to
-the routed one. Two settings of the post-tree script, both off for A0, now
-raise the clock gates before the banks are aimed and step each bank's last pin
-buffer through eight sizes, from BUFx12f to BUFx2, keeping the size nearest the
-aim and early rather than late. A0 was rebuilt with the changed script, and its
-final DEF is still 17d730ef.
-
-Run 27 went from the synthesized netlist to the merged GDS in a copy of the
-tree, beside A0's rebuild, on 8 threads. The tree stage took 6 minutes and
-routing 3. Global routing ended with no overflow, so the route stage again
-fails on any overflow at every level.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure (flow's extraction unless named)
-     - Run 26
-     - Run 27
-   * - Setup WNS at SS after routing
-     - +10.4 ps
-     - +13.0 ps
-   * - Hold WNS after routing
-     - +9.4 ps
-     - +9.5 ps
-   * - Global-route overflow
-     - 1 track
-     - 0
-   * - Bank lead at SS (own clock check)
-     - 14.5 to 30.1 ps, spread 15.6 ps
-     - 28.7 to 36.8 ps, spread 8.1 ps
-   * - Bank lead at TT
-     - 11.6 to 22.7 ps
-     - 20.7 to 26.5 ps
-   * - Bank lead at FF
-     - 9.8 to 18.7 ps
-     - 16.0 to 21.2 ps
-   * - ``clk`` insertion at SS (mean), skew
-     - 383.1 ps, 44.6 ps
-     - 383.9 ps, 51.4 ps
-   * - SLVT share
-     - 10.1%
-     - 9.5%
-   * - Hold buffers
-     - 8,354, 5.0% of the cell area
-     - 8,348, 5.0%
-   * - Area
-     - 25,342 um2, 63% of the core
-     - 25,334 um2, 63%
-
-The register skew of ``clk`` at SS rose from 44.6 to 51.4 ps, with the
-earliest register 347.4 ps from the pin. We have not traced that rise; the
-tree's cells and nets are the same in number, and sign-off's timing judges it.
-
-Run 27 is the level's database (final DEF c5beec48). The two rows that
-``signoff/pending`` held for runs 17 to 26 (one track of overflow, the bank
-lead at SS) are removed. The own checks passed on it: clocks at SS, TT and FF, floorplan and its two failing cases, scan shift
-through all 16 chains, the four-state reset of the RTL and of the routed
-netlist, SLVT share and hold buffers.
 
 Sign-off of run 26
 ------------------
@@ -428,3 +359,167 @@ are listed in ``signoff/pending``. In the record run, A0's own checks passed as
 in release 1.0 (floorplan, four-state reset, clocks, SLVT 3.2%, hold buffers
 4.9%, 11 touches against the B0 limits, scan shift); B0's and the speed grade's
 own checks had not run when the session ended.
+
+Run 27
+------
+
+Run 26's own clock check failed at SS. Bank [1][7] led its registers by
+14.5 ps, under the derived 15 ps, and the 16 banks spread over 15.6 ps, over
+the 15 ps limit. We traced each bank's clock path in run 26's tree database and
+its routed database at SS. Two causes stood out:
+
+- The post-tree script aimed each bank at the mean latency of its registers,
+  and only then raised the 225 clock gates that drive tree buffers from x1 to
+  x2. The gated registers then arrived earlier, and every lead lost about
+  7 ps (mean register latency 425.5 ps before the gates were raised, 418.9 ps
+  after, on the flow's estimate).
+- A tap is the driver of an upper tree net plus a BUFx6f at the bank's pin, so
+  the reachable arrivals come in steps of 10 to 20 ps. The taps left the leads
+  between 30.7 and 44.7 ps against an aim of 35 ps. Bank [1][7] had taken a
+  second pin buffer and ended 4.3 ps late.
+
+Routing itself moved the leads by less than 5 ps, from the tree database to
+the routed one. Two settings of the post-tree script, both off for A0, now
+raise the clock gates before the banks are aimed and step each bank's last pin
+buffer through eight sizes, from BUFx12f to BUFx2, keeping the size nearest the
+aim and early rather than late. A0 was rebuilt with the changed script, and its
+final DEF is still 17d730ef.
+
+Run 27 went from the synthesized netlist to the merged GDS in a copy of the
+tree, beside A0's rebuild, on 8 threads. The tree stage took 6 minutes and
+routing 3. Global routing ended with no overflow, so the route stage again
+fails on any overflow at every level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's extraction unless named)
+     - Run 26
+     - Run 27
+   * - Setup WNS at SS after routing
+     - +10.4 ps
+     - +13.0 ps
+   * - Hold WNS after routing
+     - +9.4 ps
+     - +9.5 ps
+   * - Global-route overflow
+     - 1 track
+     - 0
+   * - Bank lead at SS (own clock check)
+     - 14.5 to 30.1 ps, spread 15.6 ps
+     - 28.7 to 36.8 ps, spread 8.1 ps
+   * - Bank lead at TT
+     - 11.6 to 22.7 ps
+     - 20.7 to 26.5 ps
+   * - Bank lead at FF
+     - 9.8 to 18.7 ps
+     - 16.0 to 21.2 ps
+   * - ``clk`` insertion at SS (mean), skew
+     - 383.1 ps, 44.6 ps
+     - 383.9 ps, 51.4 ps
+   * - SLVT share
+     - 10.1%
+     - 9.5%
+   * - Hold buffers
+     - 8,354, 5.0% of the cell area
+     - 8,348, 5.0%
+   * - Area
+     - 25,342 um2, 63% of the core
+     - 25,334 um2, 63%
+
+The register skew of ``clk`` at SS rose from 44.6 to 51.4 ps, with the
+earliest register 347.4 ps from the pin. We have not traced that rise; the
+tree's cells and nets are the same in number, and sign-off's timing judges it.
+
+The two rows that ``signoff/pending`` held for runs 17 to 26 (one track of
+overflow, the bank lead at SS) are removed. The own checks passed on run 27's
+routed database: clocks at SS, TT and FF, floorplan and its two failing cases,
+scan shift through all 16 chains, the four-state reset of the RTL and of the
+routed netlist, SLVT share and hold buffers.
+
+Hold ECO
+--------
+
+A first sign-off run on run 27 (stopped once the ECO below was ready) failed
+one item of its slack check:
+
+::
+
+    FAIL  slack        35 of 36 items passed, 591 s
+            fail hold/shift/FF: -0.000494 ns (at least 0), scan_en to
+            u_quad_intake.issue[82]$_DFF_P_/SE; 1 of 48246 endpoints miss
+
+The flow times only the functional mode, where ``scan_en`` is held at 0, so no
+repair sees hold from ``scan_en`` to the flops' SE pins. This flop sits on a
+late leaf of the tree (251 ps at FF against a mean of 231 ps) three buffers
+from the port. The flow's extraction read it at -1.8 ps, and nine more SE pins
+under 10 ps. In run 26 the worst hold slack in shift mode was +8.2 ps at FF.
+
+B0's ECO script now takes its name and margins from settings, and the speed
+grade's final stage runs it on the routed database in shift mode, to the flow's
+hold margin of 10 ps at the endpoints under it, with the routed database's own
+extraction. It added three BUFx2 cells and routed six nets again, with no
+marker. B0 rebuilt with the changed script to the same DEF (7537bfca). The
+final DEF of run 27 with the ECO is 731a09c5. Sign-off's slack and electrical
+checks on it, run alone:
+
+::
+
+    PASS  electrical   13 of 13 items passed, 905 s
+    PASS  slack        36 of 36 items passed, 907 s
+    figures: period_ns=0.869 setup_slack_ns=0.021044 hold_slack_ns=0.009768
+
+Sign-off of run 27
+------------------
+
+``make signoff-full LEVEL=junedar_zs_1150 SIGNOFF_ARGS=--record
+SIGNOFF_CORES=12`` ran on run 27 with its hold ECO (final DEF 731a09c5) at
+58892aa, from 05:16 to 06:54 UTC, alone on the machine but for the views and a
+CI run. It printed
+
+::
+
+    SIGNOFF PASS junedar_zs_1150: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+and wrote the level's 21 rows of ``runs/signoff.csv``. The record check is not
+applicable in a run that records. The timing audit (exceptions, constrained,
+clocks, sdc) took 5,830 s, in two sessions on one core each, and set the length
+of the run. The own checks passed on the same database: clocks at SS, TT and
+FF (leads and spread as in run 27), SLVT 9.5%, hold buffers 8,351 (5.0%), scan
+shift through all 16 chains, the four-state reset of the routed netlist.
+This is one level in the working tree, not ``make signoff`` of every level
+from a clean checkout, so it is no release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS
+     - Hold WNS
+   * - func SS
+     - +21.0 ps
+     - +28.0 ps
+   * - func TT
+     - +128.0 ps
+     - +15.4 ps
+   * - func FF
+     - +180.0 ps
+     - +9.8 ps
+   * - shift SS, TT, FF
+     - +4.62, +5.02, +5.24 ns
+     - +23.7, +15.4, +9.8 ps
+
+Other figures of the run: static IR drop 2.00% on VDD (13.97 mV) with each SRAM
+at 4.4 mW; power on the workload at TT 157.7 mW, of which the banks 123.0 mW
+(estimate), cell internal 70.9 mW, switching 14.2 mW and leakage 2.22 mW;
+``clk`` latency 386.2 ps at SS, clock skew 28.5 ps and port skew 14.7 ps as
+sign-off counts them; 986,139 um of wire, no router violation, no DRC violation
+outside the stock blocks' rules; 82,704 timed endpoints and 13 exceptions over
+12 endpoints. The mutant check kept survivor 25 of release 1.0.
+
+The worst setup paths at SS, the reset bounds left out, are ``ctrl_clk``
+paths from the resolve and depth base registers of ``u_control_regs`` to
+``u_tile_engine.pending_end_addr`` (+21.0 to +21.4 ps), as in run 11. The worst
+hold paths at FF are scan hops in ``u_depth_summary.u_lane_bounds`` and the
+lanes (+9.8 to +10.1 ps), the flow's hold margin being 10 ps, in both modes.
