@@ -22,15 +22,16 @@ signoff-full:
 # Every level from a clean checkout: the flows of A0 and of the speed grade to GDS side by side, then the
 # sign-off run and own checks of each level, with B0's ECO, proof and own checks, at SIGNOFF_LEVEL_CORES
 # each. Three sign-off runs started together ran out of the machine's 48 GB. The bench, mutant and gate
-# simulations take most of the memory, and they ended 27 minutes into the speed grade's run on 12
-# cores; the timing audit that fills the next 95 minutes runs one session a mode on one core each.
-# B0's run therefore starts SIGNOFF_B0_DELAY seconds after its ECO. The chains are reordered after the
-# clock tree, so the scan shift and the four-state reset of the netlist run on the routed netlist here
-# (CI runs them on the placed one). SIGNOFF_ARGS reaches every sign-off run (--record, --release).
+# simulations take most of the memory, and on 5 cores they take the first hour of a run; the timing
+# audit, which sets the length of a run, is one session a mode on one core each. B0's run therefore
+# starts SIGNOFF_B0_DELAY seconds after its ECO. Started 40 minutes after it, B0's run met the other
+# two's mutant runs, and the machine reached 43 GB. The chains are reordered after the clock tree, so
+# the scan shift and the four-state reset of the netlist run on the routed netlist here (CI runs them
+# on the placed one). SIGNOFF_ARGS reaches every sign-off run (--record, --release).
 FINAL_NETLIST := $(BUILD)/final/6_final.v
 SPEED_GRADE   := junedar_zs_1150
 SIGNOFF_LEVEL_CORES ?= 5
-SIGNOFF_B0_DELAY    ?= 2400
+SIGNOFF_B0_DELAY    ?= 3600
 
 .PHONY: signoff signoff-flows signoff-a0 signoff-b0 signoff-1150 final-a0 final-1150
 signoff:

@@ -273,7 +273,8 @@ A0's synthesized netlist 4d99cf7b and final DEF 17d730ef, B0's final DEF
 7537bfca (all three those of release 1.0), and the speed grade's final DEF
 fda6fafc, that of run 26. The three sign-off runs went side by side at 5 cores
 each, and the kernel ended A0's run after 9 minutes for want of memory (its main
-process at 7.8 GB); ``make signoff`` now runs two levels at a time. The session
+process at 7.8 GB). ``make signoff`` then ran two levels at a time, and now
+starts B0's run an hour after its ECO, beside the other two. The session
 ended before the timing audit of B0 and of the speed grade had finished, so the
 checks clocks, sdc, constrained, exceptions, goals and record have no verdict,
 and no SIGNOFF line was printed for any level. What had finished for the speed
@@ -523,3 +524,19 @@ paths from the resolve and depth base registers of ``u_control_regs`` to
 ``u_tile_engine.pending_end_addr`` (+21.0 to +21.4 ps), as in run 11. The worst
 hold paths at FF are scan hops in ``u_depth_summary.u_lane_bounds`` and the
 lanes (+9.8 to +10.1 ps), the flow's hold margin being 10 ps, in both modes.
+
+First release run
+-----------------
+
+``make signoff SIGNOFF_ARGS=--release`` ran from a clean clone of 4c1d577 into
+an empty build folder from 07:03 UTC, with the three levels side by side at 5
+cores each and B0's sign-off run 40 minutes after its ECO. The flows took 14
+minutes and repeated every database: A0's synthesized netlist 4d99cf7b and
+final DEF 17d730ef, B0's final DEF 7537bfca, and the speed grade's final DEF
+731a09c5. At 08:45 the runs of A0 and of the speed grade had passed every
+check but those of the timing audit, and B0's had passed every check that had
+ended (64 passed in all, none failed). B0's start met the mutant runs of the other two, which
+take about an hour on 5 cores, and the machine's memory reached 43 of its
+47 GB at 08:10 without a process being ended. ``make signoff`` now waits an
+hour after B0's ECO. The run was stopped at the session's end, in the timing
+audits, so it gave no verdict and is no release.
