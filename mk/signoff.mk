@@ -37,7 +37,7 @@ SIGNOFF_B0_DELAY    ?= 3600
 signoff:
 	$(MAKE) -j 2 signoff-flows
 	$(MAKE) -k -j 3 signoff-1150 signoff-a0 signoff-b0 SIGNOFF_CORES=$(SIGNOFF_LEVEL_CORES)
-	$(MAKE) check-release-1.0 check-release-1.0-case
+	$(MAKE) check-release-1.0 check-release-1.0-case check-release-1.1 check-release-1.1-case
 
 # Each flow runs its stages one after another; the flow's own make would otherwise take the stages
 # named on one command line side by side.
@@ -76,3 +76,18 @@ check-release-1.0-case:
 	tests/cases/release_hash_changed.sh $(RELEASE_1_0_SUMS) build/release_case/changed.sha256
 	! sha256sum --check build/release_case/changed.sha256 > build/release_case/check.log 2>&1
 	grep -m 1 'build/junedar_zs/final/6_final.def: FAILED' build/release_case/check.log
+
+# RELEASE 1.1
+# The speed grade's synthesized netlist and final DEF, as its record run at 58892aa signed them off
+# (runs/speed_grade.rst). With release 1.0's sums, they hold every level to its database when all are
+# rebuilt. The case changes the DEF's sum, and the check must fail on it.
+RELEASE_1_1_SUMS := runs/release_1.1.sha256
+.PHONY: check-release-1.1 check-release-1.1-case
+check-release-1.1:
+	sha256sum --check $(RELEASE_1_1_SUMS)
+
+check-release-1.1-case:
+	mkdir -p build/release_case
+	tests/cases/release_hash_changed.sh $(RELEASE_1_1_SUMS) build/release_case/changed_1.1.sha256
+	! sha256sum --check build/release_case/changed_1.1.sha256 > build/release_case/check_1.1.log 2>&1
+	grep -m 1 'build/junedar_zs_1150/final/6_final.def: FAILED' build/release_case/check_1.1.log

@@ -1,6 +1,6 @@
 #!/bin/sh
-# Writes a copy of a list of sha256 sums with the first digit of A0's final DEF changed: the check of
-# release 1.0's files has to fail on it.
+# Writes a copy of a list of sha256 sums with the first digit of the first final DEF's sum changed:
+# the check of a release's files has to fail on it.
 set -e
 awk '/6_final.def$/ && !done { $1 = ($1 ~ /^0/ ? "1" : "0") substr($1, 2); done = 1 } { print $1 "  " $2 }' "$1" > "$2"
 ! cmp -s "$1" "$2"
