@@ -540,3 +540,22 @@ take about an hour on 5 cores, and the machine's memory reached 43 of its
 47 GB at 08:10 without a process being ended. ``make signoff`` now waits an
 hour after B0's ECO. The run was stopped at the session's end, in the timing
 audits, so it gave no verdict and is no release.
+
+Second and third release runs
+-----------------------------
+
+A second run, from a clean clone of 3905587 from 09:09 UTC on 2026-12-21,
+rebuilt every database to the same files, and its three sign-off runs had
+passed 40 checks and failed none when the machine's disk filled at 10:27: the
+DRC deck of A0 and of the speed grade stopped with no output, A0's mutant run
+stopped on "No space left on device", and B0's sign-off run ended with an
+error. The disk had 15 GB free at its start, taken by older build folders; the
+flows and three sign-off runs need more than 40 GB. It is no release. Memory
+peaked at 30 GB, in the flows, with B0's run an hour after its ECO.
+
+A third run, from a clean clone of dfd2a81 (which adds the speed grade's sums
+to ``make signoff``) from 10:56 UTC with 105 GB free, had rebuilt every
+database to files that passed ``sha256sum --check`` of both
+``runs/release_1.0.sha256`` and ``runs/release_1.1.sha256`` (run beside it), and
+its sign-off runs had passed 11 checks and failed none, when the machine was
+shut down at about 11:50. It is no release either.
