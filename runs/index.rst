@@ -196,3 +196,14 @@ its hold ECO for the speed grade, and is not edited by hand.
      - 0 (router), 0 (sign-off deck)
      - 25,334 (63%), three BUFx2 added
      - speed_grade.rst
+   * - 27, release
+     - 28b1410
+     - all three levels rebuilt from a clean clone of dfd2a81, sign-off's
+       release runs of A0, B0 and the speed grade and every own check
+     - +22.5 (A0), +22.8 (B0), +21.0 (1150), sign-off
+     - 0
+     - +13.8 (A0), +8.8 (B0), +9.8 (1150), FF, sign-off
+     - 0
+     - 0 (sign-off deck)
+     - as run 11 and run 27 with hold ECO (same DEF files)
+     - release_1.1.rst

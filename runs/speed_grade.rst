@@ -559,3 +559,11 @@ database to files that passed ``sha256sum --check`` of both
 ``runs/release_1.0.sha256`` and ``runs/release_1.1.sha256`` (run beside it), and
 its sign-off runs had passed 11 checks and failed none, when the machine was
 shut down at about 11:50. It is no release either.
+
+Release run
+-----------
+
+A fourth run, from a clean clone of dfd2a81 from 11:47 to 14:51 UTC on
+2026-12-21, rebuilt every database to the same files and printed SIGNOFF PASS
+for all three levels with every own check passing: release 1.1
+(``runs/release_1.1.rst``).
