@@ -351,3 +351,51 @@ fixes.
        own, and the integration notes list them as what the neighbours must
        meet at 1,150 MHz. The level's limits hold them.
      - the integration notes, section on the speed grade
+   * - C1
+     - The C0 bench grows the locked bench in place with the new phases. The
+       lock check compares ``tb/`` and ``model/`` with the locked files, so it
+       fails at every level, and A0, B0 and the speed grade no longer run the
+       bench that they were signed off with.
+     - high
+     - C0's bench and model are the locked files with a patch of additions
+       only (``eco/c0_bench.patch``), which make applies with C0's RTL patch
+       to copies named by C0's design file. ``tb/`` and ``model/`` stay as
+       locked.
+     - sign-off's lock check at every level, and C0's bench runs on the
+       patched copies
+   * - C2
+     - A new bench run for each new case takes the bench past twelve runs,
+       which sign-off refuses, since the bench already has twelve.
+     - high
+     - The cases are new phases of existing runs in C0's copy: tiles,
+       ordering, axi and resets.
+     - sign-off's design and bench checks on C0
+   * - C3
+     - Reading each quad once for both streams gives its resolve beat before
+       the resolve burst that takes it may start, because 16-beat write bursts
+       never interleave. Up to 15 resolve beats (1,920 bits of new flops) would
+       wait around the engine.
+     - high
+     - Each quad is read twice, once for its four flush beats and once for its
+       resolve beat. The banks of the ended buffer have no other user, so the
+       second read costs no cycles.
+     - C0's tiles run (both images of each sample count and format)
+   * - C4
+     - An ECO that copies only the changed registers' data cones misses a
+       changed clock-gate enable. The engine's ``quad`` and
+       ``write_beat_data`` registers are captured through gates whose enables
+       follow the operation, so their data cones stay the same while their
+       capture changes.
+     - high
+     - Patch points come from an endpoint comparison of B0's netlist with C0's
+       synthesized netlist at register data inputs, clock-gate enables, scan
+       pins, macro inputs and output ports, and the patched netlist is proved
+       equal to C0's synthesized netlist before placement.
+     - the ECO stage's proof, and sign-off's equiv and rtl checks on C0
+   * - C5
+     - CI ran only A0's function checks, so C0's changed RTL and bench would
+       land untested.
+     - medium
+     - CI runs C0's lock, design, bench, coverage and mutant checks and its
+       early sign-off side by side with A0's.
+     - CI (``make ci``)

@@ -652,6 +652,12 @@ written back, and there is no bypass.
        stored with its last B response, and then reads the stored data. Tests
        of the render buffer are not delayed. A load that overlaps no such image
        starts as soon as its buffer is free
+   * - Tile prepare with load whose depth image overlaps the depth image or
+       the resolved image that the render buffer's flush and resolve end
+       will write (C0)
+     - The load waits until the render buffer has ended and both streams have
+       had their last B responses, and then reads the stored data. A load that
+       overlaps only one of the two images waits all the same
    * - Tile end with open late slots of the ended buffer
      - Quads after the end go to the other buffer. The open slots, their depth
        reads and late tests are served on the ended buffer, which goes to the
@@ -748,6 +754,32 @@ address.
   minimum or maximum over samples below the sample count, as ``PASS_CONFIG``
   selects. In D16 these are the stored ``{depth[23:8], 8'h00}`` values.
 - Discard and clear make no L2 access.
+
+Flush and resolve (C0)
+----------------------
+
+In C0, end operation 3 writes both images of the ended buffer. The flush stream
+(64 bursts to the depth image, as end operation 1) comes first, and the resolve
+stream (16 bursts to the resolved image, as end operation 2, with the buffer's
+resolve select) follows.
+
+- The resolve stream's first ``l2_awvalid`` rises only after the flush
+  stream's last B response has been accepted. Every AW of the depth image
+  therefore precedes every AW of the resolved image, and no W beat or open
+  burst of one stream meets one of the other.
+- Within each stream the bursts are offered in address order, at most two
+  ahead of their W beats.
+- ``STATUS[0]`` stays set from the tile end until the resolve stream's last B
+  response, and the buffer is free for its next prepare only then.
+- A non-OKAY B response of either stream sets ``ERROR[1]``, and both streams
+  still run to their end.
+- After a core reset in the middle of the operation, the port completes the
+  open bursts of the stream that was running, as in Responses and stalls, and
+  offers no burst of the other stream.
+
+A load whose depth image overlaps either image of the render buffer's flush and
+resolve end waits until that buffer has ended and both streams have had their
+last B responses.
 
 Responses and stalls
 --------------------
@@ -897,7 +929,8 @@ written returns the old or the new value.
    * - format D16
      - 0 D24S8, 1 D16
    * - end operation
-     - 0 discard, 1 flush, 2 resolve, 3 reserved
+     - 0 discard, 1 flush, 2 resolve, 3 flush and resolve in C0 (reserved in
+       A0, B0 and the speed grade)
    * - resolve select
      - 0 sample 0, 1 minimum, 2 maximum, 3 reserved
 

@@ -1064,6 +1064,201 @@ repair choose at 869 ps. The compare sits in all 16 lanes, so whatever it needs
 is paid 16 times in area and leakage. The number of such paths and the level's
 worst paths come from its run record.
 
+C0 stepping junedar_zs_c0
+==========================
+
+The C0 stepping of the 1,050 MHz part adds one end operation. Code 3 of the end
+operation, reserved until now, becomes flush and resolve: at the tile end the
+engine stores every sample slot of the ended buffer to the depth image, as a
+flush does, and the resolved tile to the resolved image, as a resolve does, from
+the one ended buffer. A multisampled depth attachment can then be kept for a
+later pass and resolved for post-processing from one tile end. Every other
+function, port, register and figure is that of A0 and B0.
+
+C0 is built as a late change is built. Its RTL is the RTL frozen at 28b1410 with
+a patch (``eco/c0_rtl.patch``), and its layout is an all-layer ECO on B0's
+routed database, so that B0's placement, clock tree and closure carry over with
+B0's margins and in B0's slot. Spare cells are added for metal-only fixes of
+later steppings. A0, B0 and the speed grade keep their RTL, bench and databases.
+
+Flush and resolve
+-----------------
+
+The engine takes the ended buffer as for the other end operations, once every
+entry of it has written back and its own load or clear is done. It then runs two
+streams, one after the other:
+
+1. The flush stream. 64 bursts of 16 beats to ``DEPTH_BASE + tile*16384``, with
+   all four slots of every pixel (1,024 beats), exactly as end operation 1.
+2. The resolve stream. 16 bursts of 16 beats to ``RESOLVE_BASE + tile*4096``,
+   one beat per quad, with the pass's resolve select, exactly as end operation 2.
+
+The resolve stream's first write address is offered only after the flush
+stream's last B response, so the bursts of the two streams never interleave on
+AW, on W or in the open bursts. Within each stream, bursts are in address order
+and at most two ahead of their W beats, as for the other operations. The buffer
+is released to its next prepare after the resolve stream's last B response, so
+the store of an ended buffer is complete, with both streams' last B responses,
+before the engine starts its next operation.
+
+Each quad is read from the banks twice, once for its four flush beats and once
+for its resolve beat. A single read for both streams would have to hold up to 15
+resolve beats (1,920 bits) until the resolve burst that takes them may start,
+since 16-beat write bursts never interleave. The second read costs no extra
+cycles, because the banks of the ended buffer have no other user.
+
+With an L2 that answers in one cycle and never stalls, the flush stream takes
+about 1,030 cycles (one W beat per cycle) and the resolve stream about 515 (one
+quad read per read slot, every second cycle), plus one B round trip between them
+and one at the end. The whole tile end takes about 1,550 cycles, against 1,030
+for a flush and 515 for a resolve. Rendering of the other buffer is not delayed.
+A tile rendered behind the tile end stalls only when its own tile end comes
+while the engine still holds the buffer that the next prepare needs, as it does
+for a long flush today.
+
+Sample counts and formats behave as each stream alone:
+
+- The flush stream carries all four slots whatever the sample count, with
+  slots above the count as loaded or cleared.
+- The resolve stream takes the stencil of sample 0, and as depth sample 0, or
+  the minimum or maximum over the samples below the count. In D16 these are the
+  stored ``{depth[23:8], 8'h00}`` values.
+- Resolve select 3 stays reserved.
+
+Load ordering with two images
+-----------------------------
+
+A load must see every store that comes before it in API order. When the render
+buffer's end operation is flush and resolve, its end writes two images. A load
+waits while its 16 KiB image overlaps either the depth image or the resolved
+image that the render buffer's end will write, and starts once that buffer has
+ended and both streams have had their last B responses. A load that overlaps
+neither image runs ahead. Overlap is decided on byte ranges modulo 2\ :sup:`40`,
+as before.
+
+The engine decides the overlap when it takes the prepare. Each buffer keeps the
+address of its resolved image beside the address of its first store image, so
+the check compares the load image with two images of the other buffer. The
+resolved image is 16 bursts long, so it reaches into the load's 16 KiB block from
+the block below only when it starts within the last 15 bursts of that block.
+
+Errors and resets
+-----------------
+
+- A non-OKAY B response on either stream sets ``ERROR[1]``. There is no retry,
+  and both streams run to their end.
+- A core reset alone in the middle of the operation drops the engine's state
+  and both buffers, as for a flush. The L2 port completes every burst whose
+  address was offered, with empty strobes for beats that the engine had not
+  given it, and accepts the remaining B responses. Since the resolve stream
+  starts only after the flush stream's last B response, the open bursts at a
+  reset all belong to one stream. No burst of the other stream is offered
+  after the reset.
+- A control reset alone does not disturb the operation, because the engine
+  keeps its own copy of the pass configuration, both bases included, for each
+  buffer.
+- Core and control resets together behave as a core reset alone.
+
+ECO plan
+--------
+
+The patch touches only ``tile_engine``, in the north band. It does the
+following:
+
+- A second image address. ``pending_resolve_addr`` (32 flops), taken with the
+  prepare, and ``resolve_addr`` in each buffer's configuration (2 x 32 flops).
+  They are clocked by the gated clocks of their neighbours (``u_pending_gate``
+  and ``u_config_gate``), so no clock gate is added.
+- The operation sequence. A flush whose buffer's end operation is 3 goes on to
+  a resolve of the same buffer from the resolve address, in place of releasing
+  the buffer. The request and beat counters restart for the second stream.
+- The overlap check. A second compare per buffer, on the resolved image, is
+  ORed with the first.
+
+Expected cones, from the endpoint comparison of B0's netlist with C0's
+synthesized netlist, are the new registers, the engine's operation, counter,
+address and buffer-state registers, the pending overlap flag, and the enables
+of the clock gates that feed the engine's quad and write-beat registers, whose
+capture follows the operation. Patch points are found at every endpoint, not
+only at register data inputs, because a new operation code can change a gate's
+enable while the gated register's data cone stays the same. Run records give
+the measured counts (section Results).
+
+The patch is placed next to its fan-in and fan-out in the north band, with
+every start cell locked. Run 11's worst setup paths, which B0 keeps, are the
+engine's base-plus-offset addresses from ``ctrl_clk`` into the pending
+registers. The second image's compare joins them, on the same inputs, in
+parallel with the first, and adds one OR level before ``pending_overlap``.
+
+Spare cells
+-----------
+
+Spare cells let a later stepping change logic in the metal layers alone. A fix
+of a few gates needs inverters and buffers (polarity and drive), NAND2 and NOR2
+(any function), AOI22 and OAI22 (a two-input mux or a gated term in one cell),
+XOR2 (a compare bit or a polarity change), a scan flop (a state bit, which joins
+a chain when it is used), and tie cells to hold unused inputs. One island holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Cell
+     - Count
+     - Use
+   * - ``INVx2_ASAP7_75t_R``
+     - 2
+     - polarity
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - drive, delay
+   * - ``NAND2xp5_ASAP7_75t_R``
+     - 2
+     - logic
+   * - ``NOR2xp33_ASAP7_75t_R``
+     - 2
+     - logic
+   * - ``AOI22xp5_ASAP7_75t_R``
+     - 1
+     - mux, gated term
+   * - ``OAI22xp5_ASAP7_75t_R``
+     - 1
+     - mux, gated term
+   * - ``XOR2xp5_ASAP7_75t_R``
+     - 1
+     - compare, polarity
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - state bit
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - holds the island's inputs low
+
+Every input of a spare cell is tied low by its island's tie cell, outputs are
+left open, and spare flops are kept off the clock until a fix connects them.
+Spares are marked do-not-touch so that repair never uses or sizes them. The
+islands sit on a grid over the standard-cell area, at a pitch that keeps every
+standard cell within about 30 um of an island, and together take about 1% of
+the cell area. The floorplan check counts them and their spacing, and the run
+record maps them.
+
+Constraints and margins
+-----------------------
+
+C0 keeps B0's constraints and limits: ``clk`` 0.952 ns, ``ctrl_clk`` 1.904 ns,
+scan shift 10 ns, 10 ps of hold uncertainty (35 ps between the clocks), 30 ps of
+setup uncertainty, 100 ps of transition on data nets and the port budgets of
+release 1.0. The ECO repairs setup, hold and transition in both modes, ``func``
+and ``shift``, on the routed database's extraction, where the flow repaired hold
+in functional mode only.
+
+In a new implementation, shift paths would be repaired in the flow itself. The
+post-tree repair would time the shift SDC as a second mode beside the
+functional one, so that hold from ``scan_en`` to the SE pins and along the
+chains is fixed with the rest, and the tree step's repair and the route stage's
+hold check would read both. The released levels stay as built, since the
+speed grade's final-stage ECO already closes its shift hold.
+
 Verification and sign-off
 =========================
 
