@@ -77,11 +77,12 @@ foreach port {clk ctrl_clk} {
 }
 
 # SKEW AND INSERTION DELAY
-# Registers only: SRAMs are hung on the tree ahead of their registers and are judged below.
+# Registers only: SRAMs are hung on the tree ahead of their registers and are judged below. The
+# SRAM's Liberty does not mark it as a macro, so the banks are left out by their master.
 foreach clock {clk ctrl_clk} {
   set latencies {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    if {![get_property [get_cells -of_objects $pin] is_macro]} { lappend latencies [latency $pin] }
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne "fakeram_256x64"} { lappend latencies [latency $pin] }
   }
   set insertion($clock) [mean $latencies]
   set earliest [tcl::mathfunc::min {*}$latencies]
