@@ -53,17 +53,20 @@ master runs on ``ctrl_clk``, or on a clock in phase with it at the block's pins.
 In scan shift both clock pins carry the 100 MHz shift clock.
 
 Run 11's insertion delays below are the mean over the register clock pins
-(14,509 on ``clk``, 1,024 on ``ctrl_clk``), and the skew is the spread from the
-earliest to the latest, from our own clock check with the flow's extracted
-parasitics. The bank clock pins are left out, since each bank
-is clocked 38.6 to 50.1 ps (SS) ahead of its registers by design.
+(14,493 on ``clk``, 1,024 on ``ctrl_clk``), and the skew is the spread from the
+earliest to the latest, from our own clock check on sign-off's extraction in the
+release 1.1 run. The bank clock pins are left out, since each bank is clocked
+34 to 49 ps (SS) ahead of its registers by design. The figures first given here
+counted the banks as registers and read the skew 31 ps high at SS
+(*Review of release 1.1*, section The speed grade's clock skew). B0 has the
+same figures within 0.1 ps.
 
 ======  =================  ============  ======================  =================  =========================
 Corner  ``clk`` insertion  ``clk`` skew  ``ctrl_clk`` insertion  ``ctrl_clk`` skew  ``ctrl_clk`` less ``clk``
 ======  =================  ============  ======================  =================  =========================
-SS      395.4 ps           63.6 ps       396.4 ps                12.3 ps            +1.0 ps
-TT      292.3 ps           49.4 ps       290.4 ps                10.0 ps            -1.9 ps
-FF      234.1 ps           42.1 ps       230.1 ps                8.8 ps             -4.0 ps
+SS      398.1 ps           32.8 ps       398.1 ps                11.6 ps            0.0 ps
+TT      294.4 ps           25.5 ps       291.8 ps                9.3 ps             -2.6 ps
+FF      235.7 ps           21.6 ps       231.4 ps                8.5 ps             -4.3 ps
 ======  =================  ============  ======================  =================  =========================
 
 The port budgets count from the mean clock arrival at the block's registers, and
@@ -345,22 +348,20 @@ The hold uncertainty is 10 ps on each clock and 35 ps between them, and data net
 are held to 100 ps of transition. The rising edges of ``clk`` and ``ctrl_clk``
 must still reach their pins within 25 ps of each other.
 
-Insertion delay and skew of run 27, from our own clock check on the flow's
-extraction (sign-off's extraction of the level was not read; it read A0's
-insertion within 3 ps of the flow's):
+Insertion delay and skew of run 27 with its hold ECO, from our own clock check on
+sign-off's extraction in the release 1.1 run, with the banks left out:
 
 ======  =================  ============  ======================  =================  =========================
 Corner  ``clk`` insertion  ``clk`` skew  ``ctrl_clk`` insertion  ``ctrl_clk`` skew  ``ctrl_clk`` less ``clk``
 ======  =================  ============  ======================  =================  =========================
-SS      383.9 ps           51.4 ps       385.2 ps                13.1 ps            +1.3 ps
-TT      286.2 ps           36.6 ps       283.6 ps                10.6 ps            -2.6 ps
-FF      231.2 ps           31.5 ps       226.0 ps                10.2 ps            -5.3 ps
+SS      386.2 ps           28.5 ps       386.8 ps                13.1 ps            +0.6 ps
+TT      288.0 ps           21.2 ps       285.0 ps                11.5 ps            -3.0 ps
+FF      232.9 ps           20.2 ps       227.1 ps                11.0 ps            -5.8 ps
 ======  =================  ============  ======================  =================  =========================
 
 Sign-off gave 2.00% of static IR drop on VDD (13.97 mV) with each SRAM at 4.4 mW
 (record run of run 27 with its hold ECO).
 ``make views-1150`` writes the level's views into ``build/views/junedar_zs_1150/``.
-The speed grade is not signed off yet (README).
 
 Hand-off views
 ==============
