@@ -6,13 +6,18 @@ PYTHON_EXE ?= /opt/eda/bin/python
 # LEVELS
 # A level is one implementation of the design, with its own build folder, design file, constraints and
 # flow settings: junedar_zs (A0) and the speed grade junedar_zs_1150. B0 is an ECO on A0's routed
-# database (mk/eco.mk). Every level runs the same scripts.
+# database (mk/eco.mk), and C0 a functional ECO on B0's (mk/c0.mk), whose RTL is a patched copy that
+# only synthesis reads here. Every level runs the same scripts.
 LEVEL ?= $(DESIGN)
 # BANK_LEAD_RANGE is the range of each bank's clock lead, in ps at each corner, that the
 # specification derives for the level. FINAL_ECO names an ECO that the final stage runs on the routed
 # database, with the margins of the level's flow settings.
 ifeq ($(LEVEL),$(DESIGN))
 DESIGN_FILE := design.json
+FLOW_CONFIG := flow/config.mk
+BANK_LEAD_RANGE := SS {25.0 120.0} TT {0.0 120.0} FF {15.0 70.0}
+else ifeq ($(LEVEL),$(DESIGN)_c0)
+DESIGN_FILE := designs/$(LEVEL).json
 FLOW_CONFIG := flow/config.mk
 BANK_LEAD_RANGE := SS {25.0 120.0} TT {0.0 120.0} FF {15.0 70.0}
 else

@@ -399,3 +399,72 @@ fixes.
      - CI runs C0's lock, design, bench, coverage and mutant checks and its
        early sign-off side by side with A0's.
      - CI (``make ci``)
+   * - C6
+     - Buffer A ends with flush and resolve, and the prepare of the next tile
+       into A waits. Tile N+1 renders in B in 512 cycles and ends. When A's
+       store ends, both B's end and A's prepare wait, and the engine takes the
+       end first, so A is ready only after B's whole 1,550-cycle store. A clear
+       pass then runs at about 1,850 cycles a tile where the engine needs
+       1,560.
+     - high
+     - C0 starts a prepare that can start (its buffer empty, no store ahead of
+       its load) before a waiting tile end of the other buffer. A load that
+       must wait for that store still lets the end go first.
+     - C0's tiles run (back-to-back flush-and-resolve tiles, ready edge of the
+       prepared buffer)
+   * - C7
+     - The plan gave the length of the tile end as about 1,550 cycles, which
+       no test can hold, and the interface claimed 0.8 beat per cycle for a
+       resolve, which reads one quad every second cycle (B0 measures 256 beats
+       in 520 cycles).
+     - medium
+     - Bounds from the engine's start with a one-cycle L2: flush at most 1,040
+       cycles, resolve at most 530, flush and resolve at most 1,580. The
+       interface row for a resolve is corrected to one beat per two cycles.
+     - C0's tiles run
+   * - C8
+     - An L2 reset during the flush stream closes its bursts in the port,
+       which completes their responses to the engine. The resolve stream then
+       starts although L2 never returned the flush stream's last B response,
+       against the rule as first written.
+     - medium
+     - The rule reads "after the flush stream's last response reaches the
+       engine", from L2 or from the port in an L2 reset, and both images are
+       undefined after an L2 reset.
+     - C0's resets run
+   * - C9
+     - The plan named no ECO bounds (ports, pins, start cells moved, removed
+       cells), and the level's limits have no frozen table, so an ECO that
+       moved 5% of the cells would pass.
+     - high
+     - The specification lists the bounds (section ECO bounds). The level's
+       configuration keeps ports, pins, pin order, outline and clock tree
+       frozen against B0, and the own disturbance check holds the rest.
+     - sign-off's frozen check, the own disturbance check and its failing
+       cases
+   * - C10
+     - Spare scan flops with their scan enable tied low and off the chains
+       break the floorplan check's scan rules (every SDFH on ``scan_en`` and on
+       a chain).
+     - medium
+     - Spares carry the prefix ``spare_``, and the scan rules of the floorplan
+       check and the scan shift apply to every flop but them.
+     - the floorplan check on C0 and its spare-cell rules
+   * - C11
+     - The new ``pending_resolve_addr`` is the resolve base plus the tile
+       offset, taken from ``ctrl_clk``, which is the logic of B0's worst setup
+       path (+22.8 ps). Copied as a cone, C0's own adder adds load to the same
+       start points and needs hold buffers for the 35 ps between the clocks.
+     - medium
+     - Settled in the RTL change and the ECO's repair, with the figures in the
+       run record.
+     - sign-off's slack check on C0
+   * - C12
+     - Software cannot tell C0 from B0: ``ID`` stays 0x5A530100, and on B0
+       code 3 silently discards the tile.
+     - low
+     - No change. The block's ``ID`` is held by the locked reference model,
+       which C0's bench may only add to, and the chip's own identity
+       registers name the stepping. The integration notes say that code 3 is
+       reserved before C0.
+     - the integration notes, section C0

@@ -764,7 +764,8 @@ stream (16 bursts to the resolved image, as end operation 2, with the buffer's
 resolve select) follows.
 
 - The resolve stream's first ``l2_awvalid`` rises only after the flush
-  stream's last B response has been accepted. Every AW of the depth image
+  stream's last B response has been accepted, or, in an L2 reset, after the
+  port has closed the flush stream's open bursts. Every AW of the depth image
   therefore precedes every AW of the resolved image, and no W beat or open
   burst of one stream meets one of the other.
 - Within each stream the bursts are offered in address order, at most two
@@ -1102,8 +1103,14 @@ candidate, and an L2 model that answers in one cycle and never stalls.
    * - Cost of a tile prepare or tile end whose next buffer is ready
      - at most one issue slot each
      - at most one issue slot each
-   * - Load, flush or resolve
+   * - Load or flush
      - at least 0.8 beat per cycle over a tile
+     - the same
+   * - Resolve
+     - one beat per two cycles over a tile, at most 530 cycles
+     - the same
+   * - Flush and resolve (C0)
+     - at most 1,580 cycles for 1,280 beats
      - the same
    * - Clear, from the engine's start to buffer ready
      - at most 16 cycles

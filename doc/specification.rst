@@ -1094,27 +1094,38 @@ streams, one after the other:
    one beat per quad, with the pass's resolve select, exactly as end operation 2.
 
 The resolve stream's first write address is offered only after the flush
-stream's last B response, so the bursts of the two streams never interleave on
-AW, on W or in the open bursts. Within each stream, bursts are in address order
+stream's last write response has reached the engine, so the bursts of the two
+streams never interleave on AW, on W or in the open bursts. That response comes
+from L2, or from the L2 port itself when an L2 reset closes the open bursts. Within each stream, bursts are in address order
 and at most two ahead of their W beats, as for the other operations. The buffer
 is released to its next prepare after the resolve stream's last B response, so
 the store of an ended buffer is complete, with both streams' last B responses,
-before the engine starts its next operation.
+before the engine starts its next operation. When the two images of one tile
+end overlap, the overlapping bytes hold the resolved image, whose bursts are
+written after every flush burst has had its response.
 
 Each quad is read from the banks twice, once for its four flush beats and once
 for its resolve beat. A single read for both streams would have to hold up to 15
 resolve beats (1,920 bits) until the resolve burst that takes them may start,
-since 16-beat write bursts never interleave. The second read costs no extra
-cycles, because the banks of the ended buffer have no other user.
+since 16-beat write bursts never interleave. The banks of the ended buffer have
+no other user, so the second read delays nothing else, but the resolve stream is
+bound by the bank reads at one quad every second cycle.
 
-With an L2 that answers in one cycle and never stalls, the flush stream takes
-about 1,030 cycles (one W beat per cycle) and the resolve stream about 515 (one
-quad read per read slot, every second cycle), plus one B round trip between them
-and one at the end. The whole tile end takes about 1,550 cycles, against 1,030
-for a flush and 515 for a resolve. Rendering of the other buffer is not delayed.
-A tile rendered behind the tile end stalls only when its own tile end comes
-while the engine still holds the buffer that the next prepare needs, as it does
-for a long flush today.
+With an L2 that answers in one cycle and never stalls, a flush takes at most
+1,040 cycles from the engine's start to the release of the buffer (1,024 beats,
+one W beat a cycle), and a resolve at most 530 (256 beats, one quad read in every
+read slot). Flush and resolve takes at most 1,580 cycles for its 1,280 beats.
+At the ports these bounds run from the store's first AW to its last B
+response.
+Rendering of the other buffer is not delayed.
+
+A tile rendered behind the tile end stalls only when the engine still holds the
+buffer that its prepare needs. When the engine is free and both a prepare that
+can start (its buffer empty, and no store that its load must wait for) and a
+tile end of the other buffer are waiting, C0 starts the prepare first. The
+render buffer then becomes ready after the prepare alone, and the ended buffer's
+store follows. A0 and B0 take the tile end first, which with flush and resolve
+would hold the render buffer for a second 1,580-cycle store.
 
 Sample counts and formats behave as each stream alone:
 
@@ -1147,6 +1158,11 @@ Errors and resets
 
 - A non-OKAY B response on either stream sets ``ERROR[1]``. There is no retry,
   and both streams run to their end.
+- An L2 reset in the middle of the operation closes the open bursts in the L2
+  port, which completes their missing responses to the engine, as for any
+  store. The engine goes on with the next stream, so a resolve stream can
+  follow a flush stream whose last responses were completed by the port.
+  Both images are then undefined in L2.
 - A core reset alone in the middle of the operation drops the engine's state
   and both buffers, as for a flush. The L2 port completes every burst whose
   address was offered, with empty strobes for beats that the engine had not
@@ -1154,6 +1170,10 @@ Errors and resets
   starts only after the flush stream's last B response, the open bursts at a
   reset all belong to one stream. No burst of the other stream is offered
   after the reset.
+- A core reset between the flush stream's last response and the resolve
+  stream's first AW leaves no burst open. No burst of the resolve stream is
+  offered after it, but for an AW offered at edge *A+3*, which stays valid until
+  accepted, as for any store.
 - A control reset alone does not disturb the operation, because the engine
   keeps its own copy of the pass configuration, both bases included, for each
   buffer.
@@ -1162,8 +1182,9 @@ Errors and resets
 ECO plan
 --------
 
-The patch touches only ``tile_engine``, in the north band. It does the
-following:
+The patch changes ``tile_engine``, in the north band, adds the code of the new
+operation to the package, and gates the tile-end handshake at the top level. It
+does the following:
 
 - A second image address. ``pending_resolve_addr`` (32 flops), taken with the
   prepare, and ``resolve_addr`` in each buffer's configuration (2 x 32 flops).
@@ -1174,6 +1195,14 @@ following:
   the buffer. The request and beat counters restart for the second stream.
 - The overlap check. A second compare per buffer, on the resolved image, is
   ORed with the first.
+- The order of work. A prepare that can start holds off a tile end of the
+  other buffer for the cycle in which it starts (``prep_first``), and the
+  intake sees the end taken only when it is.
+
+The patch, as make applies it to the copy of the frozen RTL:
+
+.. include:: ../eco/c0_rtl.patch
+   :literal:
 
 Expected cones, from the endpoint comparison of B0's netlist with C0's
 synthesized netlist, are the new registers, the engine's operation, counter,
@@ -1236,11 +1265,45 @@ a chain when it is used), and tie cells to hold unused inputs. One island holds:
 
 Every input of a spare cell is tied low by its island's tie cell, outputs are
 left open, and spare flops are kept off the clock until a fix connects them.
-Spares are marked do-not-touch so that repair never uses or sizes them. The
-islands sit on a grid over the standard-cell area, at a pitch that keeps every
-standard cell within about 30 um of an island, and together take about 1% of
-the cell area. The floorplan check counts them and their spacing, and the run
-record maps them.
+Spares are marked do-not-touch in the ECO so that repair never uses or sizes
+them. The DEF does not carry that mark, so the spare-cell check holds their
+masters and ties instead. Spare flops sit off every scan chain, with their scan
+enable tied low, so the scan rules and the scan shift apply to every flop but the
+spares, which carry the prefix ``spare_``.
+
+The grid follows the floorplan. The 16 bank keep-outs (each bank with its 2 um
+halo) leave nine strips that run the full core height: the west and east
+columns, the four pin channels (8.0 um wide) and the three gaps between pairs
+(7.0 um). A column of islands stands in the middle of each strip, at x = 11.2,
+44.9, 73.1, 101.3, 129.5, 157.8, 186.0, 214.2 and 247.9 um, 28.2 um apart and
+33.7 um at the two edges, so no island sits inside a macro row. One island is 78
+sites, 1.137 um2. B0 has 13,093 um2 of standard cells, so 1% is 131 um2, or 115
+islands. Over nine columns that gives 13 rows, 12.13 um apart over the 157.68 um
+core height: 117 islands, 1,404 cells and 133.1 um2 (1.02%). A cell is then at
+most half the widest column spacing plus half the row pitch from an island,
+16.9 + 6.1 = 23.0 um (Manhattan). The 30 um limit alone would allow rows 26 um
+apart, six rows and 0.47% of the area, so the area sets the count and not the
+distance. We keep one mix and add rows rather than doubling the mix, which
+shortens the wires of a later fix. The spare-cell check counts the islands and
+their mix, the area, the grid, the distance of every cell to an island, the ties
+and the open outputs, and the run record maps them.
+
+ECO bounds
+----------
+
+- No port, pin, macro or outline changes, and the clock tree changes only to
+  feed the new flops.
+- No start flop, macro or clock-network cell is moved, resized or removed.
+- At most 0.5% of the start cells are moved, and start cells are removed only
+  in the fan-in cones of the patch points, which the ECO lists.
+- The patched netlist is proved equal to C0's synthesized netlist before
+  placement, and the routed netlist again by sign-off.
+- The new flops are scan flops in the existing chains, and the chains stay
+  within 10% of each other in length.
+
+The own disturbance check holds the routed C0 database to these bounds against
+B0's, and sign-off's frozen check holds the ports, pins, pin order, outline and
+clock tree.
 
 Constraints and margins
 -----------------------

@@ -1,0 +1,62 @@
+# C0 STEPPING
+# C0 adds the flush-and-resolve end operation as an all-layer ECO on B0's routed database. Its RTL,
+# bench and reference model are copies of the frozen files with the patches in eco/ applied, so that
+# rtl/, tb/ and model/ stay as A0, B0 and the speed grade were signed off with. The copies are named
+# by C0's design file, which synthesis and sign-off read.
+C0_LEVEL   := $(DESIGN)_c0
+C0_BUILD   := build/$(C0_LEVEL)
+C0_SRC     := $(C0_BUILD)/src
+C0_PATCHES := eco/c0_rtl.patch eco/c0_bench.patch
+C0_BASE    := $(sort $(wildcard rtl/*.sv tb/*.sv model/*.sv))
+
+.PHONY: c0-src c0-synth
+
+# PATCHED SOURCES
+# Written again only when the frozen files or the patches change in content.
+$(C0_BUILD)/src.sha256: $(C0_BASE) $(C0_PATCHES) mk/c0.mk FORCE
+	@mkdir -p $(@D)
+	@cat $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "c0 src: inputs changed"; fi
+
+c0-src: $(C0_SRC)/stamp
+$(C0_SRC)/stamp: $(C0_BUILD)/src.sha256
+	rm -rf $(C0_SRC)
+	mkdir -p $(C0_SRC)
+	cp -r rtl tb model $(C0_SRC)/
+	$(foreach patch,$(C0_PATCHES),patch -s -d $(C0_SRC) -p1 --no-backup-if-mismatch < $(patch) &&) true
+	cp $< $@
+
+$(C0_SRC)/rtl/%.sv $(C0_SRC)/tb/%.sv $(C0_SRC)/model/%.sv: $(C0_SRC)/stamp
+	@test -f $@
+
+# SYNTHESIS
+# C0's netlist is synthesized as A0's was, with C0's constraints, into C0's own build folder.
+c0-synth: c0-src
+	$(MAKE) --no-print-directory synth LEVEL=$(C0_LEVEL)
+
+# SIGN-OFF
+SIGNOFF_C0_CONFIG ?= signoff/$(C0_LEVEL).toml
+SIGNOFF_C0_OUT    ?= build/signoff/$(C0_LEVEL)
+.PHONY: signoff-c0-full views-c0
+signoff-c0-full: c0-src
+	$(SIGNOFF) run $(SIGNOFF_C0_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) -D b0=build/$(DESIGN)_b0 -D c0=$(C0_BUILD) \
+	  --out $(SIGNOFF_C0_OUT)
+
+# HAND-OFF VIEWS
+views-c0:
+	$(MAKE) --no-print-directory views VIEWS_DB=$(C0_BUILD)/final VIEWS_OUT=build/views/$(C0_LEVEL) \
+	  VIEWS_FUNC_SDC=constraints/$(C0_LEVEL)_func.sdc VIEWS_SHIFT_SDC=constraints/$(C0_LEVEL)_shift.sdc
+
+# PICTURE
+# C0's routed layout without wires, with the patch's cells and the spare cells marked. runs/layout_c0.png
+# is made from it, 640 pixels wide and 32 colours.
+.PHONY: c0-picture readme-picture-c0
+c0-picture: $(C0_BUILD)/final/layout_marked.png
+$(C0_BUILD)/final/layout_marked.png: $(C0_BUILD)/final/stamp eco/c0_picture.tcl eco/c0_picture.py
+	PICTURE_DEF=$(abspath $(C0_BUILD)/final/6_final.def) PICTURE_PNG=$(abspath $(C0_BUILD)/final/layout_plain.png) \
+	  PICTURE_MARKS=$(abspath $(C0_BUILD)/final/layout_marks.txt) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit -threads 4 $(abspath eco/c0_picture.tcl) > $(C0_BUILD)/final/picture.log 2>&1
+	$(PYTHON_EXE) eco/c0_picture.py --png $(C0_BUILD)/final/layout_plain.png --marks $(C0_BUILD)/final/layout_marks.txt --out $@
+
+readme-picture-c0: $(C0_BUILD)/final/layout_marked.png
+	convert $< -resize 640x -colors 32 runs/layout_c0.png
