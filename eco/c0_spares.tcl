@@ -169,7 +169,7 @@ proc add_spare_islands {} {
       lappend insts $inst
     }
 
-    set net [odb::dbNet_create $block spare_${island}_tie]
+    set net [odb::dbNet_create $block spare_${island}_low]
     [[lindex $insts end] findITerm L] connect $net
     foreach inst [lrange $insts 0 end-1] {
       foreach iterm [$inst getITerms] {
