@@ -67,10 +67,13 @@ reason = "The control registers are 32-bit words, so the two byte-offset bits of
 # because C0 drops into B0's slot. The clock tree is kept, but for the sinks that the new flops add.
 # The netlist and logic change by the patch, and placement changes where the patch's dead cells are
 # removed, so the own disturbance check bounds those instead.
+# The 96 flops of the second image address join the tree on their neighbours' gated clocks, and the
+# 117 spare flops count as sinks although their clock pins are tied low until a fix connects them.
 [frozen]
 start = "$b0/final/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "C0 is a functional ECO on B0's routed database in B0's slot: the ports, pins and outline stay, and the clock tree only gains the new flops of the patch as sinks."
+except = ["u_tile_engine.pending_resolve_addr*", "u_tile_engine.buffer_config*resolve_addr*", "spare_*_flop_0"]
+reason = "C0 is a functional ECO on B0's routed database in B0's slot: the ports, pins and outline stay, and the clock tree only gains the patch's new flops and the spare flops as sinks."
 
 # At most 0.5% of the start cells may move. Added and removed cells are bounded by the own
 # disturbance check, which holds removals to the patch's cones.
