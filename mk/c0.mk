@@ -60,3 +60,22 @@ $(C0_BUILD)/final/layout_marked.png: $(C0_BUILD)/final/stamp eco/c0_picture.tcl 
 
 readme-picture-c0: $(C0_BUILD)/final/layout_marked.png
 	convert $< -resize 640x -colors 32 runs/layout_c0.png
+
+# OWN CHECKS
+# Every own check of B0 on C0's routed database: spare cells and disturbance against B0, scan shift
+# through the chains as the ECO left them, clocks with the bank lead, SLVT share, hold-buffer area and
+# B0's margins, then the four-state reset of C0's RTL and of its routed netlist.
+C0_TARGET_ARGS := TARGET_DEF=$(C0_BUILD)/final/6_final.def TARGET_FINAL_DEF=$(C0_BUILD)/final/6_final.def \
+                  SIGNOFF_OUT=$(SIGNOFF_C0_OUT) TARGET_BUILD=$(C0_BUILD)/target_checks SDC=constraints/$(C0_LEVEL)_func.sdc
+.PHONY: check-c0-all check-c0-targets check-c0-reset-x check-c0-reset-x-netlist
+check-c0-all: check-c0 check-c0-scan check-c0-clocks check-c0-targets check-c0-reset-x check-c0-reset-x-netlist \
+              check-c0-cases
+
+check-c0-targets:
+	$(MAKE) --no-print-directory check-vt check-hold-buffers check-b0-margins $(C0_TARGET_ARGS)
+
+check-c0-reset-x: c0-src
+	$(MAKE) --no-print-directory check-reset-x LEVEL=$(C0_LEVEL)
+
+check-c0-reset-x-netlist:
+	$(MAKE) --no-print-directory check-reset-x-netlist SCAN_NETLIST=$(C0_BUILD)/final/6_final.v CHECKS_BUILD=$(C0_BUILD)/checks

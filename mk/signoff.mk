@@ -20,20 +20,23 @@ signoff-full:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
 
 # Every level from a clean checkout: the flows of A0 and of the speed grade to GDS side by side, then the
-# sign-off run and own checks of each level, with B0's ECO, proof and own checks, at SIGNOFF_LEVEL_CORES
-# each. Three sign-off runs started together ran out of the machine's 48 GB. The bench, mutant and gate
-# simulations take most of the memory, and on 5 cores they take the first hour of a run; the timing
-# audit, which sets the length of a run, is one session a mode on one core each. B0's run therefore
-# starts SIGNOFF_B0_DELAY seconds after its ECO. Started 40 minutes after it, B0's run met the other
-# two's mutant runs, and the machine reached 43 GB. The chains are reordered after the clock tree, so
-# the scan shift and the four-state reset of the netlist run on the routed netlist here (CI runs them
-# on the placed one). SIGNOFF_ARGS reaches every sign-off run (--record, --release).
+# sign-off run, own checks and hand-off views of each level, with B0's ECO, proof and own checks and C0's
+# ECO on B0's database, at SIGNOFF_LEVEL_CORES each. Three sign-off runs started together ran out of the
+# machine's 48 GB. The bench, mutant and gate simulations take most of the memory, and on 5 cores they
+# take the first hour of a run; the timing audit, which sets the length of a run, is one session a mode
+# on one core each. B0's run therefore starts SIGNOFF_B0_DELAY seconds after its ECO, and C0's
+# SIGNOFF_C0_DELAY seconds after its own ECO, which follows B0's, so that C0's simulations come after
+# B0's. Started 40 minutes after it, B0's run met the other two's mutant runs, and the machine reached
+# 43 GB. The chains are reordered after the
+# clock tree, so the scan shift and the four-state reset of the netlist run on the routed netlist here
+# (CI runs them on the placed one). SIGNOFF_ARGS reaches every sign-off run (--record, --release).
 FINAL_NETLIST := $(BUILD)/final/6_final.v
 SPEED_GRADE   := junedar_zs_1150
 SIGNOFF_LEVEL_CORES ?= 5
 SIGNOFF_B0_DELAY    ?= 3600
+SIGNOFF_C0_DELAY    ?= 5400
 
-.PHONY: signoff signoff-flows signoff-a0 signoff-b0 signoff-1150 final-a0 final-1150
+.PHONY: signoff signoff-flows signoff-a0 signoff-b0 signoff-b0-run signoff-1150 signoff-c0 final-a0 final-1150
 signoff:
 	$(MAKE) -j 2 signoff-flows
 	$(MAKE) -k -j 3 signoff-1150 signoff-a0 signoff-b0 SIGNOFF_CORES=$(SIGNOFF_LEVEL_CORES)
@@ -50,17 +53,26 @@ final-1150:
 	$(MAKE) -j 1 final LEVEL=$(SPEED_GRADE)
 
 signoff-a0:
-	$(MAKE) -k -j 1 signoff-full check-floorplan check-reset-x check-targets check-scan check-reset-x-netlist \
+	$(MAKE) -k -j 1 signoff-full check-floorplan check-reset-x check-targets check-scan check-reset-x-netlist views \
 	  SCAN_NETLIST=$(FINAL_NETLIST)
 
+# B0's ECO comes first, since C0's ECO starts from its database; the two levels then go on side by side.
 signoff-b0:
 	$(MAKE) -j 1 eco
+	$(MAKE) -k -j 2 signoff-b0-run signoff-c0
+
+signoff-b0-run:
 	sleep $(SIGNOFF_B0_DELAY)
-	$(MAKE) -k -j 1 signoff-b0-full check-b0 equivalence-b0
+	$(MAKE) -k -j 1 signoff-b0-full check-b0 equivalence-b0 views-b0
+
+signoff-c0:
+	$(MAKE) -j 1 c0-eco
+	sleep $(SIGNOFF_C0_DELAY)
+	$(MAKE) -k -j 1 signoff-c0-full check-c0-all views-c0
 
 signoff-1150:
 	$(MAKE) -k -j 1 signoff-full check-floorplan check-floorplan-cases check-reset-x check-targets check-scan \
-	  check-reset-x-netlist \
+	  check-reset-x-netlist views-1150 \
 	  LEVEL=$(SPEED_GRADE) SCAN_NETLIST=build/$(SPEED_GRADE)/final/6_final.v
 
 # RELEASE 1.0
