@@ -77,7 +77,7 @@
      function int region_of(int q);
 --- a/tb/junedar_zs_tb.sv
 +++ b/tb/junedar_zs_tb.sv
-@@ -2502,6 +2502,502 @@
+@@ -2502,6 +2502,865 @@
      check_status();
    endtask
  
@@ -86,6 +86,10 @@
 +  // image in address order, and its resolve stream the resolved image, whose first AW rises only after the flush
 +  // stream's last B response. The engine starts nothing else until the resolve stream's last B response. Beats
 +  // and responses belong to the bursts in AW order, since every burst has ID 0.
++  // After an L2 reset, L2 sees only a part of the store, since the port completes the dropped bursts and those
++  // that the engine asks for while the port is in reset. Each stream still goes in address order, and every flush
++  // burst that L2 takes after the reset is answered before the first AW of the resolved image. Such a store ends
++  // with its last resolved burst, or with the engine's next request.
 +  typedef enum int {
 +    STREAM_NONE,
 +    STREAM_FLUSH,
@@ -127,6 +131,10 @@
 +  image_pair_t cut_images;
 +  bit          cut_address_held;        // the AW offered at edge A+3, which may still be taken
 +  logic [39:0] cut_address;
++  bit          store_l2_cut;            // an L2 reset dropped the store's open bursts
++  int          cut_flush_open;          // flush bursts taken by L2 after the reset and not yet answered
++  bit          cut_last_burst;          // the last burst of the resolved image was taken after the reset
++  int          stores_across_l2_reset;  // stores followed to that burst's B response
 +
 +  initial begin
 +    stream = STREAM_NONE;
@@ -142,6 +150,8 @@
 +    cut_images = '0;
 +    cut_address_held = 0;
 +    cut_address = '0;
++    store_l2_cut = 0;
++    stores_across_l2_reset = 0;
 +  end
 +
 +  // One report of each kind for each store.
@@ -160,6 +170,20 @@
 +    if (which == STREAM_FLUSH)
 +      return "flush";
 +    return "resolve";
++  endfunction
++
++  // The flush stream has closed, so the resolve stream may begin.
++  function bit flush_closed();
++    if (store_l2_cut)
++      return cut_flush_open == 0;
++    return flush_responses == FLUSH_BURSTS;
++  endfunction
++
++  function string flush_owed();
++    if (store_open && store_l2_cut)
++      return $sformatf("%0d flush bursts since an L2 reset unanswered", cut_flush_open);
++    return $sformatf("%0d of the flush stream's %0d B responses taken", store_open ? flush_responses : 0,
++                     FLUSH_BURSTS);
 +  endfunction
 +
 +  function bit in_images(logic [39:0] addr, image_pair_t images);
@@ -181,6 +205,9 @@
 +    store_responses = 0;
 +    stream_reported.delete();
 +    store_cut = 0;
++    store_l2_cut = 0;
++    cut_flush_open = 0;
++    cut_last_burst = 0;
 +    store_first_edge = stream_edge;
 +  endfunction
 +
@@ -191,7 +218,9 @@
 +    bit          to_resolved;
 +    bit          resolves;
 +    bit          beat_resolves;
++    bit          response_resolves;
 +    logic [39:0] expected;
++    logic [39:0] ahead;
 +
 +    // The logic drops the store at edge A+3 of a core reset, when the port may still offer one of its AW
 +    stream_edge++;
@@ -203,7 +232,17 @@
 +      cut_address = l2_awaddr;
 +      store_open = 0;
 +    end
-+    if (!l2_rst_n)
++
++    // An L2 reset drops the open bursts, and the store goes on with the bursts after it
++    if (!l2_rst_n && store_open) begin
++      store_l2_cut = 1;
++      cut_flush_open = 0;
++      burst_resolves.delete();
++      store_beats = 0;
++      store_responses = 0;
++    end
++    if (store_open && store_l2_cut && l2_rst_n
++        && (l2_arvalid === 1'b1 || l2_awvalid === 1'b1 && !in_images(l2_awaddr, stream_images)))
 +      store_open = 0;
 +
 +    // Images of the open store, or of the next one
@@ -216,10 +255,9 @@
 +    to_depth = known && ranges_overlap(l2_awaddr, BURST_BYTES, next.depth_image, DEPTH_TILE_BYTES);
 +    to_resolved = known && ranges_overlap(l2_awaddr, BURST_BYTES, next.resolved_image, RESOLVE_TILE_BYTES);
 +
-+    if (l2_awvalid === 1'b1 && l2_rst_n && to_resolved && !(store_open && flush_responses == FLUSH_BURSTS))
-+      stream_fail(FAULT_EARLY_RESOLVE,
-+                  $sformatf("AW of the resolved image at %h offered with %0d of the flush stream's %0d B responses taken",
-+                            l2_awaddr, store_open ? flush_responses : 0, FLUSH_BURSTS));
++    if (l2_awvalid === 1'b1 && l2_rst_n && to_resolved && !(store_open && flush_closed()))
++      stream_fail(FAULT_EARLY_RESOLVE, $sformatf("AW of the resolved image at %h offered with %s", l2_awaddr,
++                                                 flush_owed()));
 +    if (l2_arvalid === 1'b1 && l2_rst_n && store_open)
 +      stream_fail(FAULT_READ, $sformatf("read burst at %h offered in the %s stream of a flush and resolve", l2_araddr,
 +                                        stream_name(stream)));
@@ -238,22 +276,37 @@
 +        void'(u_scoreboard.model.flush_resolve_stores.pop_front());
 +      end
 +      if (store_open) begin
-+        resolves = to_resolved && !(to_depth && flush_addresses < FLUSH_BURSTS);
++        if (store_l2_cut)
++          resolves = to_resolved && !(to_depth && resolve_addresses == 0);
++        else
++          resolves = to_resolved && !(to_depth && flush_addresses < FLUSH_BURSTS);
 +        expected = resolves ? stream_images.resolved_image + 40'(BURST_BYTES * resolve_addresses)
 +                            : stream_images.depth_image + 40'(BURST_BYTES * flush_addresses);
++
++        // After an L2 reset the bursts that the port completed inside itself are missing
++        ahead = l2_awaddr - expected;
++        if (!store_l2_cut || ahead[7:0] != 0
++            || ahead >= 40'(BURST_BYTES * ((resolves ? RESOLVE_BURSTS - resolve_addresses
++                                                      : FLUSH_BURSTS - flush_addresses))))
++          ahead = 0;
 +        if (!resolves && resolve_addresses != 0)
 +          stream_fail(FAULT_LATE_FLUSH, $sformatf("AW of the depth image at %h after the resolve stream began",
 +                                                  l2_awaddr));
-+        else if (l2_awaddr !== expected)
++        else if (l2_awaddr !== expected + ahead)
 +          stream_fail(FAULT_ADDRESS_ORDER,
-+                      $sformatf("burst %0d of the %s stream at %h, expected %h",
++                      $sformatf("burst %0d of the %s stream at %h, expected %h%s",
 +                                resolves ? resolve_addresses : flush_addresses,
-+                                stream_name(resolves ? STREAM_RESOLVE : STREAM_FLUSH), l2_awaddr, expected));
++                                stream_name(resolves ? STREAM_RESOLVE : STREAM_FLUSH), l2_awaddr, expected,
++                                store_l2_cut ? " or a later one after an L2 reset" : ""));
 +        burst_resolves.push_back(resolves);
 +        if (resolves)
-+          resolve_addresses++;
++          resolve_addresses += 1 + int'(ahead / BURST_BYTES);
 +        else
-+          flush_addresses++;
++          flush_addresses += 1 + int'(ahead / BURST_BYTES);
++        if (store_l2_cut && !resolves)
++          cut_flush_open++;
++        if (store_l2_cut && resolves && resolve_addresses == RESOLVE_BURSTS)
++          cut_last_burst = 1;
 +      end
 +    end
 +
@@ -262,32 +315,45 @@
 +      if (store_beats / 16 < burst_resolves.size())
 +        beat_resolves = burst_resolves[store_beats / 16];
 +      else
-+        beat_resolves = flush_addresses == FLUSH_BURSTS;
++        beat_resolves = store_l2_cut ? resolve_addresses != 0 : flush_addresses == FLUSH_BURSTS;
 +      if (beat_resolves) begin
 +        resolve_beats++;
-+        if (flush_responses != FLUSH_BURSTS)
-+          stream_fail(FAULT_EARLY_BEAT,
-+                      $sformatf("W beat %0d of the resolved image taken with %0d of the flush stream's %0d B responses",
-+                                resolve_beats, flush_responses, FLUSH_BURSTS));
++        if (!flush_closed())
++          stream_fail(FAULT_EARLY_BEAT, $sformatf("W beat %0d of the resolved image taken with %s", resolve_beats,
++                                                  flush_owed()));
 +      end else begin
 +        flush_beats++;
 +      end
 +      store_beats++;
 +    end
 +    if (l2_bvalid && l2_bready && l2_rst_n && store_open) begin
-+      if (store_responses < burst_resolves.size() && burst_resolves[store_responses])
-+        resolve_responses++;
-+      else
-+        flush_responses++;
++      response_resolves = store_responses < burst_resolves.size() && burst_resolves[store_responses];
 +      store_responses++;
-+      if (flush_responses == FLUSH_BURSTS && resolve_responses == RESOLVE_BURSTS) begin
++      if (store_l2_cut) begin
++        if (!response_resolves && cut_flush_open != 0)
++          cut_flush_open--;
++        if (cut_last_burst && store_responses == burst_resolves.size()) begin
++          stores_across_l2_reset++;
++          store_open = 0;
++        end
++      end else if (response_resolves) begin
++        resolve_responses++;
++      end else begin
++        flush_responses++;
++      end
++      if (!store_l2_cut && flush_responses == FLUSH_BURSTS && resolve_responses == RESOLVE_BURSTS) begin
 +        stores_both_images++;
 +        store_open = 0;
 +        if (stream_edge - store_first_edge > longest_store)
 +          longest_store = stream_edge - store_first_edge;
 +      end
 +    end
-+    stream = !store_open ? STREAM_NONE : (flush_responses < FLUSH_BURSTS) ? STREAM_FLUSH : STREAM_RESOLVE;
++    if (!store_open)
++      stream = STREAM_NONE;
++    else if (store_l2_cut)
++      stream = (resolve_addresses != 0) ? STREAM_RESOLVE : STREAM_FLUSH;
++    else
++      stream = (flush_responses < FLUSH_BURSTS) ? STREAM_FLUSH : STREAM_RESOLVE;
 +  end
 +
 +  // Waits until the running store has taken this many W beats of one stream.
@@ -405,6 +471,165 @@
 +    check_l2_contents();
 +    if (stores_both_images - stores_before != 12)
 +      fail($sformatf("%0d of 12 flush-and-resolve tile ends stored both images", stores_both_images - stores_before));
++  endtask
++
++  // ORDER OF WORK AT THE ENGINE
++  // Edges at the ports that show whether the engine took a waiting prepare or a waiting tile end of the other
++  // buffer first: the pass masks of the prepared tile, the first AW of the ended tile's store and its last B
++  // response, and the first AR of the prepared load.
++  bit          order_watch;
++  image_pair_t order_images;            // the store of the waiting tile end
++  longint      order_edge;
++  int          order_passes;
++  longint      order_last_pass;
++  longint      order_first_aw;
++  int          order_responses;
++  longint      order_store_done;
++  longint      order_first_ar;
++
++  initial begin
++    order_watch = 0;
++    order_images = '0;
++    order_edge = 0;
++  end
++
++  function void order_start(image_pair_t images);
++    order_watch = 1;
++    order_images = images;
++    order_passes = 0;
++    order_last_pass = 0;
++    order_first_aw = 0;
++    order_responses = 0;
++    order_store_done = 0;
++    order_first_ar = 0;
++  endfunction
++
++  always @(posedge clk) begin
++    order_edge++;
++    if (order_watch) begin
++      if (rast_pass_valid === 1'b1) begin
++        order_passes++;
++        order_last_pass = order_edge;
++      end
++      if (l2_awvalid && l2_awready && l2_rst_n && order_first_aw == 0 && in_images(l2_awaddr, order_images))
++        order_first_aw = order_edge;
++      if (l2_bvalid && l2_bready && l2_rst_n && order_first_aw != 0) begin
++        order_responses++;
++        if (order_responses == FLUSH_BURSTS + RESOLVE_BURSTS)
++          order_store_done = order_edge;
++      end
++      if (l2_arvalid && l2_arready && l2_rst_n && order_first_ar == 0)
++        order_first_ar = order_edge;
++    end
++  end
++
++  // TILES, PREPARE FIRST: buffer A ends with flush and resolve, the prepare of its next tile waits for that store,
++  // and the tile in buffer B renders and ends while the store runs. Once A is empty the engine holds both. A clear
++  // (case 0) or a load that overlaps nothing (case 1) starts first, so A is ready and its quads pass before the
++  // first AW of B's store. L2 holds AW from A's last AW until then, because nothing bounds how soon B's first AW
++  // follows A's ready. A load of the image that B's store writes (case 2) waits for that store's last B response.
++  task automatic tiles_prepare_first();
++    string       names [3];
++    int          tile;
++    int          rendered;
++    int          next;
++    bit          first_buffer;
++    bit          loads;
++    bit          overlaps;
++    image_pair_t first_images;
++    image_pair_t rendered_images;
++    logic [39:0] load_base;
++    logic [31:0] status;
++    int          waited;
++    names = '{"a clear", "a load that overlaps nothing", "a load of the depth image that the tile end stores"};
++    for (int k = 0; k < 3; k++) begin
++      loads = k != 0;
++      overlaps = k == 2;
++      $display("bench: tiles, prepare first, %s for buffer A beside the tile end of buffer B", names[k]);
++      tile = new_tile();
++      rendered = new_tile();
++      next = overlaps ? rendered : new_tile();
++      first_images.depth_image = 40'h20_0000_0000 + 40'(tile) * DEPTH_TILE_BYTES;
++      first_images.resolved_image = 40'h21_0000_0000 + 40'(tile) * RESOLVE_TILE_BYTES;
++      rendered_images.depth_image = 40'h20_0000_0000 + 40'(rendered) * DEPTH_TILE_BYTES;
++      rendered_images.resolved_image = 40'h21_0000_0000 + 40'(rendered) * RESOLVE_TILE_BYTES;
++      load_base = overlaps ? 40'h20_0000_0000 : 40'h22_0000_0000;
++
++      // Buffer A renders and ends, B is cleared for the tile that renders during A's store
++      configure(SAMPLES_4, 0, END_FLUSH_AND_RESOLVE, RESOLVE_MAX, {8'h5C, 24'h700000}, 40'h20_0000_0000,
++                40'h21_0000_0000);
++      start_pass(tile, 0);
++      drain_rasterizer();
++      first_buffer = u_scoreboard.model.render_buffer;
++      random_quads(120, 0, 0);
++      prepare(rendered, 0);
++      tile_end();
++      drain_rasterizer();
++
++      // The next tile of A is prepared while A is stored, and discarded at its end
++      configure(SAMPLES_4, 0, END_DISCARD, RESOLVE_SAMPLE0, {8'h5C, 24'h700000}, load_base, 40'h21_0000_0000);
++      prepare(next, loads);
++      for (int i = 0; i < 60; i++)
++        early(i % 16, i / 16, STATE_ALWAYS, 1, 16'hFFFF, random_depths(24'h200000, 24'h600000));
++      tile_end();
++      drain_rasterizer();
++      while (u_scoreboard.model.early_mask.size() != 0)
++        @(posedge clk);
++      wait_cycles(20);
++      if (!(store_open && stream_images == first_images && stream == STREAM_FLUSH))
++        fail("buffer B had not drained before the end of the flush stream of buffer A, so the case does not arise");
++
++      // Quads of the next tile wait at the port until A is ready
++      order_start(rendered_images);
++      for (int i = 0; i < 24; i++)
++        early(i % 16, 8 + i / 16, STATE_LESS, 1, 16'hFFFF, random_depths(24'h100000, 24'h500000));
++      waited = 0;
++      while (!(store_open && stream_images == first_images && resolve_addresses == RESOLVE_BURSTS)) begin
++        @(posedge clk);
++        waited++;
++        if (waited == 4000) begin
++          fail("the resolve stream of buffer A did not offer its last AW");
++          break;
++        end
++      end
++
++      // A is ready while L2 holds the first AW of B's store
++      if (!overlaps) begin
++        u_l2.hold_write_address = 1;
++        waited = 0;
++        while (order_passes < 24 && waited < 4000) begin
++          @(posedge clk);
++          waited++;
++        end
++        if (order_passes < 24)
++          fail($sformatf("%0d of 24 quads in buffer %0d passed while the store of buffer %0d waited for its first AW",
++                         order_passes, first_buffer, !first_buffer));
++        register_read(REG_STATUS, status);
++        if (status[STATUS_BUFFER0_READY + first_buffer] !== 1'b1
++            || status[STATUS_BUFFER0_READY + !first_buffer] !== 1'b0 || status[STATUS_ENGINE_BUSY] !== 1'b1
++            || status[STATUS_RENDER_BUFFER] !== first_buffer)
++          fail($sformatf("STATUS %h before the first AW of buffer %0d, expected buffer %0d alone ready and rendered, engine busy",
++                         status, !first_buffer, first_buffer));
++        u_l2.hold_write_address = 0;
++      end
++      wait_quiet();
++      order_watch = 0;
++
++      // Order at the ports
++      if (!overlaps && (order_first_aw == 0 || order_last_pass >= order_first_aw))
++        fail($sformatf("the last quad in buffer %0d passed at edge %0d, after the first AW of the store of buffer %0d at edge %0d",
++                       first_buffer, order_last_pass, !first_buffer, order_first_aw));
++      if (loads && !overlaps && (order_first_ar == 0 || order_first_ar >= order_first_aw))
++        fail($sformatf("the load into buffer %0d read L2 first at edge %0d, after the first AW of the store of buffer %0d at edge %0d",
++                       first_buffer, order_first_ar, !first_buffer, order_first_aw));
++      if (overlaps && (order_store_done == 0 || order_first_ar <= order_store_done))
++        fail($sformatf("the load of %h read L2 at edge %0d, before the last B response of the store of buffer %0d at edge %0d",
++                       rendered_images.depth_image, order_first_ar, !first_buffer, order_store_done));
++      tile_end();
++      wait_quiet();
++      check_status();
++      check_l2_contents();
++    end
 +  endtask
 +
 +  // ORDERING, FLUSH AND RESOLVE: a load whose image overlaps the depth image, or only the resolved image, of the
@@ -577,10 +802,148 @@
 +    u_l2.stall_percent = 0;
 +  endtask
 +
++  // PORTS AROUND AN L2 RESET
++  // Edges counted from edge A of the latest L2 reset while it is low and from edge B once it is high, the first AW
++  // or AR that the port offers after it, and the quads that the rasterizer port takes while the L2 port is in reset.
++  longint      l2_low_edges;
++  longint      after_l2_reset;
++  longint      first_offer_after_l2_reset;
++  logic [39:0] first_address_after_l2_reset;
++  bit          l2_readies_at_b4;
++  int          quads_in_l2_reset;
++
++  initial begin
++    l2_low_edges = 0;
++    after_l2_reset = -1;
++    first_offer_after_l2_reset = -1;
++    first_address_after_l2_reset = '0;
++    l2_readies_at_b4 = 0;
++    quads_in_l2_reset = 0;
++  end
++
++  always @(posedge clk) begin
++    if (!l2_rst_n) begin
++      if (after_l2_reset >= 0)
++        l2_low_edges = 0;
++      l2_low_edges++;
++      after_l2_reset = -1;
++      first_offer_after_l2_reset = -1;
++      l2_readies_at_b4 = 0;
++    end else begin
++      after_l2_reset++;
++    end
++    if ((!l2_rst_n && l2_low_edges >= 4 || after_l2_reset >= 0 && after_l2_reset <= 3) && rast_quad_valid
++        && rast_quad_ready === 1'b1)
++      quads_in_l2_reset++;
++    if (after_l2_reset == 4)
++      l2_readies_at_b4 = l2_bready === 1'b1 && l2_rready === 1'b1;
++    if (after_l2_reset >= 0 && first_offer_after_l2_reset < 0 && (l2_awvalid === 1'b1 || l2_arvalid === 1'b1)) begin
++      first_offer_after_l2_reset = after_l2_reset;
++      first_address_after_l2_reset = (l2_awvalid === 1'b1) ? l2_awaddr : l2_araddr;
++    end
++  end
++
++  // RESETS, L2 RESET IN A FLUSH AND RESOLVE: L2's own reset in the middle of the flush stream, at its end while its
++  // last B responses are owed, in the middle of the resolve stream, and there for longer than the rest of the store.
++  // The port completes the dropped bursts with a write error and the engine goes on. What is left of the store
++  // reaches L2 from edge B+4 on, up to the last burst of the resolved image, unless the port has completed it
++  // inside the reset. The next tile renders through the reset, is stored whole with no error and is loaded back.
++  task automatic resets_l2_flush_and_resolve();
++    string       names [4];
++    int          tile;
++    int          next;
++    int          across_before;
++    int          both_before;
++    int          open_bursts;
++    bit          outlasted;
++    image_pair_t images;
++    image_pair_t next_images;
++    names = '{"in the middle of the flush stream", "with the flush stream's last B responses owed",
++              "in the middle of the resolve stream", "outlasting the rest of the resolve stream"};
++    for (int cut = 0; cut < 4; cut++) begin
++      $display("bench: resets, L2 reset in a flush and resolve, %s", names[cut]);
++      outlasted = cut == 3;
++      standard_states();
++      configure(SAMPLES_4, 0, END_FLUSH_AND_RESOLVE, RESOLVE_MAX, 32'h3300_0000, 40'h24_0000_0000, 40'h25_0000_0000);
++      tile = new_tile();
++      next = new_tile();
++      images.depth_image = 40'h24_0000_0000 + 40'(tile) * DEPTH_TILE_BYTES;
++      images.resolved_image = 40'h25_0000_0000 + 40'(tile) * RESOLVE_TILE_BYTES;
++      next_images.depth_image = 40'h24_0000_0000 + 40'(next) * DEPTH_TILE_BYTES;
++      next_images.resolved_image = 40'h25_0000_0000 + 40'(next) * RESOLVE_TILE_BYTES;
++      start_pass(tile, 0);
++      random_quads(120, 20, 0);
++      prepare(next, 0);
++      tile_end();
++      across_before = stores_across_l2_reset;
++
++      // B responses come late at the end of the flush stream, so that it has sent every beat and waits for them
++      if (cut == 0) begin
++        wait_for_stream(STREAM_FLUSH, 16 * 20 + 6);
++      end else if (cut == 1) begin
++        u_l2.response_delay = 40;
++        wait_for_stream(STREAM_FLUSH, 16 * FLUSH_BURSTS);
++      end else begin
++        wait_for_stream(STREAM_RESOLVE, 16 * 5 + 6);
++      end
++      open_bursts = burst_resolves.size() - store_responses;
++      if (open_bursts == 0)
++        fail($sformatf("no burst was open at the L2 reset %s", names[cut]));
++
++      // The next tile renders through the reset
++      quads_in_l2_reset = 0;
++      for (int i = 0; i < 40; i++)
++        early(i % 16, i / 16, STATE_LESS, 1, 16'hFFFF, random_depths(24'h100000, 24'hF00000));
++      @(negedge clk);
++      l2_rst_n = 0;
++      wait_cycles(outlasted ? 600 : 6);
++      @(negedge clk);
++      l2_rst_n = 1;
++      u_l2.response_delay = 0;
++      wait_engine_idle();
++      wait_quiet();
++      if (quads_in_l2_reset == 0)
++        fail("the rasterizer port took no quad from edge A+3 to B+3 of the L2 reset");
++      if (!l2_readies_at_b4)
++        fail("l2_bready or l2_rready is low at edge B+4 of the L2 reset");
++      if (stores_across_l2_reset != across_before + !outlasted)
++        fail($sformatf("the flush and resolve cut by an L2 reset %s %s the last burst of the resolved image to L2",
++                       names[cut], outlasted ? "offered" : "did not offer"));
++      check_error(2'b10);
++      register_write(REG_ERROR, 32'h2);
++      check_error(2'b00);
++
++      // The next tile is stored whole, then loaded back and discarded
++      both_before = stores_both_images;
++      tile_end();
++      drain_rasterizer();
++      configure(SAMPLES_4, 0, END_DISCARD, RESOLVE_SAMPLE0, 32'h3300_0000, 40'h24_0000_0000, 40'h25_0000_0000);
++      prepare(next, 1);
++      tile_end();
++      random_quads(60, 0, 0);
++      tile_end();
++      wait_quiet();
++      check_status();
++      check_error(2'b00);
++      check_l2_contents();
++      if (stores_both_images != both_before + 1)
++        fail("the flush and resolve of the tile after the L2 reset was not followed to its last B response");
++
++      // The first request after the reset is the cut store's next burst, or the next tile's first
++      $display("bench: %0d bursts open at the L2 reset, first request after it at edge B+%0d", open_bursts,
++               first_offer_after_l2_reset);
++      if (first_offer_after_l2_reset < 4
++          || !in_images(first_address_after_l2_reset, outlasted ? next_images : images))
++        fail($sformatf("the first request after the L2 reset, at %h, was offered at edge B+%0d, expected %s from B+4",
++                       first_address_after_l2_reset, first_offer_after_l2_reset,
++                       outlasted ? "the next tile's store" : "the cut store's next burst"));
++    end
++  endtask
++
    // MAIN
    initial begin
      errors = 0;
-@@ -2577,6 +3073,7 @@
+@@ -2577,6 +3436,7 @@
      @(start);
      if (test_name == "ordering") begin
        test_ordering();
@@ -588,15 +951,16 @@
        finish_run();
      end
    end
-@@ -2585,6 +3082,7 @@
+@@ -2585,6 +3445,8 @@
      @(start);
      if (test_name == "tiles") begin
        test_tiles();
 +      tiles_flush_and_resolve();
++      tiles_prepare_first();
        finish_run();
      end
    end
-@@ -2593,6 +3091,7 @@
+@@ -2593,6 +3455,7 @@
      @(start);
      if (test_name == "axi") begin
        test_axi();
@@ -604,11 +968,12 @@
        finish_run();
      end
    end
-@@ -2601,6 +3100,7 @@
+@@ -2601,6 +3464,8 @@
      @(start);
      if (test_name == "resets") begin
        test_resets();
 +      resets_flush_and_resolve();
++      resets_l2_flush_and_resolve();
        finish_run();
      end
    end

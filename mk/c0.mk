@@ -79,3 +79,29 @@ check-c0-reset-x: c0-src
 
 check-c0-reset-x-netlist:
 	$(MAKE) --no-print-directory check-reset-x-netlist SCAN_NETLIST=$(C0_BUILD)/final/6_final.v CHECKS_BUILD=$(C0_BUILD)/checks
+
+# BENCH CASES
+# C0's bench on a bad copy of C0's RTL, made by a patch from tests/cases, must fail the named run for
+# the expected reason: a load ordered against one image of a flush and resolve, and the tile end
+# taken before a prepare that can start. $(1): case patch, $(2): run, $(3): expected failure.
+C0_BENCH_CASES := $(C0_BUILD)/bench_cases
+define c0-bench-case
+	rm -rf $(C0_BENCH_CASES)/$(basename $(notdir $(1)))
+	mkdir -p $(C0_BENCH_CASES)/$(basename $(notdir $(1)))
+	cp -r $(C0_SRC)/rtl $(C0_SRC)/tb $(C0_SRC)/model $(C0_BENCH_CASES)/$(basename $(notdir $(1)))/
+	patch -s -d $(C0_BENCH_CASES)/$(basename $(notdir $(1))) -p1 < $(1)
+	! $(MAKE) --no-print-directory sim-verilator-$(2) SIM_BUILD=$(C0_BENCH_CASES)/$(basename $(notdir $(1))) \
+	  SIM_RTL="$(subst $(C0_SRC),$(C0_BENCH_CASES)/$(basename $(notdir $(1))),$(C0_RTL_FILES))" \
+	  BENCH_FILES="$(subst $(C0_SRC),$(C0_BENCH_CASES)/$(basename $(notdir $(1))),$(C0_BENCH_FILES))" \
+	  > $(C0_BENCH_CASES)/$(basename $(notdir $(1))).log 2>&1
+	grep -m 1 '$(3)' $(C0_BENCH_CASES)/$(basename $(notdir $(1))).log
+
+endef
+
+C0_RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(C0_LEVEL).json"))["files"]))')
+C0_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(C0_LEVEL).json"))["bench"]["files"]))')
+
+.PHONY: c0-bench-cases
+c0-bench-cases: c0-src
+	$(call c0-bench-case,tests/cases/c0_overlap_one_image.patch,ordering,before the tile end and store that it must follow)
+	$(call c0-bench-case,tests/cases/c0_end_first.patch,tiles,quads in buffer [01] passed while the store of buffer [01] waited)
