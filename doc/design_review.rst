@@ -447,9 +447,11 @@ fixes.
        break the floorplan check's scan rules (every SDFH on ``scan_en`` and on
        a chain).
      - medium
-     - Spares carry the prefix ``spare_``, and the scan rules of the floorplan
-       check and the scan shift apply to every flop but them.
-     - the floorplan check on C0 and its spare-cell rules
+     - Spares carry the prefix ``spare_`` and stay off the chains with their
+       scan enable tied low. The scan shift runs the chains that the ECO
+       stitched, and the spare-cell check holds the spares' ties. The
+       floorplan check, which reads a placed DEF, does not run on C0.
+     - the scan shift and the spare-cell check on C0
    * - C11
      - The new ``pending_resolve_addr`` is the resolve base plus the tile
        offset, taken from ``ctrl_clk``, which is the logic of B0's worst setup

@@ -1204,14 +1204,27 @@ The patch, as make applies it to the copy of the frozen RTL:
 .. include:: ../eco/c0_rtl.patch
    :literal:
 
-Expected cones, from the endpoint comparison of B0's netlist with C0's
-synthesized netlist, are the new registers, the engine's operation, counter,
-address and buffer-state registers, the pending overlap flag, and the enables
-of the clock gates that feed the engine's quad and write-beat registers, whose
-capture follows the operation. Patch points are found at every endpoint, not
-only at register data inputs, because a new operation code can change a gate's
-enable while the gated register's data cone stays the same. Run records give
-the measured counts (section Results).
+We expected the cones to be the new registers, the engine's operation, counter,
+address and buffer-state registers, the pending overlap flag, and the enables of
+the clock gates that feed the engine's quad and write-beat registers, whose
+capture follows the operation. Patch points are found at every endpoint, not only
+at register data inputs, because a new operation code can change a gate's enable
+while the gated register's data cone stays the same. The endpoint comparison of
+B0's netlist with C0's synthesized netlist found 93 endpoints that differ, besides
+the 96 new registers (*C0: flush and resolve as an ECO on B0*):
+
+- 83 register data inputs in the engine: operation, idle, ready, buffer, the
+  request and beat counters, the request and bank addresses, the buffer states,
+  the operation's sample count and resolve select, the capture flag and the
+  pending overlap flag.
+- 8 register data inputs in the intake, whose tile-end handshake now sees the
+  ready gated by ``prep_first``.
+- 2 clock-gate enables, those of the two buffers' configuration registers, whose
+  load follows the start of a prepare.
+
+The quad and write-beat gates compare equal, because the new operation runs the
+existing flush and resolve states, so their enables keep their function. No scan
+pin, bank input or output port differs.
 
 The patch is placed next to its fan-in and fan-out in the north band, with
 every start cell locked. Run 11's worst setup paths, which B0 keeps, are the
