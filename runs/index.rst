@@ -9,8 +9,9 @@ adjusted capacity. Area is the placed cell area with the
 16 macros (11,236 um2).
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option,
-by the whole run on run 11 for A0 and B0 and by the record run on run 27 with
-its hold ECO for the speed grade, and is not edited by hand.
+by the whole run on run 11 for A0 and B0, by the record run on run 27 with
+its hold ECO for the speed grade and by the record run of C0 on its ECO of B0,
+and is not edited by hand.
 
 .. list-table::
    :header-rows: 1
@@ -207,3 +208,26 @@ its hold ECO for the speed grade, and is not edited by hand.
      - 0 (sign-off deck)
      - as run 11 and run 27 with hold ECO (same DEF files)
      - release_1.1.rst
+   * - C0
+     - 28b1410 with the C0 patch (96a821c1)
+     - all-layer ECO on B0's release database, sign-off record run (SIGNOFF PASS)
+     - +14.7 (sign-off)
+     - 0
+     - +5.8 (FF, sign-off, 10 ps uncertainty)
+     - 0 (incremental)
+     - 0 (router), 0 (sign-off deck)
+     - 24,635 (61.9%), 1,076 patch cells and 1,404 spares added
+     - c0.rst
+   * - CI
+     - bb2ad61
+     - ``bash .ci/run`` on a clean clone with an empty HOME, beside C0's sign-off
+       run: signoff-ci-levels 429 s, place 800 s, equivalence 23 s,
+       signoff-early-levels 551 s, floorplan check 22 s and its cases 28 s,
+       reset 1 s, scan 3 s, check cases 5 s; 9 passed, 0 failed, 31 minutes
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - this table
