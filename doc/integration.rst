@@ -363,6 +363,35 @@ Sign-off gave 2.00% of static IR drop on VDD (13.97 mV) with each SRAM at 4.4 mW
 (record run of run 27 with its hold ECO).
 ``make views-1150`` writes the level's views into ``build/views/junedar_zs_1150/``.
 
+C0 stepping junedar_zs_c0
+=========================
+
+C0 is the next stepping of the 1,050 MHz part. It adds one end operation,
+flush and resolve (code 3 of the end operation in ``PASS_CONFIG``), and is built
+as an all-layer ECO on B0's routed database. Its ports, pin shapes and places,
+die, supply pins and mesh, port budgets, clocks and margins are B0's, so its
+views replace B0's one for one. Before C0, code 3 is reserved: A0, B0 and the
+speed grade treat it as a discard and write nothing, and the block's ``ID``
+register is the same in every stepping, so software must take the stepping
+from the chip's own identity registers before it uses code 3.
+
+L2 traffic of a flush-and-resolve tile end, with the tile's 16 KiB depth image
+and 4 KiB resolved image:
+
+- 64 write bursts to the depth image, then, after their last B response, 16
+  write bursts to the resolved image. 80 bursts and 1,280 beats in all, against
+  64 for a flush and 16 for a resolve.
+- At most 1,580 cycles from the first AW to the last B response with an L2 that
+  answers in one cycle and never stalls.
+- A load that overlaps either image waits for both streams.
+
+The spare cells form 117 islands of 12 cells on a grid of nine columns and 13
+rows over the standard-cell area (*Junedar-ZS specification*, section Spare
+cells). A metal fix of a later stepping takes its cells from the island nearest
+its logic. Each island's cells are named ``spare_NNN_CELL``, with island 000 at
+the south-west corner, counting east along each row and then north (island
+``9*row + column``), and the run record of C0 gives the grid.
+
 Hand-off views
 ==============
 
