@@ -256,10 +256,20 @@ All on the routed database, with the make targets of ``mk/c0.mk``:
 - Scan shift through the 16 chains as the ECO stitched them (``make
   check-c0-scan``): ``clk: 15 chains of 966 to 977 flops, spread 1.1%``,
   SCAN-SHIFT PASS.
-- Clocks on the flow's extraction (``make check-c0-clocks``), banks left out:
-  ``clk: 14589 registers, insertion 377.3 to 409.7 ps, mean 395.8 ps, skew
-  32.4 ps`` at SS, bank lead 38.8 to 50.2 ps (SS) and 21.0 to 29.6 ps (FF),
-  worst clock transition 59.2 ps. PASS at SS, TT and FF.
+- Clocks (``make check-c0-clocks``), banks left out of the skew. On the flow's
+  extraction it passed at SS and FF: ``clk: 14589 registers, insertion 377.3 to
+  409.7 ps, mean 395.8 ps, skew 32.4 ps`` at SS, bank lead 38.8 to 50.2 ps (SS)
+  and 21.0 to 29.6 ps (FF). On sign-off's extraction, which ``make signoff``
+  reads, it passed at TT and FF and failed at SS by under 0.1 ps::
+
+      clk: 14589 registers, insertion 379.8 to 412.6 ps, mean 398.2 ps, skew 32.8 ps
+      FAIL bank_spread        16 banks, lead 33.9 to 49.0 ps, spread 15.0 ps (limit 15 ps)
+      PASS clock_transition   0 pins over 100 ps, worst 59.2 ps at clock_skew_1628765/Y
+
+  B0 reads 34.1 to 48.9 ps there. Bank [0][2], beside which the patch is
+  placed, lost 0.2 ps of lead and bank [1][4] gained 0.1 ps, with no clock cell
+  changed, so the new wires beside the bank's clock path are the likely cause.
+  This is not traced yet, and the miss stands in ``signoff/pending``.
 - SLVT 3.7% (3,420 of 91,293 cells), hold buffers 4.8% of cell area (7,719
   buffers, 642.3 um2), and B0's margins with 0 touches: PASS.
 - Four-state reset of C0's RTL and of its routed netlist, each reset alone:
