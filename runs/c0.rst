@@ -281,5 +281,19 @@ All on the routed database, with the make targets of ``mk/c0.mk``:
   of 24 quads in buffer 0 passed while the store of buffer 1 waited for its
   first AW``).
 
-Not run: the hand-off views of C0 (``make views-c0``), the floorplan check,
-which reads a placed DEF and has none for C0, and a release run of the level.
+Hand-off views
+--------------
+
+``make views-c0`` wrote and checked every view of the database in 726 s on 6
+threads. The timing models equal the flat timing within 0.002 ps at every
+corner::
+
+    views-liberty: junedar_zs_SS.lib at SS, latest arrival of 990 outputs 0.000 to 0.002 ps later than the flat design (limit 20 ps), latest 750.7 ps
+    views-liberty: junedar_zs_SS_early.lib at SS, earliest arrival of 990 outputs 0.000 to 0.002 ps earlier than the flat design (limit 20 ps)
+    views-sdc: junedar_zs_func.sdc stands alone, worst setup 16.02 ps and hold 14.23 ps at SS as under the committed SDC, 3 untimed endpoints in both
+    views-gds: junedar_zs.gds, top cell junedar_zs alone, 1169922 placements, 310 cells, spans 259.092 x 162.000 um over the die of 259.092 x 162.000 um
+
+The views' failing cases (``make views-cases``) were not run on C0.
+
+Not run: the floorplan check, which reads a placed DEF and has none for C0, and
+a release run of the level.
