@@ -745,8 +745,10 @@ All addresses are modulo 2\ :sup:`40`. A quad's index is ``q = y*16 + x``.
 
 Beat ``k`` of an image is at byte offset ``16*k``, byte ``i`` of a beat is
 ``data[8*i+7 : 8*i]``, and burst ``j`` covers beats ``16*j`` to ``16*j+15``.
-Bursts may be issued in any order, and the testbench checks L2 contents by
-address.
+Every operation offers its bursts in burst order, from burst 0, each 256
+bytes above the last modulo 2\ :sup:`40`. A store offers the AW of burst ``j``
+only after the last W beat of burst ``j-4`` has been taken, so its addresses
+run at most three bursts ahead of its W beats.
 
 - Load and flush carry all four slots of every pixel whatever the sample count.
   Slots above the sample count keep what was loaded or cleared.
@@ -768,8 +770,8 @@ resolve select) follows.
   port has closed the flush stream's open bursts. Every AW of the depth image
   therefore precedes every AW of the resolved image, and no W beat or open
   burst of one stream meets one of the other.
-- Within each stream the bursts are offered in address order, at most two
-  ahead of their W beats.
+- Each stream offers its bursts and leads with its AWs as any store does
+  (see Layout), with burst 0 at the start of its own image.
 - ``STATUS[0]`` stays set from the tile end until the resolve stream's last B
   response, and the buffer is free for its next prepare only then.
 - A non-OKAY B response of either stream sets ``ERROR[1]``, and both streams

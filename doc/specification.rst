@@ -1096,8 +1096,9 @@ streams, one after the other:
 The resolve stream's first write address is offered only after the flush
 stream's last write response has reached the engine, so the bursts of the two
 streams never interleave on AW, on W or in the open bursts. That response comes
-from L2, or from the L2 port itself when an L2 reset closes the open bursts. Within each stream, bursts are in address order
-and at most two ahead of their W beats, as for the other operations. The buffer
+from L2, or from the L2 port itself when an L2 reset closes the open bursts. Within each stream, the order of
+the bursts and the lead of the AWs over the W beats are as for the other operations
+(*Junedar-ZS interface*, section L2). The buffer
 is released to its next prepare after the resolve stream's last B response, so
 the store of an ended buffer is complete, with both streams' last B responses,
 before the engine starts its next operation. When the two images of one tile
