@@ -772,8 +772,9 @@ resolve select) follows.
   burst of one stream meets one of the other.
 - Each stream offers its bursts and leads with its AWs as any store does
   (see Layout), with burst 0 at the start of its own image.
-- ``STATUS[0]`` stays set from the tile end until the resolve stream's last B
-  response, and the buffer is free for its next prepare only then.
+- ``STATUS[0]`` stays set from when the engine takes the tile end until the
+  resolve stream's last B response, and the buffer is free for its next
+  prepare only then.
 - A non-OKAY B response of either stream sets ``ERROR[1]``, and both streams
   still run to their end.
 - After a core reset in the middle of the operation, the port completes the
@@ -907,16 +908,18 @@ written returns the old or the new value.
    * - Bit
      - Set while
    * - ``STATUS[0]`` engine busy
-     - A prepare or tile end is pending or running in the engine, or an L2
-       burst is open
+     - A prepare or tile end that the engine has taken is waiting or running,
+       or an L2 burst is open. A tile end reaches the engine only once its
+       buffer has drained, so this bit can be clear while bit 4 is clear
    * - ``STATUS[1]``, ``[2]`` buffer ready
-     - The buffer's load or clear is done and it has not yet been handed to
-       the engine by a tile end
+     - The buffer's load or clear is done, and the engine has not yet taken
+       the buffer for its tile end
    * - ``STATUS[3]`` render buffer
      - The buffer that new quads go to
    * - ``STATUS[4]`` intake idle
-     - No early test is queued, no late slot is open and no quad is in the
-       pipeline
+     - No early test is queued, no late slot is open, no quad is in the
+       pipeline, and the engine has taken every accepted tile prepare and
+       tile end
    * - ``ERROR[0]``, ``[1]``
      - Set by a non-OKAY R beat or B response. Writing 1 clears. A new error in
        the cycle of the clear keeps the bit set
