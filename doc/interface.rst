@@ -478,6 +478,8 @@ Shader core transfers
   matches them by tag and sample. A read of a sample may be sent again once its
   previous return has come back. Every depth read of a reservation is accepted
   at an earlier edge than that reservation's late test.
+- A reservation's depth reads and late test may be sent from the edge at which
+  ``rast_quad_*`` accepts it, that edge included.
 
 Depth and stencil test
 ======================
