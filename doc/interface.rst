@@ -923,8 +923,11 @@ written returns the old or the new value.
        pipeline, and the engine has taken every accepted tile prepare and
        tile end
    * - ``ERROR[0]``, ``[1]``
-     - Set by a non-OKAY R beat or B response. Writing 1 clears. A new error in
-       the cycle of the clear keeps the bit set
+     - Set by a non-OKAY R beat or B response. An error response that the L2
+       port takes (or completes) at ``clk`` edge *k* sets its bit at the first
+       ``ctrl_clk`` edge at or after edge *k+2*. A write of 1 clears the bit at
+       the ``ctrl_clk`` edge that raises ``ctl_bvalid``, and an error that sets
+       it at that edge or later keeps it set
 
 .. list-table:: Pass configuration codes
    :header-rows: 1
