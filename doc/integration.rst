@@ -186,9 +186,10 @@ Pass-through bus
 
 The texture unit's 512-bit return bus to the register file enters on the north
 edge (``tex_in_valid``, ``tex_in_data``) and leaves on the south edge
-(``tex_out_valid``, ``tex_out_data``) two ``clk`` edges later. Stage 1 sits in
-the north band and stage 2 in the south band, so the bus crosses the block as one
-register-to-register path of about 140 um. Each north pin stands at the same x
+(``tex_out_valid``, ``tex_out_data``), where the register file samples each
+beat two ``clk`` edges after the block sampled it at the north pins. Stage 1
+sits in the north band and stage 2 in the south band, so the bus crosses the
+block as one register-to-register path of about 140 um. Each north pin stands at the same x
 as its south pin, so the chip routes the bus straight through. The valid pins
 stand mid-bus beside the clock pins, since the valid enables stage 1's clock
 gate near the clock root. There is no ready, and the register file takes every

@@ -391,11 +391,12 @@ Pass-through (north in, south out)
    * - ``tex_out_valid``
      - out
      - 1
-     - ``tex_in_valid`` two edges later
+     - Sampled at edge *k+2*, the ``tex_in_valid`` sampled at edge *k*
    * - ``tex_out_data``
      - out
      - 512
-     - ``tex_in_data`` two edges later
+     - Sampled at edge *k+2* with ``tex_out_valid`` high, the ``tex_in_data``
+       sampled at edge *k*
 
 Unlike the other payload outputs, ``tex_out_data`` is defined in every cycle.
 The pass-through is reset by the core reset ``rst_n`` alone, synchronized on
@@ -1095,9 +1096,9 @@ candidate, and an L2 model that answers in one cycle and never stalls.
    * - Summary lookup
      - 1 edge
      - 1 edge
-   * - ``tex_in`` to ``tex_out``
-     - exactly 2 edges
-     - exactly 2 edges
+   * - ``tex_in_*`` sampled at edge *k* to ``tex_out_*``
+     - sampled at edge *k+2*
+     - sampled at edge *k+2*
    * - Early tests with no same-pixel hazard
      - one per 2 cycles
      - one per 4 cycles
