@@ -364,6 +364,83 @@ Sign-off gave 2.00% of static IR drop on VDD (13.97 mV) with each SRAM at 4.4 mW
 (record run of run 27 with its hold ECO).
 ``make views-1150`` writes the level's views into ``build/views/junedar_zs_1150/``.
 
+Faults of A0, B0 and the speed grade
+====================================
+
+A0 (``junedar_zs``), B0 (``junedar_zs_b0``) and the speed grade
+(``junedar_zs_1150``) are built from the same frozen RTL and share four faults
+at their ports. Their databases stay as released, and C0 (``junedar_zs_c0``)
+mends all four. Each stream below is legal input. Edges are ``clk`` edges
+counted from the stream's first transfer, and a prepare, an end and an early
+test are rasterizer transfers of kind 2, 3 and 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 26 22
+
+   * - Fault
+     - Input
+     - Seen
+     - Specified
+   * - End of an empty render buffer while the previous tile drains
+     - ``PASS_CONFIG`` at 4x with end operation 0, and a state entry that
+       passes every test. Prepare of tile 0 with clear at edge 0, end at 1,
+       early tests with full coverage at quads (0,0), (1,0), (2,0) and (3,0)
+       at 3, 4, 8 and 10, end at 12, end at 14 while tile 0's tests are still
+       in the lanes, prepare of tile 1 with clear at 15, end at 58 and an
+       early test at quad (7,7) at 59.
+     - No pass mask for the last test within 3,000 cycles.
+       ``rast_quad_ready`` stays low and ``STATUS`` reads 0x00. When tile 1's
+       end operation writes and tile 0's does not, tile 1 is also stored
+       before its end. After such streams a lookup of a render buffer that
+       holds no tile can return the bounds of that buffer's earlier tile, and
+       a later store can carry wrong data.
+     - Tile 1 is cleared and ready and its test is answered. Tile 1 is not
+       stored before its own end, and a render buffer that holds no tile
+       gives 0x0000 and 0xFFFF.
+   * - Prepare held in the intake across a control reset
+     - ``PASS_CONFIG`` at 4x with end operation 1, ``CLEAR_VALUE``
+       0x11100033, ``DEPTH_BASE`` 0xD4000000, ``RESOLVE_BASE`` 0xD5000000.
+       Prepare of tile 0 with clear, end, 20 early tests and a prepare of
+       tile 1 with clear. L2 holds ``l2_awready`` low. End, 20 early tests,
+       and software writes end operation 0. Prepare of tile 2, which the
+       engine keeps unstarted behind tile 0's flush, an end 40 cycles later,
+       and a prepare of tile 3, which the port accepts and the intake keeps.
+       ``ctrl_rst_n`` low for 6 ``ctrl_clk`` cycles. L2 takes AWs again. End,
+       then a reservation at quad (0,0) and a depth read of its sample 0.
+     - The read returns 0x00000000 for every pixel. Tile 3 is cleared with
+       the reset clear value, at 1x, and is discarded with the reset end
+       operation.
+     - The read returns 0x11100033. Tile 3 keeps the configuration that was
+       programmed when the port accepted it, as without the reset.
+   * - An open slot of the next late tag stops the rasterizer port
+     - Prepare of tile 0 with clear and an end, then 40 cycles later eight
+       reservations with tags 0 to 7 at quads (0,0) to (7,0), with full
+       coverage, whose late tests the shader core holds back. 20 cycles
+       later an early test at quad (10,10) with full coverage.
+     - ``rast_quad_ready`` stays low, and the early test is not taken until a
+       late test has been sent and has written back. A prepare or an end in
+       its place waits the same way.
+     - The early test is taken at once and its pass mask is out within 8
+       edges, since early tests on other pixels are not delayed by open
+       reservations.
+   * - ``STATUS[0]`` misses write bursts that a core reset left open
+     - ``PASS_CONFIG`` at 4x with end operation 1, ``DEPTH_BASE`` 0x20000000.
+       Prepare of tile 0 with clear, end and 8 early tests. L2 takes AWs and
+       W beats but holds every B response. End, so tile 0's flush opens
+       write bursts. With four of them open, ``rst_n`` low for 6 cycles, and
+       ``STATUS`` read 30 cycles after the release.
+     - 0x00000010, while the four bursts are still open on L2.
+     - ``STATUS[0]`` set until the last of their B responses has been taken.
+
+The first fault needs the previous tile to be still draining when the end of
+the empty buffer is sent, and the same stream runs correctly when that tile
+has drained first. Rewriting the registers after a control reset does not
+reliably undo the second, because no status bit shows when the engine takes
+the waiting prepare, and the pace of L2 decides that. The third stops the port
+whenever the slot of the next late tag is still open, so one slow late test
+stops it seven reservations later, even when every later slot has closed.
+
 C0 stepping junedar_zs_c0
 =========================
 
