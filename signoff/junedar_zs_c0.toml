@@ -72,7 +72,12 @@ reason = "The control registers are 32-bit words, so the two byte-offset bits of
 [frozen]
 start = "$b0/final/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_tile_engine.pending_resolve_addr*", "u_tile_engine.buffer_config*resolve_addr*", "spare_*_flop_0"]
+except = ["u_tile_engine.pending_resolve_addr*", "u_tile_engine.buffer_config*resolve_addr*",
+          "u_quad_intake.prep_resolve_base*", "u_quad_intake.prep_depth_base*", "u_quad_intake.prep_clear_*",
+          "u_quad_intake.prep_resolve_select*", "u_quad_intake.prep_end_op*", "u_quad_intake.prep_format_d16*",
+          "u_quad_intake.prep_samples*",
+          "u_quad_intake.late_state_held*", "u_quad_intake.late_wait*", "u_quad_intake.late_held*",
+          "u_l2_port.traffic_busy*", "spare_*_flop_0"]
 reason = "C0 is a functional ECO on B0's routed database in B0's slot: the ports, pins and outline stay, and the clock tree only gains the patch's new flops and the spare flops as sinks."
 
 # At most 0.5% of the start cells may move. Added and removed cells are bounded by the own
