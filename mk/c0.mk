@@ -82,8 +82,9 @@ check-c0-reset-x-netlist:
 
 # BENCH CASES
 # C0's bench on a bad copy of C0's RTL, made by a patch from tests/cases, must fail the named run for
-# the expected reason: a load ordered against one image of a flush and resolve, and the tile end
-# taken before a prepare that can start. $(1): case patch, $(2): run, $(3): expected failure.
+# the expected reason: a load ordered against one image of a flush and resolve, the tile end taken
+# before a prepare that can start, and each of the four port faults of the earlier steppings put
+# back. $(1): case patch, $(2): run, $(3): expected failure.
 C0_BENCH_CASES := $(C0_BUILD)/bench_cases
 define c0-bench-case
 	rm -rf $(C0_BENCH_CASES)/$(basename $(notdir $(1)))
@@ -105,3 +106,7 @@ C0_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open
 c0-bench-cases: c0-src
 	$(call c0-bench-case,tests/cases/c0_overlap_one_image.patch,ordering,before the tile end and store that it must follow)
 	$(call c0-bench-case,tests/cases/c0_end_first.patch,tiles,quads in buffer [01] passed while the store of buffer [01] waited)
+	$(call c0-bench-case,tests/cases/c0_empty_end_takes_buffer.patch,tiles,gave near 0000 far ffff)
+	$(call c0-bench-case,tests/cases/c0_config_copied_by_engine.patch,resets,expected 11100033)
+	$(call c0-bench-case,tests/cases/c0_open_slot_stops_port.patch,ordering,beside eight open reservations was not taken)
+	$(call c0-bench-case,tests/cases/c0_status_without_drain.patch,resets,write bursts open on L2)
