@@ -594,7 +594,7 @@
      for (int e = 0; e < 4; e++) begin
 -      epoch_ready_next[e] = buffer_ready[e % 2] & ((2'(e) - end_epoch) < 2'd2);
 +      epoch_ready_next[e] = buffer_ready[e % 2] & epoch_prepared[e]
-+                            & (((2'(e) - end_epoch) < 2'd2) | ~epoch_prepared[2'(e + 2)]);
++                            & (((2'(e) - end_epoch) < 2'd2) | ~epoch_prepared[e ^ 2]);
      end
    end
  
