@@ -85,8 +85,9 @@ foreach name [dict keys $touched] {
 }
 
 # PATCH PLACEMENT
-# The patch stands at the mean place of its neighbours. It is made legal with every start cell
-# locked, so only the patch moves.
+# The patch starts at the mean place of its neighbours. The placer then spreads it to a density of
+# 0.75 with every start cell locked, since thousands of patch cells on their neighbours' places
+# crowd the routes there, and it is made legal, so only the patch moves.
 set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $start [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -94,6 +95,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+global_placement -incremental -density 0.75
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement

@@ -168,6 +168,7 @@ class Patch:
         for nets in self.index.values():
             nets.sort(key=lambda net: (self.is_buffer(self.old.driver[net][0]), len(self.old.loads.get(net, [])), net))
 
+        self.head_nets = set()
         self.resolved = {}
         self.copied = {}
         self.lines = []
@@ -224,6 +225,16 @@ class Patch:
                 return self.inverted(("pin", instance.name, "Y"))
         print(f"c0-patch: warning: the patch reads port {port} on its own net")
         return ("port", port)
+
+    # The buffers and inverters between a point and its head take the point's new function, so
+    # their nets are read by no cone.
+    def keep_off_heads(self, points):
+        for text in points:
+            instance_name, pin = text.rsplit("/", 1) if "/" in text else ("port", text)
+            if instance_name in self.old.netlist.instances or instance_name == "port":
+                self.head(instance_name, pin)
+        for key in self.index:
+            self.index[key] = [net for net in self.index[key] if net not in self.head_nets]
 
     def match(self, net):
         value = self.new_values.value(net)
@@ -290,7 +301,8 @@ class Patch:
         self.lines.append(f"connect {name} {pin} new {output}")
         return ("new", output)
 
-    # The database pin that a point's new cone drives: behind single-load buffers, which stay.
+    # The database pin that a point's new cone drives: behind single-load buffers, which stay. A
+    # port's own buffer stays on the port, so the cone drives the pin that it feeds.
     def head(self, instance_name, pin):
         if instance_name == "port":
             net = self.old.resolve(pin)
@@ -298,6 +310,7 @@ class Patch:
             net = self.old.net_of(instance_name, pin)
         odd = False
         current = (instance_name, pin)
+        chain = []
         while True:
             source = self.old.driver.get(net)
             loads = self.old.loads.get(net, [])
@@ -310,11 +323,16 @@ class Patch:
                 inverting = True
             else:
                 break
+            driver_input = self.old.driver.get(self.old.net_of(driver.name, "A"))
+            if driver_input is not None and driver_input[0] == "port":
+                break
             current = (driver.name, "A")
             odd ^= inverting
+            chain.append(net)
             net = self.old.net_of(driver.name, "A")
         if current[0] == "port":
             raise SystemExit(f"c0-patch: output {pin} is driven by a gate, not by a buffer")
+        self.head_nets.update(chain)
         return current, odd
 
     def point(self, text):
@@ -385,6 +403,7 @@ def main():
     patch.add_registers()
     with open(args.points) as handle:
         points = [line.strip() for line in handle if line.strip()]
+    patch.keep_off_heads(points)
     for text in points:
         patch.point(text)
     patch.solver.close()
