@@ -138,7 +138,9 @@ Ports                                    Side          Clock         Functional 
 ``rst_n``, ``ctrl_rst_n``, ``l2_rst_n``  North         none          see Resets      see Resets
 =======================================  ============  ============  ==============  ==============
 
-Every functional port has only buffers between its pin and its register. The
+Every functional port has only buffers between its pin and its register, but
+for C0's rasterizer inputs that *Junedar-ZS interface* names at the head of its
+Ports section, whose few gates sign-off times within the 380 ps budget. The
 block's SDC refers each budget to the clock pin of the register nearest the mean
 arrival. ``l2_araddr[7:0]`` and ``l2_awaddr[7:0]`` are always 0, and
 ``ctl_araddr[1:0]`` and ``ctl_awaddr[1:0]`` are not read.
@@ -177,6 +179,11 @@ errors, gives what a breach does):
 - The shader core sends each late test once, for an open reservation, after the
   quad's depth reads, matches returns by tag and sample, and always takes
   ``shd_pass_*`` and ``shd_zret_*``.
+- A reservation that reuses a tag whose previous reservation has not yet had its
+  pass mask on ``shd_pass_*`` is not open. Its depth reads and late test must
+  wait outside any in-order queue of the shader core, because the previous
+  reservation's late test has to pass them. Held behind them, that late test is
+  never sent, the slot never closes and the rasterizer port stops.
 - L2 returns ID 0 responses in order. The driver programs ``PASS_CONFIG``, ``CLEAR_VALUE``
   and the bases between passes, and rewrites a state entry only while no quad
   that uses it is being sent.

@@ -16,7 +16,12 @@ edge *N* is driven from the output register loaded at edge *N*, so the receiver
 samples it at edge *N+1*.
 
 Every port is registered at the boundary, with only buffers between pin and
-flop, and there is no path from an input port to an output port.
+flop, and there is no path from an input port to an output port. In C0 the
+fields of a late reservation (``rast_quad_valid``, ``rast_quad_kind``,
+``rast_quad_tag``, ``rast_quad_x``, ``rast_quad_y``, ``rast_quad_front`` and
+``rast_quad_coverage``) pass a multiplexer that holds a waiting reservation, and
+``rast_quad_valid`` and ``rast_quad_kind`` also reach the register of
+``rast_quad_ready`` through a few gates (see Rasterizer transfers).
 
 Ports
 =====
@@ -451,12 +456,23 @@ Rasterizer transfers
 Fields not used by a kind are ignored. The state entry and the front face of an
 early test or a reservation are copied at the edge that accepts it.
 
-``rast_quad_ready`` is low in reset (see Resets) and while the intake cannot take
-the transfer, that is while the early queue is full, a reservation waits for its
-slot, or a quad waits for its buffer to become ready. The stream is in order, so everything
-behind a waiting transfer waits too.
+``rast_quad_ready`` is low in reset (see Resets) and while the intake has no room
+for another transfer:
 
-A tile prepare is accepted without waiting for the engine. The rasterizer sends at
+- the early queue is full, as when its head waits for its buffer to become
+  ready or for an older test on its pixel,
+- a reservation waits in the input register for its slot, which happens when
+  it arrives while the slot of its tag is still open,
+- a tile prepare waits for the engine to take it, because the engine holds an
+  earlier prepare that has not started,
+- three accepted tile ends have not yet been taken by the engine.
+
+The ready is registered, so it also drops one edge early when the transfer that
+it may still take would fill the early queue or the tile ends. The stream is in
+order, so everything behind a waiting transfer waits too, and nothing else
+holds the port. Open slots of other tags never do.
+
+A tile prepare is accepted while the engine is busy. The rasterizer sends at
 most one tile prepare between two tile ends. After reset the stream starts with a
 prepare (into buffer 1) and an end, and that first end writes nothing because
 buffer 0 holds no tile. A tile end with no prepare since the previous end is
@@ -480,7 +496,9 @@ Shader core transfers
   previous return has come back. Every depth read of a reservation is accepted
   at an earlier edge than that reservation's late test.
 - A reservation's depth reads and late test may be sent from the edge at which
-  ``rast_quad_*`` accepts it, that edge included.
+  ``rast_quad_*`` accepts it, that edge included. A reservation accepted while
+  the slot of its tag is still open gets them only from the edge after the one
+  at which ``shd_pass_*`` gives the previous late test of that tag.
 
 Depth and stencil test
 ======================
@@ -636,9 +654,11 @@ written back, and there is no bypass.
        younger test's write-back, and reads of different samples of one
        reservation may differ there
    * - Late reservation whose tag's slot is still open
-     - The reservation may be accepted into the input register, but it and every
-       later transfer wait until the slot's late test has written back.
-       ``rast_quad_ready`` stays low meanwhile
+     - The reservation is accepted and waits in the input register, with the
+       state entry copied, until the slot's late test has written back.
+       ``rast_quad_ready`` is low from the edge after the acceptance until
+       then, so every later transfer waits too. Open slots hold up no transfer
+       that is not behind such a reservation
    * - Depth returns and late pass masks of different reservations
      - Order free. Each carries its tag
    * - Late test and early tests on other positions
@@ -678,11 +698,10 @@ written back, and there is no bypass.
        No rasterizer transfer or late test is accepted until the readies rise
        again, as given in Resets. Depth reads go on
    * - Register write to the pass configuration during a pass
-     - A buffer uses the copy taken when the engine took its prepare, which is
-       at once unless the engine still holds an earlier prepare that has not
-       started. A write between the prepare's acceptance and that copy may or
-       may not be seen, so software changes these registers only between
-       passes. A load that waits behind a store keeps its copy
+     - A tile uses the registers as they stand after the edge at which
+       ``rast_quad_*`` accepts its prepare. A write whose ``ctl_bvalid`` rises
+       at or before that edge is in the tile's copy and a later one is not,
+       whether the prepare waits in the intake, in the engine or behind a store
 
 Tiles and the depth summary
 ===========================
@@ -947,7 +966,8 @@ written returns the old or the new value.
      - 0 sample 0, 1 minimum, 2 maximum, 3 reserved
 
 Reserved codes give undefined results. The pass configuration, clear value and
-bases are copied for a buffer when the engine starts its prepare. In D16 software
+bases are copied for a tile at the edge after the one at which ``rast_quad_*``
+accepts its prepare (see Ordering). In D16 software
 writes the clear depth with bits 7:0 at 0, and the unit uses ``CLEAR_VALUE`` as
 written.
 
@@ -1036,7 +1056,8 @@ Edges are ``ctrl_clk`` edges unless the table says otherwise.
 
 Every register returns to its reset value at edge *A+3*, whatever was written
 before. A quad or late reservation accepted before the reset has copied its state
-entry and keeps it.
+entry and keeps it, and a tile prepare accepted before the reset has copied the
+pass configuration and keeps it.
 
 Core and control resets together
 --------------------------------

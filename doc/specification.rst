@@ -167,8 +167,9 @@ an early test, a late reservation, a tile prepare or a tile end, in API order.
   back on ``rast_pass_*`` in acceptance order and carry no tag.
 - A late reservation takes late slot ``rast_quad_tag``. The rasterizer numbers
   reservations modulo 8 from 0 after reset and sends the tag with the quad to
-  the shader core. A reservation whose slot is still open waits at the intake,
-  and so does everything behind it.
+  the shader core. A reservation that arrives while its slot is still open waits
+  in the intake's input register with its copied state entry, and everything
+  behind it waits too. Open slots hold up no other transfer.
 - A slot holds the reservation (buffer, position, coverage, front face, a copy
   of its state entry) and, when it arrives, the late test. Every late test
   therefore finds room, and ``shd_late_ready`` never waits on the ordering
@@ -245,13 +246,16 @@ Tile operations
 ===============
 
 A tile prepare names the next tile, whether its depth is loaded from L2 or
-cleared, and targets the buffer that is not being rendered. The engine starts on
-it as soon as that buffer's previous tile has been resolved, flushed or
-discarded, while the current tile renders. It copies the pass configuration
-(sample count, format, end operation, resolve select, clear value and base
-addresses) when it takes the prepare, and uses the copy for the tile's whole
-life, including its tile end. The engine holds one prepare that has not
-started, so a later prepare is taken only once that one starts.
+cleared, and targets the buffer that is not being rendered. The intake copies
+the pass configuration (sample count, format, end operation, resolve select,
+clear value and base addresses) when it takes the prepare from its input
+register, and the tile uses that copy for its whole life, including its tile
+end. The engine starts on the prepare as soon as that buffer's previous tile has
+been resolved, flushed or discarded, while the current tile renders. A buffer
+whose previous epoch held no tile is free at once: the end of that epoch changes
+nothing in the engine, so the prepare does not wait for it. The engine holds one
+prepare that has not started, and a later prepare waits in the intake, with its
+copy, until that one starts.
 
 - Load sets the flags of the buffer clear, reads 64 bursts of 16 beats and writes
   one quad (four beats, 512 bits) into all eight banks at a time, in the write
@@ -329,8 +333,8 @@ the two rising edges up to 25 ps apart at the block's pins, either way, so every
 path between the clocks carries 25 ps more setup and hold uncertainty than the
 specification's margins, in both modes. The control domain
 holds the AXI4-Lite slave and the registers. The core domain copies a state
-entry when it accepts a quad and the pass configuration when the engine starts a
-prepare. Status flags into the control domain are held for at least two core
+entry when it accepts a quad and the pass configuration when the intake takes a
+tile prepare. Status flags into the control domain are held for at least two core
 cycles, so every ``ctrl_clk`` edge sees them.
 
 Three reset ports come in. ``rst_n`` resets the core, ``ctrl_rst_n`` the
@@ -360,8 +364,8 @@ takes its reset value.
    * - Control alone (``ctrl_rst_n``)
      - Returns every register to its reset value. The core holds
        ``rast_quad_ready`` and ``shd_late_ready`` low until it ends.
-     - Accepted quads (their copied state), the copied pass configuration of
-       every prepared buffer, and all tile engine work
+     - Accepted quads (their copied state), every accepted tile prepare with
+       its copied pass configuration, and all tile engine work
    * - Core and control together, in any overlap
      - Each does what it does alone. ``l2_port`` drains as in a core reset
        alone
