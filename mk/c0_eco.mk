@@ -62,7 +62,7 @@ $(C0_POINTS): $(C0_BUILD)/points.sha256
 # CONES
 # Each point's cone from C0's netlist, down to registers, ports, banks and the nets of B0 that a
 # solver proves equal to a net of the cone.
-$(eval $(call c0-content-hash,patch,eco/c0_patch.py $(C0_NETLIST_FILES),$(C0_POINTS)))
+$(eval $(call c0-content-hash,patch,eco/c0_patch.py $(C0_NETLIST_FILES),$(C0_POINTS) $(C0_START)/stamp $(C0_BUILD)/synth/stamp))
 
 c0-patch: $(C0_PATCH_DIR)/stamp
 $(C0_PATCH_DIR)/stamp: $(C0_BUILD)/patch.sha256
@@ -78,7 +78,7 @@ $(C0_PATCH_DIR)/stamp: $(C0_BUILD)/patch.sha256
 # logic, and writes the netlist for the proof. Nothing is placed legally yet. B0's parasitics are kept
 # for the nets whose pins the patch left alone.
 C0_EDIT_ODB := $(C0_EDIT_DIR)/c0_edit.odb
-$(eval $(call c0-content-hash,edit,eco/c0_edit.tcl eco/c0_spef.py flow/config.mk $(LAYOUT_TOOL_FILES),$(C0_PATCH_DIR)/stamp))
+$(eval $(call c0-content-hash,edit,eco/c0_edit.tcl eco/c0_spef.py flow/config.mk $(LAYOUT_TOOL_FILES),$(C0_PATCH_DIR)/stamp $(C0_START)/stamp))
 
 c0-edit: $(C0_EDIT_DIR)/stamp
 $(C0_EDIT_DIR)/stamp: THREADS := $(C0_THREADS)
@@ -98,7 +98,7 @@ $(C0_EDIT_DIR)/stamp: $(C0_BUILD)/edit.sha256
 # PROOF
 # The patched netlist against C0's synthesized netlist, register by register, with scan_en held at 0
 # and the scan outputs removed from both. Only an equivalent verdict passes.
-$(eval $(call c0-content-hash,proof,eco/c0_points.py $(C0_NETLIST_FILES) $(C0_ECO_TOOL_FILES),$(C0_EDIT_DIR)/stamp))
+$(eval $(call c0-content-hash,proof,eco/c0_points.py $(C0_NETLIST_FILES) $(C0_ECO_TOOL_FILES),$(C0_EDIT_DIR)/stamp $(C0_BUILD)/synth/stamp))
 
 c0-proof: $(C0_PROOF_DIR)/stamp
 $(C0_PROOF_DIR)/stamp: THREADS := $(C0_THREADS)
