@@ -1076,8 +1076,11 @@ operation, reserved until now, becomes flush and resolve: at the tile end the
 engine stores every sample slot of the ended buffer to the depth image, as a
 flush does, and the resolved tile to the resolved image, as a resolve does, from
 the one ended buffer. A multisampled depth attachment can then be kept for a
-later pass and resolved for post-processing from one tile end. Every other
-function, port, register and figure is that of A0 and B0.
+later pass and resolved for post-processing from one tile end. C0 also mends
+four faults that A0, B0 and the speed grade show at their ports (*Junedar-ZS
+integration notes*, section Faults of A0, B0 and the speed grade), so that it
+behaves as this specification and the interface say. Every other function,
+port, register and figure is that of A0 and B0.
 
 C0 is built as a late change is built. Its RTL is the RTL frozen at 28b1410 with
 a patch (``eco/c0_rtl.patch``), and its layout is an all-layer ECO on B0's
@@ -1187,14 +1190,14 @@ Errors and resets
 ECO plan
 --------
 
-The patch changes ``tile_engine``, in the north band, adds the code of the new
-operation to the package, and gates the tile-end handshake at the top level. It
-does the following:
+The patch changes ``tile_engine`` and ``quad_intake`` and adds a flag to
+``l2_port``, the code of the new operation to the package, and two gates at the
+top level. It does the following:
 
 - A second image address. ``pending_resolve_addr`` (32 flops), taken with the
-  prepare, and ``resolve_addr`` in each buffer's configuration (2 x 32 flops).
-  They are clocked by the gated clocks of their neighbours (``u_pending_gate``
-  and ``u_config_gate``), so no clock gate is added.
+  prepare, and ``resolve_addr`` in each buffer's configuration (2 x 32 flops),
+  clocked by the gated clocks of their neighbours (``u_pending_gate`` and
+  ``u_config_gate``).
 - The operation sequence. A flush whose buffer's end operation is 3 goes on to
   a resolve of the same buffer from the resolve address, in place of releasing
   the buffer. The request and beat counters restart for the second stream.
@@ -1203,39 +1206,70 @@ does the following:
 - The order of work. A prepare that can start holds off a tile end of the
   other buffer for the cycle in which it starts (``prep_first``), and the
   intake sees the end taken only when it is.
+- Ends of empty buffers. The intake marks the end of an epoch with no prepare
+  (``end_empty``), and the engine leaves the buffer's state, ready and store
+  alone for it. The intake's epoch ready and the summary lookup's ready read
+  only epochs that hold a tile.
+- The configuration copy. ``prep_config`` in the intake (103 flops with an
+  enable) is loaded when the intake takes a prepare, and the engine's pending
+  registers copy from it in place of the control registers.
+- The waiting reservation. The intake's reservation fields and ``rast_valid_q``
+  (31 input registers) hold while ``late_wait`` is set, the delayed ready
+  drops, and ``late_state_held`` (51 flops) keeps the state entry. The ready
+  register reads the pins' valid and kind.
+- ``STATUS[0]``. ``traffic_busy`` in ``l2_port`` is set while any burst is
+  open, and is ORed with the engine's busy bit.
+
+The new registers have enables in place of clock gates, so the patch adds no
+clock gate, and they join the ungated tree of ``clk``.
 
 The patch, as make applies it to the copy of the frozen RTL:
 
 .. include:: ../eco/c0_rtl.patch
    :literal:
 
-We expected the cones to be the new registers, the engine's operation, counter,
-address and buffer-state registers, the pending overlap flag, and the enables of
-the clock gates that feed the engine's quad and write-beat registers, whose
-capture follows the operation. Patch points are found at every endpoint, not only
-at register data inputs, because a new operation code can change a gate's enable
-while the gated register's data cone stays the same. The endpoint comparison of
-B0's netlist with C0's synthesized netlist found 93 endpoints that differ, besides
-the 96 new registers (*C0: flush and resolve as an ECO on B0*):
+Patch points are found at every endpoint, not only at register data inputs,
+because a new operation code can change a gate's enable while the gated
+register's data cone stays the same. The endpoint comparison of B0's netlist
+with C0's synthesized netlist found 675 endpoints that differ, besides the 253
+new registers (*C0 with the port-fault mends*):
 
-- 83 register data inputs in the engine: operation, idle, ready, buffer, the
-  request and beat counters, the request and bank addresses, the buffer states,
-  the operation's sample count and resolve select, the capture flag and the
-  pending overlap flag.
-- 8 register data inputs in the intake, whose tile-end handshake now sees the
-  ready gated by ``prep_first``.
-- 2 clock-gate enables, those of the two buffers' configuration registers, whose
-  load follows the start of a prepare.
+.. list-table::
+   :header-rows: 1
 
-The quad and write-beat gates compare equal, because the new operation runs the
-existing flush and resolve states, so their enables keep their function. No scan
-pin, bank input or output port differs.
+   * - Endpoints
+     - Count
+   * - ``slot_state`` of the eight late slots, which now load the kept state
+       entry of a reservation that waited
+     - 408
+   * - The engine: pending registers fed from the copy, operation, counters,
+       addresses, buffer states and ready, and the configuration gates'
+       enables
+     - 188
+   * - The summary lookup's output registers
+     - 32
+   * - The intake's input registers and ready
+     - 33
+   * - The intake's epoch registers, tile-end handshake and issue readies
+     - 13
+   * - ``ctl_rdata[0]``
+     - 1
+   * - New registers: ``prep_config`` 103, ``late_state_held`` 51,
+       ``late_wait``, ``late_held``, ``traffic_busy``, and the 96 of flush and
+       resolve
+     - 253
 
-The patch is placed next to its fan-in and fan-out in the north band, with
-every start cell locked. Run 11's worst setup paths, which B0 keeps, are the
-engine's base-plus-offset addresses from ``ctrl_clk`` into the pending
-registers. The second image's compare joins them, on the same inputs, in
-parallel with the first, and adds one OR level before ``pending_overlap``.
+No scan pin, bank input or output port differs. The cones lie in the north
+band, where the engine and the pass-configuration registers stand, and in the
+lane band around the late slots and the input registers. Copied from C0's
+netlist, with B0's nets shared where a solver proves them equal, they come to
+about 3,000 gates, three times the first patch of flush and resolve alone, so
+the placer spreads them around the locked start cells before they are made
+legal. The engine's base-plus-offset adders now start at ``prep_config`` on
+``clk`` rather than at the control registers on ``ctrl_clk``, which removes the
+55 ps of setup uncertainty between the clocks from B0's worst paths and moves
+it onto the 103 paths from the control registers into ``prep_config``, which
+have no logic and take hold buffers for the 35 ps of hold uncertainty.
 
 Spare cells
 -----------
