@@ -334,3 +334,101 @@ and a late reservation (tag 1) on pixel 1, both reservations with reads of both 
 for tag 0, and in its first passing check cycle a read of the younger tag 1, which passed a cycle before,
 takes the slot. The early test issues at the next slot. Bench: this stimulus, checking that the early pass
 mask follows the last depth return of tag 1 by two cycles at most.
+
+C0 models
+---------
+
+C0 changes two rules of the protocol. The end of an epoch with no prepare reaches the engine marked empty and
+changes nothing there, so a prepare into that buffer may start first and the next tile of that buffer does not
+wait for that end. A reservation whose slot is still open is accepted and waits in the input register until the
+slot closes, so only the transfers behind it wait. ``make c0-model`` (rule in ``mk/c0_model.mk``) applies
+``eco/c0_model.patch`` to copies of both models in ``build/junedar_zs_c0/model``, and translates, compiles, runs
+and judges them as ``make model`` does. The models in ``model/`` stay as they are, because A0, B0 and the speed
+grade keep the protocol above.
+
+In the C0 messages model the intake counts tile ends modulo 4, with a prepare bit per epoch, and every entry
+keeps its epoch. The rasterizer may send a tile end at any time, up to three ends that the engine has not taken,
+so a tile can end while the other buffer's previous tile still drains or is being stored, and an epoch can hold
+no tile. A prepare goes to the engine as it is accepted, and the port takes nothing while a second prepare waits
+in the intake. The intake offers the ends in order, each once its epoch has drained and, for an epoch with a
+prepare, once its buffer is ready. The engine takes an offered end and a prepare that can start in either order,
+because the edge at which an end is offered is free, and this covers C0's rule of starting such a prepare
+first. The quads of an epoch issue when its buffer is ready, the epoch had a prepare, and the end of the previous
+epoch of that buffer has reached the engine or that epoch held no tile. The reference is kept per epoch. Besides
+the checks above, the model asserts that a store is started only by its own tile's end, that a load starts only
+after every tile before it in API order has been stored with its last B response, and that a prepare never sets
+the bit of an epoch whose end the engine has not taken. It keeps four transfers per run. It leaves out the
+summary lookup and its ready, and otherwise what the A0 messages model leaves out, but for the tile end while
+the other buffer's previous tile has not been stored, which it now covers.
+
+The C0 pipeline model follows ``quad_intake`` as C0's RTL patch leaves it. A reservation whose slot will be open
+in the next cycle sets the wait register, keeps the input register, and holds the ready register low from the
+edge after its acceptance. The ready register's next value therefore depends on the kind at the pins. The
+shader core uses a reservation sent while it still holds that tag only after the late pass mask of the tag, as
+the interface requires. Two checks are added. The port may refuse for at most two cycles in a row unless a
+reservation waits for its slot or a queued early test waits on an older entry of its pixels (``PORT_BOUND``), so
+open slots of other tags do not stop early tests on other pixels. A late test or depth read must name a slot that
+is open or opens at that edge. The drain bound and the head bound of the A0 model still hold, so the oldest
+entry progresses and the waiting reservation is taken once its slot closes. To stay under five minutes the run
+keeps three transfers, a reservation sent while the shader core still holds its tag covers both pixels and reads
+nothing, and the shader core reads sample 0 before sample 1. The read rules are those of A0, and ``make model``
+checks them with reads in either order. The model leaves out the state entry that the waiting reservation keeps,
+its entry in the summary's pending tests, and a transfer behind a waiting reservation, which needs a fourth
+transfer.
+
+Both C0 models pass, on four threads of a shared machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - transfers per run
+     - states
+     - rules fired
+     - run time
+     - result
+   * - ordering_messages (C0)
+     - 4
+     - 11,449,879
+     - 37,516,201
+     - 90 s
+     - no error
+   * - intake_pipeline (C0)
+     - 3
+     - 10,013,226
+     - 26,426,847
+     - 174 s
+     - no error
+
+Each mend has a constant in the C0 copy that restores A0's rule. The C0 copies keep the constants of the
+broken variants above, which were not run again on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - change
+     - first failure
+     - states, run time
+   * - ordering_messages (C0)
+     - the end of an epoch with no prepare takes its buffer, and the next tile of that buffer waits for that end
+       (``EMPTY_END_TAKES_BUFFER``)
+     - order: store of a tile before its own end
+     - 2,733,803, 12 s
+   * - intake_pipeline (C0)
+     - the ready waits for the slot of the next tag, and while high for the slot after it
+       (``OPEN_SLOT_STOPS_PORT``)
+     - deadlock: rasterizer port refuses with nothing ahead of it on a hazard
+     - 365,319, 2 s
+
+**Empty end behind a draining tile.** An early test on pixel 1 of tile 0, a tile end, a tile end (epoch 1, in
+buffer 1, held no tile) and a prepare with clear into buffer 1. Tile 0 drains and is stored, the clear of
+buffer 1 starts, and then the end of epoch 1 reaches the engine. With A0's rule it takes buffer 1 and starts a
+store of the new tile before that tile has ended. The model has flush only, so it does not show the discard
+form, in which that end empties the buffer and the tile's quads never issue. Found by ``make c0-model`` with
+``EMPTY_END_TAKES_BUFFER`` set.
+
+**Two open slots stop the port.** Two reservations on pixel 0 in consecutive cycles (tags 0 and 1), whose late
+tests the shader core holds back. With A0's ready rule the slot of the next tag is open, so the port refuses
+every transfer until a late test writes back, although nothing ahead waits on a hazard. Found by
+``make c0-model`` with ``OPEN_SLOT_STOPS_PORT`` set.

@@ -423,6 +423,11 @@ leaves out the L2 side. What each leaves out, their results, and the
 counterexamples of their deliberately broken variants are in
 ``doc/ordering_models.rst``.
 
+C0 changes two rules of the protocol, the end of an epoch with no prepare and a
+reservation that waits for its slot in the input register. ``make c0-model``
+checks both models with these rules, as patched copies, and section C0 models of
+``doc/ordering_models.rst`` gives what they add and leave out and their results.
+
 Floorplan
 =========
 
