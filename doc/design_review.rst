@@ -470,3 +470,78 @@ fixes.
        registers name the stepping. The integration notes say that code 3 is
        reserved before C0.
      - the integration notes, section C0
+   * - C13
+     - The end of a render buffer that holds no tile, sent while the previous
+       tile still drains, reaches the engine after the prepare into that
+       buffer has started, and empties the new tile or stores it before its
+       own end (*Junedar-ZS integration notes*, Faults of A0, B0 and the speed
+       grade).
+     - high
+     - The intake marks the end of an epoch with no prepare, and the engine
+       changes nothing for it. An epoch with no prepare is never ready, the
+       tile after it does not wait for its end, and a lookup reads only an
+       epoch that holds a tile.
+     - test=tiles (empty end behind a draining tile, three parts), failing
+       design ``c0_empty_end_takes_buffer``
+   * - C14
+     - A prepare that waits in the intake for the engine is copied after a
+       control reset has cleared the pass configuration.
+     - high
+     - The intake copies the pass configuration when it takes the prepare.
+     - test=resets (prepare held across a control reset), failing design
+       ``c0_config_copied_by_engine``
+   * - C15
+     - With the slot of the next tag open, the rasterizer port takes nothing,
+       early tests on other pixels included.
+     - medium
+     - A reservation that finds its slot open waits in the input register,
+       and the ready depends on the kind at the pins.
+     - test=ordering (every slot open, three parts), failing design
+       ``c0_open_slot_stops_port``
+   * - C16
+     - ``STATUS[0]`` reads 0 while bursts that a core reset left open drain.
+     - low
+     - ``STATUS[0]`` also reads the L2 port's flag of open bursts.
+     - test=resets (busy while bursts drain), failing design
+       ``c0_status_without_drain``
+   * - C17
+     - With C15's mend, a reservation that reuses tag 0 while tag 0's late test
+       is held waits in the input register. A shader core that queues the new
+       quad's late test ahead of the old one's in order never sends the old
+       one, and the port stops for good.
+     - medium
+     - The integration notes require the shader core to hold a reused tag's
+       reads and late test outside its in-order queue until the previous pass
+       mask. The bench's shader model does so.
+     - the integration notes, section on the shader core's rules
+   * - C18
+     - The Murphi models keep A0's rules: no reservation waits in the input
+       register, and no tile end of an epoch with no prepare.
+     - medium
+     - C0's models add both, each with a broken variant that restores A0's
+       rule (``doc/ordering_models.rst``).
+     - ``make c0-model``
+   * - C19
+     - The C0 section's ECO plan counts 93 endpoints and 96 new flops in the
+       north band, where the mended patch adds 157 more flops (103 of them
+       copies of ``ctrl_clk`` registers on ``clk``, which need hold buffers
+       for the 35 ps between the clocks) and some 600 endpoints in the lane
+       band.
+     - medium
+     - The ECO plan gives the mended patch's measured points, and the run
+       record gives its placement and repair.
+     - ``runs/c0.rst``, sign-off's slack check on C0
+   * - C20
+     - ``rast_quad_valid`` and ``rast_quad_kind`` reach the ready register
+       through gates, and the reservation fields pass a multiplexer, against
+       the rule of only buffers between pin and register.
+     - low
+     - The interface and the integration notes name the exception, and
+       sign-off times the paths within the 380 ps budget.
+     - sign-off's slack check on C0
+   * - C21
+     - The specification's Clocks and resets section said the pass
+       configuration is copied when the engine starts a prepare.
+     - low
+     - It now says when the intake takes the prepare.
+     - the specification

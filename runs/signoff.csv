@@ -69,19 +69,19 @@ junedar_zs_c0,bench_quad_cycles,6016
 junedar_zs_c0,bench_quads,3004
 junedar_zs_c0,bench_tile_gap_cycles,5
 junedar_zs_c0,bench_zread_latency_cycles,6
-junedar_zs_c0,cell_area_um2,13398.8
+junedar_zs_c0,cell_area_um2,13473.5
 junedar_zs_c0,core_area_um2,40172.4
 junedar_zs_c0,die_area_um2,41972.9
 junedar_zs_c0,die_aspect_ratio,1.59933
-junedar_zs_c0,eco_moved_share,0.00239887
+junedar_zs_c0,eco_moved_share,0.000512183
 junedar_zs_c0,excepted_endpoints,12
 junedar_zs_c0,exceptions,13
-junedar_zs_c0,hold_slack_ns,0.005801
+junedar_zs_c0,hold_slack_ns,0.004349
 junedar_zs_c0,max_delays_ns,12.856
 junedar_zs_c0,period_ns,0.952
-junedar_zs_c0,power_mw,141.947
+junedar_zs_c0,power_mw,142.34
 junedar_zs_c0,quad_interval_ratio,1.00133
-junedar_zs_c0,setup_slack_ns,0.014725
-junedar_zs_c0,synth_cells,55374
-junedar_zs_c0,timed_endpoints,83184
-junedar_zs_c0,wire_length_um,980871
+junedar_zs_c0,setup_slack_ns,0.014137
+junedar_zs_c0,synth_cells,56349
+junedar_zs_c0,timed_endpoints,83969
+junedar_zs_c0,wire_length_um,993856
