@@ -431,22 +431,34 @@ test are rasterizer transfers of kind 2, 3 and 0.
      - The early test is taken at once and its pass mask is out within 8
        edges, since early tests on other pixels are not delayed by open
        reservations.
-   * - ``STATUS[0]`` misses write bursts that a core reset left open
+   * - ``STATUS[0]`` misses write or read bursts that a core reset left open
      - ``PASS_CONFIG`` at 4x with end operation 1, ``DEPTH_BASE`` 0x20000000.
        Prepare of tile 0 with clear, end and 8 early tests. L2 takes AWs and
        W beats but holds every B response. End, so tile 0's flush opens
        write bursts. With four of them open, ``rst_n`` low for 6 cycles, and
-       ``STATUS`` read 30 cycles after the release.
-     - 0x00000010, while the four bursts are still open on L2.
-     - ``STATUS[0]`` set until the last of their B responses has been taken.
+       ``STATUS`` read 30 cycles after the release. Read bursts: end
+       operation 0, ``DEPTH_BASE`` 0x21000000, L2 takes ARs but holds every R
+       beat, prepare of tile 0 with load and an end, and the same reset and
+       read with four read bursts open.
+     - 0x00000010, while the four write bursts, or six read bursts, are still
+       open on L2.
+     - ``STATUS[0]`` set until the last of their B responses or R beats has
+       been taken.
 
 The first fault needs the previous tile to be still draining when the end of
-the empty buffer is sent, and the same stream runs correctly when that tile
-has drained first. Rewriting the registers after a control reset does not
-reliably undo the second, because no status bit shows when the engine takes
-the waiting prepare, and the pace of L2 decides that. The third stops the port
-whenever the slot of the next late tag is still open, so one slow late test
-stops it seven reservations later, even when every later slot has closed.
+the empty buffer is sent, and the same stream runs correctly when that tile has
+drained first. The second comes from the moment of the copy: these steppings
+copy the pass configuration, clear value and bases when the engine takes the
+prepare. They take the registers as they stand after the edge after the
+acceptance, or, while the engine holds an earlier prepare that has not started,
+as they stand when the engine takes this one, so a register write or a control
+reset meanwhile reaches the tile. C0 copies at the edge that the interface
+gives (*Junedar-ZS interface*, section Ordering). Rewriting the registers after
+a control reset does not reliably undo the fault, because no status bit shows
+when the engine takes the waiting prepare, and the pace of L2 decides that. The
+third stops the port whenever the slot of the next late tag is still open, so
+one slow late test stops it seven reservations later, even when every later
+slot has closed.
 
 C0 stepping junedar_zs_c0
 =========================

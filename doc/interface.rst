@@ -655,10 +655,11 @@ written back, and there is no bypass.
        reservation may differ there
    * - Late reservation whose tag's slot is still open
      - The reservation is accepted and waits in the input register, with the
-       state entry copied, until the slot's late test has written back.
-       ``rast_quad_ready`` is low from the edge after the acceptance until
-       then, so every later transfer waits too. Open slots hold up no transfer
-       that is not behind such a reservation
+       state entry copied, for the slot's late test. ``rast_quad_ready`` is low
+       from the edge after the acceptance, so every later transfer waits too,
+       and rises at the edge before the one at which ``shd_pass_*`` gives the
+       slot's pass mask. Open slots hold up no transfer that is not behind such
+       a reservation
    * - Depth returns and late pass masks of different reservations
      - Order free. Each carries its tag
    * - Late test and early tests on other positions
@@ -698,10 +699,12 @@ written back, and there is no bypass.
        No rasterizer transfer or late test is accepted until the readies rise
        again, as given in Resets. Depth reads go on
    * - Register write to the pass configuration during a pass
-     - A tile uses the registers as they stand after the edge at which
+     - In C0 a tile uses the registers as they stand after the edge at which
        ``rast_quad_*`` accepts its prepare. A write whose ``ctl_bvalid`` rises
        at or before that edge is in the tile's copy and a later one is not,
-       whether the prepare waits in the intake, in the engine or behind a store
+       whether the prepare waits in the intake, in the engine or behind a store.
+       A0, B0 and the speed grade copy later (*Junedar-ZS integration notes*,
+       section Faults of A0, B0 and the speed grade)
 
 Tiles and the depth summary
 ===========================
@@ -965,9 +968,9 @@ written returns the old or the new value.
    * - resolve select
      - 0 sample 0, 1 minimum, 2 maximum, 3 reserved
 
-Reserved codes give undefined results. The pass configuration, clear value and
-bases are copied for a tile at the edge after the one at which ``rast_quad_*``
-accepts its prepare (see Ordering). In D16 software
+Reserved codes give undefined results. Each tile takes its own copy of the pass
+configuration, clear value and bases at its prepare, at the edge that Ordering
+gives. In D16 software
 writes the clear depth with bits 7:0 at 0, and the unit uses ``CLEAR_VALUE`` as
 written.
 
@@ -1056,8 +1059,9 @@ Edges are ``ctrl_clk`` edges unless the table says otherwise.
 
 Every register returns to its reset value at edge *A+3*, whatever was written
 before. A quad or late reservation accepted before the reset has copied its state
-entry and keeps it, and a tile prepare accepted before the reset has copied the
-pass configuration and keeps it.
+entry and keeps it. In C0 a tile prepare accepted before the reset has copied
+the pass configuration and keeps it, and A0, B0 and the speed grade copy later
+(see Ordering).
 
 Core and control resets together
 --------------------------------

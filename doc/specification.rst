@@ -246,16 +246,18 @@ Tile operations
 ===============
 
 A tile prepare names the next tile, whether its depth is loaded from L2 or
-cleared, and targets the buffer that is not being rendered. The intake copies
-the pass configuration (sample count, format, end operation, resolve select,
-clear value and base addresses) when it takes the prepare from its input
-register, and the tile uses that copy for its whole life, including its tile
-end. The engine starts on the prepare as soon as that buffer's previous tile has
+cleared, and targets the buffer that is not being rendered. In C0 the intake
+copies the pass configuration (sample count, format, end operation, resolve
+select, clear value and base addresses) when it takes the prepare from its
+input register, and the tile uses that copy for its whole life, including its
+tile end. A0, B0 and the speed grade copy it when the engine takes the prepare
+(*Junedar-ZS integration notes*, section Faults of A0, B0 and the speed grade).
+The engine starts on the prepare as soon as that buffer's previous tile has
 been resolved, flushed or discarded, while the current tile renders. A buffer
 whose previous epoch held no tile is free at once: the end of that epoch changes
 nothing in the engine, so the prepare does not wait for it. The engine holds one
-prepare that has not started, and a later prepare waits in the intake, with its
-copy, until that one starts.
+prepare that has not started, and a later prepare waits in the intake until
+that one starts.
 
 - Load sets the flags of the buffer clear, reads 64 bursts of 16 beats and writes
   one quad (four beats, 512 bits) into all eight banks at a time, in the write
@@ -365,7 +367,8 @@ takes its reset value.
      - Returns every register to its reset value. The core holds
        ``rast_quad_ready`` and ``shd_late_ready`` low until it ends.
      - Accepted quads (their copied state), every accepted tile prepare with
-       its copied pass configuration, and all tile engine work
+       its copied pass configuration (C0, see Tile operations), and all tile
+       engine work
    * - Core and control together, in any overlap
      - Each does what it does alone. ``l2_port`` drains as in a core reset
        alone
