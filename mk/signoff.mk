@@ -40,7 +40,8 @@ SIGNOFF_C0_DELAY    ?= 5400
 signoff:
 	$(MAKE) -j 2 signoff-flows
 	$(MAKE) -k -j 3 signoff-1150 signoff-a0 signoff-b0 SIGNOFF_CORES=$(SIGNOFF_LEVEL_CORES)
-	$(MAKE) check-release-1.0 check-release-1.0-case check-release-1.1 check-release-1.1-case
+	$(MAKE) check-release-1.0 check-release-1.0-case check-release-1.1 check-release-1.1-case \
+	  check-release-1.2 check-release-1.2-case
 
 # Each flow runs its stages one after another; the flow's own make would otherwise take the stages
 # named on one command line side by side.
@@ -68,7 +69,13 @@ signoff-b0-run:
 signoff-c0:
 	$(MAKE) -j 1 c0-eco
 	sleep $(SIGNOFF_C0_DELAY)
-	$(MAKE) -k -j 1 signoff-c0-full check-c0-all views-c0
+	$(MAKE) -k -j 1 signoff-c0-full check-c0-all views-c0 views-c0-cases
+
+# Every check of C0's views on a bad copy of its view, as views-cases does for A0.
+.PHONY: views-c0-cases
+views-c0-cases:
+	$(MAKE) --no-print-directory views-cases VIEWS_DB=$(C0_BUILD)/final VIEWS_OUT=build/views/$(C0_LEVEL) \
+	  VIEWS_FUNC_SDC=constraints/$(C0_LEVEL)_func.sdc VIEWS_SHIFT_SDC=constraints/$(C0_LEVEL)_shift.sdc
 
 signoff-1150:
 	$(MAKE) -k -j 1 signoff-full check-floorplan check-floorplan-cases check-reset-x check-targets check-scan \
@@ -103,3 +110,19 @@ check-release-1.1-case:
 	tests/cases/release_hash_changed.sh $(RELEASE_1_1_SUMS) build/release_case/changed_1.1.sha256
 	! sha256sum --check build/release_case/changed_1.1.sha256 > build/release_case/check_1.1.log 2>&1
 	grep -m 1 'build/junedar_zs_1150/final/6_final.def: FAILED' build/release_case/check_1.1.log
+
+# RELEASE 1.2
+# C0's synthesized netlist and final DEF, summed by sha256sum as the release 1.2 run built them
+# (runs/release_1.2.rst). With the sums of releases 1.0 and 1.1, they hold all four levels to their
+# databases when every level is rebuilt. The case changes the DEF's sum, and the check must fail on it.
+RELEASE_1_2_SUMS := runs/release_1.2.sha256
+.PHONY: check-release-1.2 check-release-1.2-case
+check-release-1.2:
+	sha256sum --check $(RELEASE_1_2_SUMS)
+
+check-release-1.2-case:
+	mkdir -p build/release_case
+	tests/cases/release_hash_changed.sh $(RELEASE_1_2_SUMS) build/release_case/changed_1.2.sha256
+	! sha256sum --check build/release_case/changed_1.2.sha256 > build/release_case/check_1.2.log 2>&1
+	grep -m 1 'build/junedar_zs_c0/final/6_final.def: FAILED' build/release_case/check_1.2.log
+
