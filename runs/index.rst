@@ -218,6 +218,28 @@ and is not edited by hand.
      - 0 (router), 0 (sign-off deck)
      - 24,635 (61.9%), 1,076 patch cells and 1,404 spares added
      - c0.rst
+   * - C0, mends
+     - 28b1410 with the C0 patch and the port-fault mends
+     - all-layer ECO on B0's release database, 928 patch points, sign-off
+       record run at 9d0c8a2 (SIGNOFF PASS)
+     - +14.1 (sign-off)
+     - 0
+     - +4.3 (FF, sign-off, 10 ps uncertainty)
+     - 0 (incremental)
+     - 0 (router), 0 (sign-off deck)
+     - 24,709 (62.1%), 3,513 patch cells and 1,404 spares added
+     - c0_mends.rst
+   * - 27 and C0, release
+     - 28b1410, and C0's patches
+     - all four levels rebuilt from a clean clone of 8a543b5, sign-off's
+       release runs, every own check and the hand-off views
+     - +22.5 (A0), +22.8 (B0), +21.0 (1150), +14.1 (C0), sign-off
+     - 0
+     - +13.8 (A0), +8.8 (B0), +9.8 (1150), +4.3 (C0), FF, sign-off
+     - 0
+     - 0 (sign-off deck)
+     - as run 11, run 27 with hold ECO and C0 with the mends (same DEF files)
+     - release_1.2.rst
    * - CI
      - bb2ad61
      - ``bash .ci/run`` on a clean clone with an empty HOME, beside C0's sign-off
