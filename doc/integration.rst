@@ -493,8 +493,10 @@ Hand-off views
 ==============
 
 ``make views`` writes the views from the final routed database into
-``build/views/junedar_zs/`` and checks each against that database. B0's views
-are built the same way from B0's database.
+``build/views/junedar_zs/`` and checks each against that database. B0's, the
+speed grade's and C0's views are built the same way from their own databases
+(``make views-b0``, ``make views-1150`` and ``make views-c0``), with their own
+constraints, into folders of the level's name.
 
 =======  ============================================================================
 View     Content
