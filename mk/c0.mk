@@ -1,12 +1,14 @@
 # C0 STEPPING
 # C0 adds the flush-and-resolve end operation as an all-layer ECO on B0's routed database. Its RTL,
 # bench and reference model are copies of the frozen files with the patches in eco/ applied, so that
-# rtl/, tb/ and model/ stay as A0, B0 and the speed grade were signed off with. The copies are named
-# by C0's design file, which synthesis and sign-off read.
+# rtl/, tb/ and model/ stay as A0, B0 and the speed grade were signed off with. The bench also takes
+# the loads at the edges of the resolved image's reach from tests/bench_image_edges.patch, as the extra
+# bench of the other levels does. The copies are named by C0's design file, which synthesis and
+# sign-off read.
 C0_LEVEL   := $(DESIGN)_c0
 C0_BUILD   := build/$(C0_LEVEL)
 C0_SRC     := $(C0_BUILD)/src
-C0_PATCHES := eco/c0_rtl.patch eco/c0_bench.patch
+C0_PATCHES := eco/c0_rtl.patch eco/c0_bench.patch tests/bench_image_edges.patch
 C0_BASE    := $(sort $(wildcard rtl/*.sv tb/*.sv model/*.sv))
 
 .PHONY: c0-src c0-synth
@@ -83,8 +85,9 @@ check-c0-reset-x-netlist:
 # BENCH CASES
 # C0's bench on a bad copy of C0's RTL, made by a patch from tests/cases, must fail the named run for
 # the expected reason: a load ordered against one image of a flush and resolve, the tile end taken
-# before a prepare that can start, and each of the four port faults of the earlier steppings put
-# back. $(1): case patch, $(2): run, $(3): expected failure.
+# before a prepare that can start, each of the four port faults of the earlier steppings put back,
+# and the resolved image of a resolve reaching one burst less. $(1): case patch, $(2): run, $(3):
+# expected failure.
 C0_BENCH_CASES := $(C0_BUILD)/bench_cases
 define c0-bench-case
 	rm -rf $(C0_BENCH_CASES)/$(basename $(notdir $(1)))
@@ -110,3 +113,4 @@ c0-bench-cases: c0-src
 	$(call c0-bench-case,tests/cases/c0_config_copied_by_engine.patch,resets,expected 11100033)
 	$(call c0-bench-case,tests/cases/c0_open_slot_stops_port.patch,ordering,beside eight open reservations was not taken)
 	$(call c0-bench-case,tests/cases/c0_status_without_drain.patch,resets,write bursts open on L2)
+	$(call c0-bench-case,tests/cases/resolve_reach_short.patch,l2,read L2 at 0e2007c000 before the tile end and store that it must follow)

@@ -62,8 +62,9 @@ check-scan: $(SCAN_NETLIST) $(SCAN_REPORT) $(CHECK_CELLS)
 	$(PYTHON_EXE) checks/scan_shift.py verify --report $(SCAN_REPORT) --responses $(SCAN_BUILD)/responses.txt
 
 # FAILING CASES
-# Passes only when each check fails on its case, and for the expected reason.
-check-cases:
+# Passes only when each check fails on its case, and for the expected reason; the extra bench's case
+# is in mk/bench.mk.
+check-cases: bench-edges-case
 	mkdir -p $(CHECKS_BUILD)
 	! $(MAKE) --no-print-directory check-reset-x RESET_X_PATCH=tests/cases/reset_x_control_regs.patch \
 	  > $(CHECKS_BUILD)/case_reset_x.log 2>&1

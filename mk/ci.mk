@@ -24,7 +24,7 @@ ci:
 # The sign-off command's lock, design, bench, coverage and mutant checks on the frozen RTL and bench,
 # and on C0's patched copies of them, side by side.
 .PHONY: signoff-ci-levels signoff-ci-c0
-signoff-ci-levels:
+signoff-ci-levels: bench-edges
 	$(MAKE) --no-print-directory -k -j 2 signoff-ci signoff-ci-c0 SIGNOFF_CORES=7
 
 signoff-ci-c0: c0-src
@@ -34,7 +34,7 @@ signoff-ci-c0: c0-src
 # A0 and B0 on A0's placed DEF, each with its own constraints, and the speed grade and C0, which CI does
 # not place, on their synthesized netlists. The four runs go side by side.
 .PHONY: signoff-early-levels signoff-early-b0 signoff-early-1150 signoff-early-c0
-signoff-early-levels:
+signoff-early-levels: bench-edges
 	$(MAKE) --no-print-directory -k -j 4 signoff-early signoff-early-b0 signoff-early-1150 signoff-early-c0 SIGNOFF_CORES=4
 
 signoff-early-b0:

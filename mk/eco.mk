@@ -99,7 +99,7 @@ $(B0_BUILD)/equivalence/stamp: $(B0_BUILD)/equivalence.sha256
 # SIGN-OFF
 SIGNOFF_B0_CONFIG ?= signoff/$(DESIGN)_b0.toml
 SIGNOFF_B0_OUT    ?= build/signoff/$(DESIGN)_b0
-signoff-b0-full:
+signoff-b0-full: bench-edges
 	$(SIGNOFF) run $(SIGNOFF_B0_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) -D a0=$(B0_FROM) -D b0=$(B0_BUILD) \
 	  --out $(SIGNOFF_B0_OUT)
 

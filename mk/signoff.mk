@@ -10,6 +10,10 @@ SIGNOFF_EARLY_INPUT = $(firstword $(wildcard $(SIGNOFF_PLACED_DEF)) $(SIGNOFF_NE
 
 .PHONY: signoff-early signoff-ci signoff-full
 
+# The configurations of A0, B0 and the speed grade name the extra bench that make bench-edges copies.
+# The targets that start these runs side by side make it first, so that only one make writes it.
+signoff-early signoff-ci signoff-full: bench-edges
+
 signoff-early:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(SIGNOFF_EARLY_INPUT) --out $(SIGNOFF_OUT).early
 
@@ -37,7 +41,7 @@ SIGNOFF_B0_DELAY    ?= 3600
 SIGNOFF_C0_DELAY    ?= 5400
 
 .PHONY: signoff signoff-flows signoff-a0 signoff-b0 signoff-b0-run signoff-1150 signoff-c0 final-a0 final-1150
-signoff:
+signoff: bench-edges
 	$(MAKE) -j 2 signoff-flows
 	$(MAKE) -k -j 3 signoff-1150 signoff-a0 signoff-b0 SIGNOFF_CORES=$(SIGNOFF_LEVEL_CORES)
 	$(MAKE) check-release-1.0 check-release-1.0-case check-release-1.1 check-release-1.1-case \
@@ -53,9 +57,10 @@ final-a0:
 final-1150:
 	$(MAKE) -j 1 final LEVEL=$(SPEED_GRADE)
 
+# A release's sign-off judges the frozen bench alone, so A0's list also runs the extra bench and its case.
 signoff-a0:
 	$(MAKE) -k -j 1 signoff-full check-floorplan check-reset-x check-targets check-scan check-reset-x-netlist views \
-	  SCAN_NETLIST=$(FINAL_NETLIST)
+	  bench-edges-l2 bench-edges-case SCAN_NETLIST=$(FINAL_NETLIST)
 
 # B0's ECO comes first, since C0's ECO starts from its database; the two levels then go on side by side.
 signoff-b0:

@@ -55,3 +55,14 @@ reason = "Every L2 burst is 256 bytes long and aligned to 256 bytes, so the low 
 what = "unread_input"
 names = ["ctl_awaddr[0]", "ctl_awaddr[1]", "ctl_araddr[0]", "ctl_araddr[1]"]
 reason = "The control registers are 32-bit words, so the two byte-offset bits of each AXI4-Lite address are ignored."
+
+# EXTRA BENCH
+# The frozen bench with two more loads in its l2 run, at the edges of the resolved image's reach
+# (tests/bench_image_edges.patch, copied by make bench-edges before every run of this file).
+[[extra_bench]]
+top = "junedar_zs_tb"
+files = ["sim/fakeram_256x64.v", "model/zs_reference_pkg.sv", "tb/zs_bench_pkg.sv", "tb/zs_rasterizer_driver.sv",
+         "tb/zs_shader_model.sv", "tb/zs_l2_memory.sv", "tb/zs_control_master.sv", "tb/zs_scoreboard.sv",
+         "build/bench_edges/tb/junedar_zs_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=l2"]

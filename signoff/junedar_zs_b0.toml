@@ -66,3 +66,14 @@ reason = "The control registers are 32-bit words, so the two byte-offset bits of
 # The ECO starts from A0's routed layout.
 [frozen]
 start = "$a0/final/6_final.def"
+
+# EXTRA BENCH
+# The frozen bench with two more loads in its l2 run, at the edges of the resolved image's reach
+# (tests/bench_image_edges.patch, copied by make bench-edges before every run of this file).
+[[extra_bench]]
+top = "junedar_zs_tb"
+files = ["sim/fakeram_256x64.v", "model/zs_reference_pkg.sv", "tb/zs_bench_pkg.sv", "tb/zs_rasterizer_driver.sv",
+         "tb/zs_shader_model.sv", "tb/zs_l2_memory.sv", "tb/zs_control_master.sv", "tb/zs_scoreboard.sv",
+         "build/bench_edges/tb/junedar_zs_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=l2"]
