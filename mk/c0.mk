@@ -86,8 +86,8 @@ check-c0-reset-x-netlist:
 # C0's bench on a bad copy of C0's RTL, made by a patch from tests/cases, must fail the named run for
 # the expected reason: a load ordered against one image of a flush and resolve, the tile end taken
 # before a prepare that can start, each of the four port faults of the earlier steppings put back,
-# and the resolved image of a resolve reaching one burst less. $(1): case patch, $(2): run, $(3):
-# expected failure.
+# and the resolved image of a resolve and of a flush and resolve reaching one burst less. $(1): case
+# patch, $(2): run, $(3): expected failure.
 C0_BENCH_CASES := $(C0_BUILD)/bench_cases
 define c0-bench-case
 	rm -rf $(C0_BENCH_CASES)/$(basename $(notdir $(1)))
@@ -114,3 +114,4 @@ c0-bench-cases: c0-src
 	$(call c0-bench-case,tests/cases/c0_open_slot_stops_port.patch,ordering,beside eight open reservations was not taken)
 	$(call c0-bench-case,tests/cases/c0_status_without_drain.patch,resets,write bursts open on L2)
 	$(call c0-bench-case,tests/cases/resolve_reach_short.patch,l2,read L2 at 0e2007c000 before the tile end and store that it must follow)
+	$(call c0-bench-case,tests/cases/c0_resolved_reach_short.patch,ordering,read L2 at 1d0008c000 before the tile end and store that it must follow)
