@@ -59,6 +59,8 @@ All at a05036a with the changes of this record, in Verilator at 0.952 ns.
      - Result
    * - The extra bench's l2 run (``make bench-edges-l2``)
      - BENCH PASS, 99,157 cycles, 1.2 s
+   * - The same binary with ``+period_ns=0.869``, the speed grade's period
+     - BENCH PASS, 99,157 cycles
    * - The same on RTL with ``resolve_reach_short.patch`` (``make
        bench-edges-case``)
      - fails, as the case needs: "the load of tile 31 read L2 at 0e2007c000
@@ -85,6 +87,7 @@ All at a05036a with the changes of this record, in Verilator at 0.952 ns.
 ``make c0-bench-cases`` ran all eight of C0's bench cases, and each failed for
 its reason.
 
-Not run: the four-state simulator on the extra bench, the gate-level
-simulations, and a release run of any level. The RTL, the layouts and the
+Not run: sign-off's function checks of B0 and the speed grade with the extra
+bench (CI runs A0's and C0's), the four-state simulator on the extra bench, the
+gate-level simulations, and a release run of any level. The RTL, the layouts and the
 released files are unchanged.
