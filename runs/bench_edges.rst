@@ -83,11 +83,17 @@ All at a05036a with the changes of this record, in Verilator at 0.952 ns.
    * - Sign-off, ``make signoff-ci-c0``, C0
      - SIGNOFF PARTIAL with all five passed: bench 16 of 16 items, lines 1,149
        of 1,149, branches 394 of 394, mutants 30 of 30 and 20 of 20
+   * - Sign-off, ``make signoff-ci`` with B0's configuration, and with the
+       speed grade's (``LEVEL=junedar_zs_1150``, runs at 0.87 ns)
+     - SIGNOFF PARTIAL with all five passed on each: bench 16 of 16 items,
+       lines 1,113 of 1,113, branches 381 of 381, mutants 29 of 30 and 20 of 20
+   * - ``bash .ci/run`` on a clean clone of bc93fae, with an empty HOME
+     - 9 passed, 0 failed, 13 minutes; ``check-cases`` failed the extra bench
+       on its case at 0e2007c000, as it must
 
 ``make c0-bench-cases`` ran all eight of C0's bench cases, and each failed for
 its reason.
 
-Not run: sign-off's function checks of B0 and the speed grade with the extra
-bench (CI runs A0's and C0's), the four-state simulator on the extra bench, the
-gate-level simulations, and a release run of any level. The RTL, the layouts and the
+Not run: the four-state simulator on the extra bench, the gate-level
+simulations, and a release run of any level. The RTL, the layouts and the
 released files are unchanged.
